@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and the
+changed plan was reviewed again. Each review worked concrete cases through the
+plan and kept only faults that it could show with a failing case. Rows R1 to R8
+come from the first review and C1 to C5 from the second. Every fix is part of the
+specification and the interface specification. The last column names the test
+(a testbench run, ``+test=NAME``) or the run that covers the fix. The table does
+not record results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Slice 0 issues the last word of the last frame, on frequencies 0 to 3, and
+       returns its credit at issue. The READ of ``f = 0`` reaches its bank about
+       three cycles before that update is written, so the readout misses it and
+       a CLEAR in its place is overwritten.
+     - serious
+     - A slice returns a frame's credit only after the frame's last bank write.
+     - ``+test=last_frame``
+   * - R2
+     - With a registered ``out_ready``, a one-cycle drop pops a word that was not
+       taken, and the rising edge hands one word out twice.
+     - serious
+     - A two-entry output stage advanced by ``out_ready`` itself (445 ps), with
+       only registered signals behind it.
+     - ``+test=flow``
+   * - R3
+     - A slice whose 144 list counts are all 0 never issues a word, so its credits
+       never return and every later packet waits for ever.
+     - serious
+     - The credit returns when the walker passes the frame, whether it issued
+       words or not.
+     - ``+test=empty_slice``
+   * - R4
+     - A core reset after a FRAME header and nine pixel words. The parser then
+       reads pixel data as a header, which can decode as KERNEL and overwrite
+       kernel memory that survives resets.
+     - serious
+     - The framer marks headers with a 65th FIFO bit, and after a core reset
+       the parser discards words up to the next marked header.
+     - ``+test=core_reset``
+   * - R5
+     - The link side sees a core reset two or three link edges late and accepts
+       words that are then lost. A link reset drops ``out_valid`` mid-handshake.
+       A pointer cleared while the other side runs makes the FIFO read stale
+       words.
+     - serious
+     - Each port is gated by the synchronized reset of the logic behind it. A core
+       reset leaves the FIFO alone, the result port sees only the core reset, and
+       a link reset empties the FIFO by a flush (see C2).
+     - ``+test=link_reset``, ``+test=core_reset``, ``+test=both_resets``
+   * - R6
+     - With word ``w`` in macro ``w / 256``, consecutive words share one
+       single-port macro, so a fifth lane still gets one word a cycle. Four banks
+       also cap a full frame at 2,560 update cycles for any lane count.
+     - minor
+     - Words are interleaved over the macros (``w % 10``), and the specification
+       states the 2,560-cycle bound.
+     - first synthesis cell count (sets ``LANES``), then ``+test=workload``
+   * - R7
+     - A 300 x 85 um slice at 46% leaves 3,772 um2 for 24,000 cells, while its
+       7,200 scan flip-flops alone take 2,624 um2.
+     - minor
+     - The slice outline is derived from the macro and cell areas and derived
+       again from the first synthesis, keeping the strip near 7:1.
+     - slice floorplan check
+   * - R8
+     - Spare gates beside the arbiters and rounders serve no function in the base
+       revision and show as constant outputs.
+     - minor
+     - No spare cells. Placement density near those modules is held lower so that
+       ECO cells legalize close by.
+     - ECO cell counts
+   * - C1
+     - With the slice taken from the top bits of ``qy``, each slice owns four
+       neighbouring rows, and the middle slices need more than their 2,560
+       kernel words.
+     - serious
+     - The rows are folded across the slices (``s = qy[3] ? ~qy[2:0] : qy[2:0]``).
+     - ``+test=workload``
+   * - C2
+     - A short overlap of the two resets clears only one FIFO pointer, and the FIFO
+       replays old packets.
+     - serious
+     - No pointer is ever cleared. A link reset empties the FIFO by a flush request
+       and acknowledge.
+     - ``+test=both_resets``
+   * - C3
+     - Kernel SRAMs turned by 90 degrees, an orientation that this FinFET process
+       does not allow.
+     - serious
+     - Upright macros in face-to-face pairs. The floorplan check tests the
+       orientation of every macro.
+     - slice floorplan check
+   * - C4
+     - Nothing defines when the scan position returns to (0, 0), so frames after a
+       core reset take arbitrary phases.
+     - serious
+     - CLEAR and GEOMETRY set the position to (0, 0), and frames are dropped after
+       a core reset until the next CLEAR.
+     - ``+test=core_reset``, ``+test=packets``
+   * - C5
+     - ``core_clk`` enters on the west edge, but the tightest ports (the result
+       stream) are on the east edge, so the long clock path eats their budgets.
+     - serious
+     - ``core_clk`` and ``core_rst_n`` are on the east edge, the output stage sits at
+       the east end, and port budgets count from the mean clock arrival at the
+       port registers.
+     - floorplan check (pin sides), port timing in sign-off

@@ -1,0 +1,196 @@
+Integration notes
+=================
+
+Avellaneda-SSB is delivered as one hard block, a strip of about 1,260 x 180 um
+(7:1, long axis east-west) that sits between the virtual-detector block to the
+north and the frame-store controller to the south. The outline is an estimate
+until the first floorplan fixes it. All signal pins are on the west and east
+edges, none on north or south. The block routes signals on M1 to M7 and uses M8
+and M9 for power only.
+
+Pins
+----
+
+.. list-table:: Signal pins
+   :header-rows: 1
+   :widths: 10 50 20
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``link_clk``, ``link_rst_n``, ``in_valid``, ``in_data[63:0]``, ``in_ready``,
+       ``scan_en``, ``scan_in[5:0]``
+     - 75
+   * - east
+     - ``core_clk``, ``core_rst_n``, ``out_valid``, ``out_data[63:0]``,
+       ``out_ready``, ``scan_out[5:0]``
+     - 74
+
+The pins of a bus are placed in index order. Exact positions and layers are in
+the LEF and the pin order file of each revision.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 10 22 22
+
+   * - clock
+     - edge
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - east
+     - 1.06 GHz
+     - 100 MHz
+   * - ``link_clk``
+     - west
+     - 250 MHz
+     - 100 MHz
+
+The two clocks are asynchronous, and the block crosses between them itself. No
+clock is divided or generated inside the block, and every port is timed against
+its own clock at the boundary. The block's clock trees start at the two pins, so
+the chip needs only to deliver each clock to its pin.
+
+Both resets are active low and may be asserted and released at any time, without
+regard to the clocks. ``core_rst_n`` must stay low for at least 8 ``core_clk``
+cycles and ``link_rst_n`` for at least 4 ``link_clk`` cycles. At power-up both must
+be low together for at least 16 ns with both clocks running. Either reset may be
+used alone, and the interface specification states what each does.
+
+Budgets
+-------
+
+The block expects the following external delays, counted from the mean clock
+arrival at its port registers. Every port is assumed to be driven by a
+``BUFx4_ASAP7_75t_L`` and to drive 10 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 16 16
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``in_valid``, ``in_data``
+     - 1.8 ns
+     - 
+   * - ``in_ready``
+     - 
+     - 1.8 ns
+   * - ``out_ready``
+     - 470 ps
+     - 
+   * - ``out_valid``, ``out_data``
+     - 
+     - 425 ps
+   * - resets, ``scan_in``, ``scan_out``
+     - 30% of the clock
+     - 30% of the clock
+
+``out_ready`` reaches the output stage through one mux level, and
+``out_valid`` and ``out_data`` come straight from flip-flops, so the budgets above
+are all that the block needs from the chip.
+
+Power pins
+----------
+
+The block is fed through its M8 and M9 mesh at bump positions on a 50 um pitch.
+Its sign-off takes the supply at those points only. The static drop limit of 3%
+per rail is shared as 2% in the top (bump position to slice pins and top cells)
+and 1% inside each slice. The chip's package and grid up to the bump positions
+are outside this budget.
+
+The macros are assumed to draw 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for
+each ``fakeregfile_64x64``, 152 mW for the 112 macros. The logic's power comes
+from the testbench's workload run and is not yet known.
+
+Scan
+----
+
+The block has six scan chains, each from a ``scan_in`` pin on the west edge to the
+``scan_out`` pin of the same number on the east edge. ``scan_en`` is 1 for shift
+and 0 otherwise, and it also enables every clock gate for shifting.
+
+.. list-table:: Scan chains (lengths are estimates)
+   :header-rows: 1
+   :widths: 10 14 40 16
+
+   * - chain
+     - clock
+     - contents
+     - flip-flops
+   * - 0, 1
+     - ``core_clk``
+     - slices 0 to 3
+     - 14,400 each
+   * - 2, 3
+     - ``core_clk``
+     - slices 4 to 7
+     - 14,400 each
+   * - 4
+     - ``core_clk``
+     - top, core domain
+     - 2,500
+   * - 5
+     - ``link_clk``
+     - top, link domain
+     - 1,100
+
+Chains 0 to 4 shift on ``core_clk`` and chain 5 on ``link_clk``, both at 100 MHz.
+No chain crosses between the clocks, so the chip's scan controller can drive the
+two clocks independently. The SRAM macros are not in any chain, and their
+contents, the list counts and the accumulators must be loaded again after a scan
+test.
+
+Views
+-----
+
+Two revisions are delivered, the base and an ECO revision that carries both
+late changes (the longest-waiting bank grant and round half to even). Each comes
+with the views below, built by the project's Makefile from a clean checkout.
+
+.. list-table:: Views of each revision
+   :header-rows: 1
+   :widths: 20 50
+
+   * - view
+     - contents
+   * - GDS
+     - the block with its slices merged
+   * - LEF
+     - the block's outline, pins and obstructions
+   * - Liberty
+     - the block's timing at the slow (SS, 0.63 V, 100 C) and fast corners
+   * - netlist
+     - the routed Verilog netlist of the top and of the slice
+   * - SPEF
+     - parasitics of the top and of the slice
+   * - SDC
+     - constraints for ``func`` and ``shift``
+   * - pin order
+     - the position of every pin
+   * - run records
+     - the runs that built and checked the revision
+
+Not signed off
+--------------
+
+No level of the block has passed sign-off yet. Until the run records show a
+passing sign-off at every level, integration must treat the following as open:
+
+* every size, cell count, chain length and outline in these documents, which are
+  estimates from the plan,
+* timing of every port budget and of the flat hops between slices,
+* the static IR drop against the 2% and 1% shares,
+* DRC, LVS and antennas of the slice and the top,
+* the SLVT share and the utilization, which the project's own scripts measure,
+* the throughput figures (``frame_cycles`` and ``stall_pct``) from the workload run,
+* both ECOs, their cell counts and their equivalence proofs.
+
+Every figure that rests on the abstract SRAM models (``fakeram_256x64`` and
+``fakeregfile_64x64``) remains an estimate even after sign-off, because those
+models are not a real memory.
