@@ -1,0 +1,242 @@
+# Avellaneda-SSB build
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD = build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LANES ?= 4
+
+# Slow-corner libraries: LVT first, SLVT where needed, macros last
+CELL_KINDS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+             OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+SLOW_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_KINDS)))) \
+            $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+
+# Cells kept out of synthesis and layout. Flops are limited to those with a
+# scan twin (DFFHQN to SDFH); fractional-drive cells stay out as the platform
+# has them. The flow's platform file overwrites DONT_USE_CELLS, so the list
+# is given on its command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+SYNTH_DONT_USE = $(DONT_USE) SDF*
+
+RTL = $(sort $(wildcard rtl/*.v rtl/*.sv))
+
+# The lane arbiter and rounders keep their module borders for the ECOs
+ECO_MODULES = ssb_bank_arbiter ssb_rounder
+
+# Trial views of the slice, written from its placed database for the top's
+# early work. Their timing carries placement parasitics and an ideal clock.
+# The slice flow may run again while the top is built, so the views come
+# from a copy of the database.
+SLICE_VIEWS = $(BUILD)/ssb_top/views
+SLICE_VIEW_DB = $(SLICE_VIEWS)/ssb_slice.place.odb
+SLICE_VIEW_SDC = $(SLICE_VIEWS)/ssb_slice.views.sdc
+SLICE_LEF = $(SLICE_VIEWS)/ssb_slice.place.lef
+SLICE_LIB_SLOW = $(SLICE_VIEWS)/ssb_slice.place.slow.lib
+SLICE_LIB_FAST = $(SLICE_VIEWS)/ssb_slice.place.fast.lib
+SLICE_LIB_TYPICAL = $(SLICE_VIEWS)/ssb_slice.place.typical.lib
+
+.PHONY: all synth-slice synth-top equiv-slice place-slice check-floorplan check-floorplan-selftest clean-slice \
+        views-slice place-top check-floorplan-top check-floorplan-top-selftest clean-top
+all: place-slice check-floorplan
+
+# Synthesis
+SLICE_SYNTH = $(BUILD)/ssb_slice/synth
+TOP_SYNTH = $(BUILD)/ssb_top/synth
+
+synth-slice: $(SLICE_SYNTH)/ssb_slice.v
+$(SLICE_SYNTH)/ssb_slice.v: $(RTL) constraints/ssb_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
+	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(SLICE_SYNTH) constraints/ssb_slice.func.sdc \
+	    "LANES=$(LANES)" "$(ECO_MODULES)" "" "$(SYNTH_DONT_USE)" $(THREADS) $(SLOW_LIBS) -- $(RTL) \
+	    2>&1 | tee $(SLICE_SYNTH)/synth.log
+
+# The top keeps each slice as a black box, timed by the slice's slow view
+synth-top: $(TOP_SYNTH)/ssb_top.v
+$(TOP_SYNTH)/ssb_top.v: $(RTL) constraints/ssb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_LIB_SLOW)
+	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
+	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_top $(TOP_SYNTH) constraints/ssb_top.func.sdc \
+	    "" "" ssb_slice "$(SYNTH_DONT_USE)" $(THREADS) $(SLOW_LIBS) $(SLICE_LIB_SLOW) -- $(RTL) \
+	    2>&1 | tee $(TOP_SYNTH)/synth.log
+
+# Equivalence of the synthesized slice with its RTL
+SLICE_EQ = $(BUILD)/ssb_slice/equiv
+equiv-slice: $(SLICE_EQ)/report.json
+$(SLICE_EQ)/report.json: $(SLICE_SYNTH)/ssb_slice.v $(EQUIVALENCE_JOB)
+	rm -rf $(SLICE_EQ) && mkdir -p $(SLICE_EQ)/in
+	cp -r $(SLICE_SYNTH)/ssb_slice.v $(SLICE_SYNTH)/ssb_slice.ref.v $(SLICE_SYNTH)/ssb_slice.ref.v.boxes \
+	    $(SLICE_SYNTH)/stages $(SLICE_EQ)/in/
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	    $(EQUIVALENCE_JOB) > $(SLICE_EQ)/job.yaml
+	$(call EQUIVALENCE_RUN,$(SLICE_EQ)) 2>&1 | tee run.log
+
+empty =
+space = $(empty) $(empty)
+comma = ,
+
+# Slice layout through global placement
+SLICE_NETLIST ?= $(SLICE_SYNTH)/ssb_slice.v
+SLICE_FLOW = $(BUILD)/ssb_slice/flow
+SLICE_RESULTS = $(SLICE_FLOW)/results/asap7/ssb_slice/base
+SLICE_HOOKS = $(addprefix flow/ssb_slice/,config.mk pins.tcl floorplan.tcl tapcell.tcl pdn.tcl \
+              scan_swap.tcl density.tcl scan_stitch.tcl)
+ORFS_SLICE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ssb_slice/config.mk \
+             WORK_HOME=$(CURDIR)/$(SLICE_FLOW) $(FLOW_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" \
+             SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST))
+
+place-slice: $(BUILD)/ssb_slice/placed.def $(BUILD)/ssb_slice/place_report.txt runs/ssb_slice_place.png
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_NETLIST) constraints/ssb_slice.func.sdc $(SLICE_HOOKS)
+	rm -rf $(SLICE_FLOW) && mkdir -p $(SLICE_FLOW)
+	$(ORFS_SLICE) $(CURDIR)/$(SLICE_RESULTS)/3_3_place_gp.odb 2>&1 | tee $(SLICE_FLOW)/flow.log
+
+$(BUILD)/ssb_slice/placed.def: $(SLICE_RESULTS)/3_3_place_gp.odb flow/ssb_slice/write_def.tcl
+	SOURCE_DB=$(SLICE_RESULTS)/2_floorplan.odb TARGET_DEF=$(BUILD)/ssb_slice/floorplan.def \
+	    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
+	SOURCE_DB=$< TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
+
+$(BUILD)/ssb_slice/place_report.txt: $(SLICE_RESULTS)/3_3_place_gp.odb flow/ssb_slice/report_place.tcl
+	SOURCE_DB=$< LIBERTY="$(SLOW_LIBS)" SDC=constraints/ssb_slice.func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	    $(PLACE_ROUTE_RUN) flow/ssb_slice/report_place.tcl > $@.log 2>&1
+	grep -v -E '^(read |.*generated-by)' $@.log > $@
+
+runs/ssb_slice_place.png: $(BUILD)/ssb_slice/placed.def flow/ssb_slice/layout_image.tcl
+	LEFS="$(SLICE_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_slice/placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
+	mkdir -p runs && cp $(BUILD)/ssb_slice/placed.png $@
+
+# Slice views for the top
+VIEW_SESSION = SOURCE_DB=$(SLICE_VIEW_DB) SDC=$(SLICE_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+               $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
+
+views-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_LIB_TYPICAL)
+
+$(SLICE_VIEW_DB): $(SLICE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(SLICE_VIEWS) && cp $< $@
+
+# The driving cell of the clock port would count into every arc of the model
+$(SLICE_VIEW_SDC): constraints/ssb_slice.func.sdc
+	mkdir -p $(SLICE_VIEWS) && sed -e '/set_driving_cell/d' $< > $@
+
+$(SLICE_LIB_SLOW) $(SLICE_LEF) &: $(SLICE_VIEW_DB) $(SLICE_VIEW_SDC) flow/ssb_slice/write_views.tcl
+	LIBERTY="$(SLOW_LIBS)" VIEW_NAME=ssb_slice_place_slow TARGET_LIB=$(SLICE_LIB_SLOW) TARGET_LEF=$(SLICE_LEF) \
+	    $(VIEW_SESSION) > $(SLICE_VIEWS)/slow.log 2>&1
+	grep '^view ' $(SLICE_VIEWS)/slow.log
+
+$(SLICE_LIB_FAST): $(SLICE_VIEW_DB) $(SLICE_VIEW_SDC) flow/ssb_slice/write_views.tcl
+	LIBERTY="$(FAST_LIBS)" VIEW_NAME=ssb_slice_place_fast TARGET_LIB=$@ \
+	    $(VIEW_SESSION) > $(SLICE_VIEWS)/fast.log 2>&1
+	grep '^view ' $(SLICE_VIEWS)/fast.log
+
+# Sign-off takes the typical view for power
+$(SLICE_LIB_TYPICAL): $(SLICE_VIEW_DB) $(SLICE_VIEW_SDC) flow/ssb_slice/write_views.tcl
+	LIBERTY="$(TYPICAL_LIBS)" VIEW_NAME=ssb_slice_place_typical TARGET_LIB=$@ \
+	    $(VIEW_SESSION) > $(SLICE_VIEWS)/typical.log 2>&1
+	grep '^view ' $(SLICE_VIEWS)/typical.log
+
+# Top layout through global placement, on the slice's views
+TOP_NETLIST ?= $(TOP_SYNTH)/ssb_top.v
+TOP_FLOW = $(BUILD)/flow_top
+TOP_RESULTS = $(TOP_FLOW)/results/asap7/ssb_top/base
+TOP_HOOKS = $(addprefix flow/ssb_top/,config.mk pins.tcl floorplan.tcl tapcell.tcl pdn.tcl bumps.tcl \
+            scan_stitch.tcl) flow/ssb_slice/scan_swap.tcl
+ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ssb_top/config.mk \
+           WORK_HOME=$(CURDIR)/$(TOP_FLOW) $(FLOW_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" \
+           SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_LEF)
+
+place-top: $(BUILD)/ssb_top/placed.def $(BUILD)/ssb_top/place_report.txt runs/ssb_top_place.png
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) constraints/ssb_top.func.sdc $(TOP_HOOKS) \
+                                 $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	rm -rf $(TOP_FLOW) && mkdir -p $(TOP_FLOW)
+	$(ORFS_TOP) $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb 2>&1 | tee $(TOP_FLOW)/flow.log
+
+$(BUILD)/ssb_top/placed.def: $(TOP_RESULTS)/3_3_place_gp.odb flow/ssb_slice/write_def.tcl
+	SOURCE_DB=$(TOP_RESULTS)/2_floorplan.odb TARGET_DEF=$(BUILD)/ssb_top/floorplan.def \
+	    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
+	SOURCE_DB=$< TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
+	cp $(TOP_RESULTS)/bumps.txt $(BUILD)/ssb_top/bumps.txt
+
+$(BUILD)/ssb_top/place_report.txt: $(TOP_RESULTS)/3_3_place_gp.odb flow/ssb_top/report_place.tcl
+	SOURCE_DB=$< LIBERTY="$(SLOW_LIBS) $(SLICE_LIB_SLOW)" SDC=constraints/ssb_top.func.sdc \
+	    RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(PLACE_ROUTE_RUN) flow/ssb_top/report_place.tcl > $@.log 2>&1
+	grep -v -E '^(read |.*generated-by)' $@.log > $@
+
+runs/ssb_top_place.png: $(BUILD)/ssb_top/placed.def flow/ssb_slice/layout_image.tcl
+	LEFS="$(TOP_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_top/placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
+	mkdir -p runs && cp $(BUILD)/ssb_top/placed.png $@
+
+# Floorplan and scan targets, on the placed slice
+SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CHECK_FLOORPLAN = LEFS="$(SLICE_LEFS)" CONFIG=flow/ssb_slice/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/ssb_slice/placed.def
+	STAGE=floorplan DEF=$(BUILD)/ssb_slice/floorplan.def $(CHECK_FLOORPLAN)
+	STAGE=placed DEF=$< $(CHECK_FLOORPLAN)
+
+# The check must reject a slice with a turned macro
+check-floorplan-selftest: $(BUILD)/ssb_slice/placed.def
+	tests/floorplan/turn_macro.sh $< $(BUILD)/ssb_slice/turned_macro.def
+	if STAGE=placed DEF=$(BUILD)/ssb_slice/turned_macro.def $(CHECK_FLOORPLAN); then \
+	    echo "check-floorplan passed a turned macro"; exit 1; fi
+
+# Floorplan and scan targets, on the placed top
+CHECK_FLOORPLAN_TOP = LEVEL=top LEFS="$(TOP_LEFS)" CONFIG=flow/ssb_top/config.mk \
+                      openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(BUILD)/ssb_top/placed.def
+	STAGE=floorplan DEF=$(BUILD)/ssb_top/floorplan.def $(CHECK_FLOORPLAN_TOP)
+	STAGE=placed DEF=$< $(CHECK_FLOORPLAN_TOP)
+
+# The check must reject a top whose south row stands upright (DEF N for FS)
+check-floorplan-top-selftest: $(BUILD)/ssb_top/placed.def
+	sed -e '/^ *- u_slice5 ssb_slice /s/) FS /) N /' $< > $(BUILD)/ssb_top/upright_row.def
+	grep -q '^ *- u_slice5 ssb_slice .*) N ' $(BUILD)/ssb_top/upright_row.def
+	if STAGE=placed DEF=$(BUILD)/ssb_top/upright_row.def $(CHECK_FLOORPLAN_TOP); then \
+	    echo "check-floorplan-top passed an upright south row"; exit 1; fi
+
+clean-slice:
+	rm -rf $(BUILD)/ssb_slice
+
+clean-top:
+	rm -rf $(BUILD)/ssb_top/synth $(BUILD)/flow_top $(BUILD)/ssb_top/*.def
+
+# Placed slice: every endpoint constrained, every constraint matched, macros
+# legal and supplies connected. A constraint that matches nothing is only a
+# warning in the timer, so the log is searched for it.
+print-%:
+	@echo '$($*)'
+
+check-placed-slice: $(BUILD)/ssb_slice/placed.def
+	LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$< SDC=constraints/ssb_slice.func.sdc \
+	    openroad -no_init -exit scripts/check_placed.tcl 2>&1 | tee $(BUILD)/ssb_slice/check_placed.log
+	! grep -E 'STA-0[0-9]+.*not found|no valid objects' $(BUILD)/ssb_slice/check_placed.log
+
+# The check must reject a turned macro and a constraint that matches nothing
+check-placed-selftest: $(BUILD)/ssb_slice/placed.def
+	mkdir -p $(BUILD)/selftest
+	tests/floorplan/turn_macro.sh $< $(BUILD)/selftest/turned_macro.def
+	{ cat constraints/ssb_slice.func.sdc; echo 'set_input_delay 0 -clock core_clk [get_ports no_such_port]'; } \
+	    > $(BUILD)/selftest/unmatched.sdc
+	if LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(BUILD)/selftest/turned_macro.def SDC=constraints/ssb_slice.func.sdc \
+	    openroad -no_init -exit scripts/check_placed.tcl > $(BUILD)/selftest/turned.log 2>&1; then \
+	    echo "check-placed passed a turned macro"; exit 1; fi
+	LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$< SDC=$(BUILD)/selftest/unmatched.sdc \
+	    openroad -no_init -exit scripts/check_placed.tcl > $(BUILD)/selftest/unmatched.log 2>&1 || true
+	if ! grep -q -E 'STA-0[0-9]+.*not found' $(BUILD)/selftest/unmatched.log; then \
+	    echo "check-placed missed an unmatched constraint"; exit 1; fi
+	@echo "check-placed rejects both bad inputs"

@@ -1,0 +1,61 @@
+# ssb_slice layout settings for OpenROAD-flow-scripts
+
+FLOW_SLICE_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_SLICE_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = ssb_slice
+export DESIGN_NICKNAME = ssb_slice
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/ssb_slice/synth/ssb_slice.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ssb_slice.func.sdc
+
+# Libraries: LVT first, SLVT where timing needs it
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+
+# Floorplan
+# The slice is 315 rows (85.05 um) tall, the height that the top strip gives
+# each row of slices. The width sets 46% utilization at the floorplan (cells,
+# taps and macros over the core) for the first full synthesis at four lanes:
+# 5,520 um2 of cells and taps after the scan swap and 7,959 um2 of macros over
+# 0.46 give 29,300 um2, or 342.4 um of core width.
+export DIE_AREA  = 0 0 344.52 87.21
+export CORE_AREA = 1.08 1.08 343.44 86.13
+export FOOTPRINT_TCL = $(FLOW_SLICE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SLICE_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SLICE_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_SLICE_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_SLICE_DIR)/pdn.tcl
+
+# Routing layers: M8 and M9 carry power only, M7 belongs to the top
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SLICE_DIR)/density.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SLICE_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SLICE_DIR)/density.tcl
+
+# Instances that the ECOs rewrite (lane arbiter and rounders) get spare room
+export SSB_SPARE_ROOM_CELLS = *.u_arbiter.* *_rounder.*
+export SSB_SPARE_ROOM_SITES = 4
