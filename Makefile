@@ -44,7 +44,8 @@ SLICE_LIB_FAST = $(SLICE_VIEWS)/ssb_slice.place.fast.lib
 SLICE_LIB_TYPICAL = $(SLICE_VIEWS)/ssb_slice.place.typical.lib
 
 .PHONY: all synth-slice synth-top equiv-slice place-slice check-floorplan check-floorplan-selftest clean-slice \
-        views-slice place-top check-floorplan-top check-floorplan-top-selftest clean-top
+        views-slice place-top check-floorplan-top check-floorplan-top-selftest clean-top \
+        check-placed-slice check-placed-selftest ci
 all: place-slice check-floorplan
 
 # Synthesis
@@ -173,7 +174,7 @@ $(BUILD)/ssb_top/place_report.txt: $(TOP_RESULTS)/3_3_place_gp.odb flow/ssb_top/
 	grep -v -E '^(read |.*generated-by)' $@.log > $@
 
 runs/ssb_top_place.png: $(BUILD)/ssb_top/placed.def flow/ssb_slice/layout_image.tcl
-	LEFS="$(TOP_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_top/placed.png \
+	LEFS="$(TOP_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_top/placed.png RESOLUTION=1.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_top/placed.png $@
 
@@ -240,3 +241,7 @@ check-placed-selftest: $(BUILD)/ssb_slice/placed.def
 	if ! grep -q -E 'STA-0[0-9]+.*not found' $(BUILD)/selftest/unmatched.log; then \
 	    echo "check-placed missed an unmatched constraint"; exit 1; fi
 	@echo "check-placed rejects both bad inputs"
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci_checks.sh

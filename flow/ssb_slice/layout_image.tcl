@@ -4,7 +4,9 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(SOURCE_DEF)
 
-save_image -resolution 0.2 \
+# Microns per pixel: about 1,400 pixels across either level
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
