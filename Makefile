@@ -245,3 +245,5 @@ check-placed-selftest: $(BUILD)/ssb_slice/placed.def
 # Landing checks, as CI runs them
 ci:
 	scripts/ci_checks.sh
+
+include tools/sim.mk

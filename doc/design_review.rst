@@ -4,10 +4,12 @@ Design review
 The plan was reviewed against the requirements before any design work, and the
 changed plan was reviewed again. Each review worked concrete cases through the
 plan and kept only faults that it could show with a failing case. Rows R1 to R8
-come from the first review and C1 to C5 from the second. Every fix is part of the
+come from the first review and C1 to C5 from the second. B1 is a change to the
+architecture made while the RTL was built. Every fix is part of the
 specification and the interface specification. The last column names the test
-(a testbench run, ``+test=NAME``) or the run that covers the fix. The table does
-not record results.
+(a testbench run, ``+test=NAME``), the check (a ``make`` target) or the run record
+that covers the fix, or says that none exists yet. The table does not record
+results.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +60,7 @@ not record results.
        reset leaves the FIFO alone, the result port sees only the core reset, and
        a link reset empties the FIFO by a flush (see C2).
      - ``+test=link_reset``, ``+test=core_reset``, ``+test=both_resets``
+       (seeds 1 to 3)
    * - R6
      - With word ``w`` in macro ``w / 256``, consecutive words share one
        single-port macro, so a fifth lane still gets one word a cycle. Four banks
@@ -65,21 +68,24 @@ not record results.
      - minor
      - Words are interleaved over the macros (``w % 10``), and the specification
        states the 2,560-cycle bound.
-     - first synthesis cell count (sets ``LANES``), then ``+test=workload``
+     - run record "Slice synthesis and the lane count" (sets ``LANES``), then
+       ``+test=workload``
    * - R7
      - A 300 x 85 um slice at 46% leaves 3,772 um2 for 24,000 cells, while its
        7,200 scan flip-flops alone take 2,624 um2.
      - minor
      - The slice outline is derived from the macro and cell areas and derived
-       again from the first synthesis, keeping the strip near 7:1.
-     - slice floorplan check
+       again from the first synthesis (342.36 x 85.05 um core, 46.1% at the
+       floorplan), keeping the strip near 7:1.
+     - run record "Slice placement" (run slice-p3), ``make check-floorplan``
    * - R8
      - Spare gates beside the arbiters and rounders serve no function in the base
        revision and show as constant outputs.
      - minor
      - No spare cells. Placement density near those modules is held lower so that
        ECO cells legalize close by.
-     - ECO cell counts
+     - none yet. The ECO cell counts come from ECO runs, which have not been
+       run
    * - C1
      - With the slice taken from the top bits of ``qy``, each slice owns four
        neighbouring rows, and the middle slices need more than their 2,560
@@ -91,16 +97,18 @@ not record results.
      - A short overlap of the two resets clears only one FIFO pointer, and the FIFO
        replays old packets.
      - serious
-     - No pointer is ever cleared. A link reset empties the FIFO by a flush request
-       and acknowledge.
-     - ``+test=both_resets``
+     - No reset clears a pointer while the other side reads through it. A link
+       reset empties the FIFO by a flush request and acknowledge (see B1).
+     - ``+test=both_resets`` (seeds 1 to 3)
    * - C3
      - Kernel SRAMs turned by 90 degrees, an orientation that this FinFET process
        does not allow.
      - serious
      - Upright macros in face-to-face pairs. The floorplan check tests the
        orientation of every macro.
-     - slice floorplan check
+     - ``make check-floorplan`` (orientation, keep-outs, utilization) and
+       ``make check-placed-slice`` (macros placed, upright and apart). The
+       placed-design check was seen to reject a turned macro
    * - C4
      - Nothing defines when the scan position returns to (0, 0), so frames after a
        core reset take arbitrary phases.
@@ -115,4 +123,17 @@ not record results.
      - ``core_clk`` and ``core_rst_n`` are on the east edge, the output stage sits at
        the east end, and port budgets count from the mean clock arrival at the
        port registers.
-     - floorplan check (pin sides), port timing in sign-off
+     - ``make check-floorplan-top`` (pin sides). The top's clock tree and port
+       timing are not built yet, so the east output budget is checked only at
+       global placement (run top-p3), with ideal clocks
+   * - B1
+     - A four-state simulation of the power-up reset leaves ``in_ready`` unknown
+       for ever, because no reset gives the FIFO pointers a value.
+     - minor
+     - While the link reset is active and the link side sees the flush
+       acknowledge, the write pointer returns to zero. The core side copies the
+       pointer then rather than reading, so both pointers are known after the
+       power-up reset. No other reset touches a pointer.
+     - the testbench's check that ``in_ready`` is never unknown after a reset,
+       in four-state runs of the simulator, and ``+test=both_resets`` (seeds 1
+       to 3)

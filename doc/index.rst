@@ -7,8 +7,9 @@ acquisition processor. It accumulates the phase image of a scan from the frames
 as they arrive, in ASAP7 at 1.06 GHz, as eight hardened slices under one top
 level. The specification gives the plan with its floorplan and clocking, the
 interface specification gives everything seen at the ports, and the integration
-notes give what the chip needs. The design review keeps the faults found in the
-plan and their fixes.
+notes give what the chip needs and what is built so far. The design review
+keeps the faults found in the plan, the changes made while building, and their
+fixes.
 
 .. contents::
    :depth: 2

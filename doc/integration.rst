@@ -1,12 +1,11 @@
 Integration notes
 =================
 
-Avellaneda-SSB is delivered as one hard block, a strip of about 1,260 x 180 um
-(7:1, long axis east-west) that sits between the virtual-detector block to the
-north and the frame-store controller to the south. The outline is an estimate
-until the first floorplan fixes it. All signal pins are on the west and east
-edges, none on north or south. The block routes signals on M1 to M7 and uses M8
-and M9 for power only.
+Avellaneda-SSB is delivered as one hard block, a strip of 1,420.848 x 200.340 um
+(7.09:1, long axis east-west) that sits between the virtual-detector block to
+the north and the frame-store controller to the south. All signal pins are on
+the west and east edges, none on north or south. The block routes signals on M2
+to M7 and uses M8 and M9 for power only.
 
 Pins
 ----
@@ -27,8 +26,11 @@ Pins
        ``out_ready``, ``scan_out[5:0]``
      - 74
 
-The pins of a bus are placed in index order. Exact positions and layers are in
-the LEF and the pin order file of each revision.
+The pins of each edge form one group on M4 at a 0.384 um pitch, centred on the
+edge, and the pins of a bus are placed in index order. ``link_clk`` and
+``scan_en`` sit in the middle of the west group and ``core_clk`` in the middle of
+the east group, at the height of the central channel between the two rows of
+slices. Exact positions are in the LEF and the pin order file of each revision.
 
 Clocks and resets
 -----------------
@@ -52,13 +54,13 @@ Clocks and resets
 
 The two clocks are asynchronous, and the block crosses between them itself. No
 clock is divided or generated inside the block, and every port is timed against
-its own clock at the boundary. The block's clock trees start at the two pins, so
-the chip needs only to deliver each clock to its pin.
+its own clock at the boundary. The block's clock trees are to start at the two
+pins, so the chip needs only to deliver each clock to its pin.
 
 Both resets are active low and may be asserted and released at any time, without
 regard to the clocks. ``core_rst_n`` must stay low for at least 8 ``core_clk``
 cycles and ``link_rst_n`` for at least 4 ``link_clk`` cycles. At power-up both must
-be low together for at least 16 ns with both clocks running. Either reset may be
+be low together for at least 32 ns with both clocks running. Either reset may be
 used alone, and the interface specification states what each does.
 
 Budgets
@@ -98,11 +100,13 @@ are all that the block needs from the chip.
 Power pins
 ----------
 
-The block is fed through its M8 and M9 mesh at bump positions on a 50 um pitch.
-Its sign-off takes the supply at those points only. The static drop limit of 3%
-per rail is shared as 2% in the top (bump position to slice pins and top cells)
-and 1% inside each slice. The chip's package and grid up to the bump positions
-are outside this budget.
+The block is fed through its M8 and M9 mesh at bump positions on a 50 um pitch,
+112 for VDD and 84 for VSS, with the VSS array shifted by half a pitch in x and
+y. Each bump position lies on a crossing of an M8 and an M9 strap of its own
+net. Its sign-off takes the supply at those points only. The static drop limit
+of 3% per rail is shared as 2% in the top (bump position to slice pins and top
+cells) and 1% inside each slice. The chip's package and grid up to the bump
+positions are outside this budget.
 
 The macros are assumed to draw 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for
 each ``fakeregfile_64x64``, 152 mW for the 112 macros. The logic's power comes
@@ -115,7 +119,7 @@ The block has six scan chains, each from a ``scan_in`` pin on the west edge to t
 ``scan_out`` pin of the same number on the east edge. ``scan_en`` is 1 for shift
 and 0 otherwise, and it also enables every clock gate for shifting.
 
-.. list-table:: Scan chains (lengths are estimates)
+.. list-table:: Scan chains (stitched at global placement, runs slice-p3 and top-p3)
    :header-rows: 1
    :widths: 10 14 40 16
 
@@ -126,19 +130,19 @@ and 0 otherwise, and it also enables every clock gate for shifting.
    * - 0, 1
      - ``core_clk``
      - slices 0 to 3
-     - 14,400 each
+     - 17,504 and 17,508
    * - 2, 3
      - ``core_clk``
      - slices 4 to 7
-     - 14,400 each
+     - 17,504 and 17,508
    * - 4
      - ``core_clk``
      - top, core domain
-     - 2,500
+     - 2,589
    * - 5
      - ``link_clk``
      - top, link domain
-     - 1,100
+     - 1,082
 
 Chains 0 to 4 shift on ``core_clk`` and chain 5 on ``link_clk``, both at 100 MHz.
 No chain crosses between the clocks, so the chip's scan controller can drive the
@@ -149,9 +153,10 @@ test.
 Views
 -----
 
-Two revisions are delivered, the base and an ECO revision that carries both
-late changes (the longest-waiting bank grant and round half to even). Each comes
-with the views below, built by the project's Makefile from a clean checkout.
+Two revisions are to be delivered, the base and an ECO revision that carries
+both late changes (the longest-waiting bank grant and round half to even). Each
+is to come with the views below, built by the project's Makefile from a clean
+checkout.
 
 .. list-table:: Views of each revision
    :header-rows: 1
@@ -176,20 +181,46 @@ with the views below, built by the project's Makefile from a clean checkout.
    * - run records
      - the runs that built and checked the revision
 
-Not signed off
---------------
+Status
+------
 
-No level of the block has passed sign-off yet. Until the run records show a
-passing sign-off at every level, integration must treat the following as open:
+No level of the block has passed sign-off, and integration must treat every
+figure in these documents as open until the run records show a passing sign-off
+at every level.
 
-* every size, cell count, chain length and outline in these documents, which are
-  estimates from the plan,
-* timing of every port budget and of the flat hops between slices,
-* the static IR drop against the 2% and 1% shares,
-* DRC, LVS and antennas of the slice and the top,
-* the SLVT share and the utilization, which the project's own scripts measure,
-* the throughput figures (``frame_cycles`` and ``stall_pct``) from the workload run,
-* both ECOs, their cell counts and their equivalence proofs.
+.. list-table:: What is built
+   :header-rows: 1
+   :widths: 30 50
+
+   * - item
+     - state
+   * - RTL of the slice and the top
+     - complete, commit 4e9e314 (28,223 cells a slice and 6,789 of the top's
+       own)
+   * - testbench
+     - all eleven runs pass at commit 6afaa80, with ``frame_cycles`` 2,949 and
+       ``stall_pct`` 13.19 from the workload run
+   * - slice layout
+     - through global placement (run slice-p3), worst slack -4.3 ps with ideal
+       clocks
+   * - top layout
+     - through global placement on trial views of the placed slice (run top-p3),
+       worst slack -2,426 ps, mostly on long wires that repair has not
+       buffered yet
+   * - landing checks
+     - the floorplan checks of both levels and the placed-design check of the
+       slice, each with a target that must reject a bad input. The placed-design
+       check was seen to reject a turned macro
+
+Not built yet:
+
+* the clock trees, timing repair and routing of both levels, and the GDS,
+* views from a routed slice (the top is placed on trial views of the placed one),
+* the static IR-drop analysis against the 2% and 1% shares,
+* the project's own scripts for flat timing across both levels, the scan shift
+  simulation and the short four-state reset simulation,
+* both ECOs, their cell counts and their equivalence proofs,
+* every sign-off run beyond the lock, design, bench, coverage and early checks.
 
 Every figure that rests on the abstract SRAM models (``fakeram_256x64`` and
 ``fakeregfile_64x64``) remains an estimate even after sign-off, because those

@@ -93,10 +93,9 @@ port registers. In the ``shift`` mode every port has 30% of the 10 ns period
      - 30% of the chain's clock in ``func``
 
 The reset pins carry the 30% input delay of their clock (283 ps for
-``core_rst_n``, 1.2 ns for ``link_rst_n``) like the other ports. Their paths into the
-synchronizers are also bounded at 0.943 ns and have no hold check. In the RTL
-``scan_out`` is tied low and ``scan_in`` is not read. The chains exist only in the
-netlist.
+``core_rst_n``, 1.2 ns for ``link_rst_n``) like the other ports and are timed into
+their synchronizers without an exception. In the RTL ``scan_out`` is tied low and
+``scan_in`` is not read. The chains exist only in the netlist.
 
 Streams
 -------
@@ -580,8 +579,9 @@ two or three edges of its clock after the pin falls, and a transfer in that
 window completes normally. Each port's ``ready`` or ``valid`` is gated by that
 synchronized copy.
 
-* ``in_ready`` is the FIFO's ready register, low while the synchronized link reset,
-  the flush request or the synchronized flush acknowledge is high.
+* ``in_ready`` is the FIFO's not-full register, gated low while the synchronized
+  link reset, the flush request or the synchronized flush acknowledge is high.
+  All four are flip-flops.
 * ``out_valid`` is the output stage's valid register, low while the top's
   synchronized core reset is high.
 
@@ -601,9 +601,10 @@ synchronized copy.
      - 4 ``link_clk`` cycles
      - the same for the synchronizer and registers of the link side
    * - both, at power-up
-     - both low together for at least 16 ns, with both clocks running
+     - both low together for at least 32 ns, with both clocks running
      - covers 4 link cycles and more than 8 core cycles, and lets the flush
-       settle the FIFO from any start state
+       acknowledge reach the link side while the link reset is still active, so
+       the write pointer returns to zero and both FIFO pointers are known
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -633,8 +634,10 @@ Link reset alone
 The framer is reset and ``in_ready`` stays low. The core side discards the FIFO up
 to the write pointer that it sees through the flush handshake, which covers
 every word accepted before the synchronized reset, and the parser drops the
-packet that it was reading. The result port is not touched, and a READOUT in
-progress goes on.
+packet that it was reading. While the link reset is still active and the flush
+is acknowledged, the write pointer returns to zero, and the core side copies
+that zero into its read pointer instead of reading. The result port is not
+touched, and a READOUT in progress goes on.
 
 A packet whose header and whole payload the parser has read takes effect. A
 packet cut short has these outcomes:
@@ -659,10 +662,12 @@ packet cut short has these outcomes:
      - no change (CLEAR and READOUT have no payload, so they are never cut)
 
 The sender cannot see which whole packets were still in the FIFO when it was
-flushed. ``in_ready`` rises once the handshake is complete, about eight
-``link_clk`` cycles after ``link_rst_n`` rises. That figure is an estimate, and the
-sender must wait for ``in_ready`` instead of counting cycles. The first word
-accepted then is taken as a header and processed normally.
+flushed. ``in_ready`` rises once the handshake is complete, about 5 ``link_clk``
+cycles after ``link_rst_n`` rises. The testbench's ``link_reset`` run at commit
+6afaa80 sees the first transfer 6 cycles after the rise. The figure depends on
+the phase of the two clocks, so the sender must wait for ``in_ready`` instead of
+counting cycles. The first word accepted then is taken as a header and
+processed normally.
 
 Both resets
 ~~~~~~~~~~~
@@ -671,8 +676,10 @@ Both effects combine. The flush runs whether or not the core is in reset and
 completes after the link reset ends. Afterwards
 the FIFO is empty, the engine is disarmed, the position is (0, 0), ``out_valid``
 is low, and the first word accepted is taken as a header. A short overlap of the
-two resets, or none, leaves the FIFO just as consistent, because no pointer is
-ever cleared.
+two resets, or none, leaves the FIFO just as consistent. The only reset of a
+pointer is the write pointer's return to zero during the flush, while the core
+side copies the pointer rather than reading through it, and a core reset never
+touches the FIFO.
 
 Slice ports
 -----------
@@ -680,7 +687,8 @@ Slice ports
 Every slice port is on ``core_clk``, rising edge, except the scan ports in
 ``shift``. The budgets follow from the hops between slices, split evenly, so every
 input has an input delay of 472 ps (443 ps inside) and every output an output
-delay of 471 ps (444 ps inside). ``scan_en`` is constant in each mode.
+delay of 471 ps (444 ps inside). ``slice_id`` is tied at the top and has an input
+delay of 94 ps. ``scan_en`` is constant in each mode.
 
 .. list-table:: Ports of ``ssb_slice``
    :header-rows: 1
@@ -831,12 +839,12 @@ Result bus
 ~~~~~~~~~~
 
 A READ that is in a slice's ``bc`` register in cycle ``t`` leaves the owning slice's
-``rs_out`` in cycle ``t + R``. The latency ``R`` is fixed by the slice RTL and is the
-same in every slice. A slice that does not own the frequency passes ``rs_in`` to
-``rs_out`` through exactly one register. Every response therefore reaches the tail
-of its row ``R + 3`` cycles after the request entered slice 0 or 4, and the two
-rows never carry a response in the same cycle. When CLEAR follows READOUT, the
-CLEAR beat of a bank address comes at least 64 cycles after the last READ of that
+``rs_out`` in cycle ``t + 3``, and this latency is the same in every slice. A slice
+that does not own the frequency passes ``rs_in`` to ``rs_out`` through exactly one
+register. Every response therefore leaves the tail of its row 6 cycles after the
+request entered the ``bc`` register of slice 0 or 4, and the two rows never carry
+a response in the same cycle. When CLEAR follows READOUT, the CLEAR beat of a
+bank address comes at least 64 cycles after the last READ of that
 address (address 63, read last by ``f = 2047``), far more than any difference
 between the slice's read and clear latencies. A CLEAR therefore never changes
 what the READOUT before it returns.
@@ -845,9 +853,11 @@ Credit bus
 ~~~~~~~~~~
 
 Bit ``k`` of ``cr`` (0 to 7) carries a one-cycle pulse for each frame credit of
-slice ``k``. A slice pulses its bit once the last update of the frame has been
-written to its banks, or once the walker passes a frame that has no entry in the
-slice. Bit 8 carries a one-cycle pulse for each word that the collector moves
-into the output stage. The broadcaster counts a slice's frame credits down on
+slice ``k``. A slice pulses its bit once its walker has ended the frame and,
+one cycle later, nothing of the frame is left in its kernel memory, lanes,
+queues or bank pipelines, so the last update has been written to the banks. A
+frame with no entry in the slice is ended by the walker at once. Bit 8 carries
+a one-cycle pulse for each word that the collector moves into the output
+stage. The broadcaster counts a slice's frame credits down on
 each FRAME_HEAD and up on each pulse or abandoned frame, and its collector
 credits down on each READ and up on each bit-8 pulse.

@@ -10,15 +10,18 @@ phase. After the last frame a READOUT packet streams the 2,048 complex sums
 out. The scan itself is never stored.
 
 The engine is one ASAP7 block that runs at 1.06 GHz. It is built as eight
-identical hardened slices of 256 frequencies each under a top level, about
-202,000 cells and 112 SRAM macros as placed. Input and output are 64-bit
-valid/ready streams. Configuration (kernel lists, scan geometry, clear and
-readout) arrives in band on the input stream, and there is no register port.
+identical hardened slices of 256 frequencies each under a top level, with 112
+SRAM macros. The plan put it at about 202,000 cells, and the first synthesis
+gives 232,573 (8 x 28,223 in the slices and 6,789 in the top). Input and
+output are 64-bit valid/ready streams. Configuration (kernel lists, scan
+geometry, clear and readout) arrives in band on the input stream, and there is
+no register port.
 
 Everything seen at the ports, every packet format and the exact arithmetic are
-in the interface specification. This document is the plan behind them. Figures
-marked as estimates rest on the abstract SRAM models or on planning numbers and
-are replaced by the first synthesis and the first floorplan.
+in the interface specification. This document is the plan behind them, brought
+up to the design as built. A figure from synthesis, placement or the testbench
+names the run or commit that made it. Figures marked as estimates rest on the
+abstract SRAM models or on planning numbers.
 
 What the engine computes
 ------------------------
@@ -85,22 +88,31 @@ Levels and units
 
 .. list-table:: Levels
    :header-rows: 1
-   :widths: 10 40 14 20
+   :widths: 10 36 10 14 18
 
    * - level
      - contents
-     - cells (estimate)
+     - cells, plan
+     - cells, synthesis (commit 4e9e314)
      - macros
    * - ``ssb_top``
      - input FIFO, framer, packet parser, pixel broadcaster, readout collector,
        output stage, reset synchronizers, eight ``ssb_slice``
      - 10,000 own
+     - 6,789 own
      - none of its own
    * - ``ssb_slice``
      - frame buffers, list counts, kernel walker, lanes, crossbar, accumulator
        banks, chain registers
      - 24,000
+     - 28,223
      - 10 ``fakeram_256x64``, 4 ``fakeregfile_64x64``
+
+The slice came out 18% above its plan because its frame buffers, list counts
+and lane queues are flip-flops, and every register is a cell of its own. Of the
+28,223 cells, 8,753 are registers, where the plan had assumed 7,200. The top's
+own logic has 3,671 registers and 53 clock gates. Nothing was added or cut to
+move either count.
 
 The slice is hardened once and placed eight times, so the 112 macros are
 8 x 14. The two clocks are ``core_clk`` and ``link_clk``, named as their ports.
@@ -115,9 +127,10 @@ slices.
 The west column holds the link-side framer, the asynchronous FIFO, the parser
 and the broadcaster. The framer follows each packet's length field and writes
 every word into the FIFO together with a 65th bit that marks packet headers.
-The FIFO is 16 words of 65 bits with Gray-coded pointers, and it is the only
-place where data crosses between the clocks. The parser reads one word per
-``core_clk`` cycle, decodes packets and hands them to the broadcaster. The
+The FIFO is 16 words of 65 bits with Gray-coded pointers and a head register on
+the core side, and it is the only place where data crosses between the clocks.
+The parser reads one word per ``core_clk`` cycle, decodes packets and hands them
+to the broadcaster. The
 broadcaster keeps two frame credits per slice, the scan position and the
 running phase bases ``X`` and ``Y``, and it drives the broadcast bus into the
 heads of both slice rows (slices 0 and 4).
@@ -132,9 +145,10 @@ the output stage sees only registered signals.
 
 Wrappers keep the technology cells out of the RTL. ``ssb_reset_sync`` is a
 two-flop reset synchronizer with a synchronous, active-high output. ``ssb_sync``
-is a two-flop data synchronizer. ``ssb_clock_gate`` holds an ``ICGx*`` cell whose
-test enable is ``scan_en``. ``ssb_kernel_ram`` and ``ssb_bank_ram`` hold the two
-SRAM macros.
+is a two-flop data synchronizer. ``ssb_clock_gate`` holds one
+``ICGx1_ASAP7_75t_L`` cell behind the ports ``clock``, ``enable``, ``scan_enable``
+and ``gated_clock``, and ``scan_enable`` is driven by ``scan_en``.
+``ssb_kernel_ram`` and ``ssb_bank_ram`` hold the two SRAM macros.
 
 Slice chains
 ~~~~~~~~~~~~
@@ -165,10 +179,11 @@ exactly one slice per cycle.
      - 9
      - frame credit pulses of each slice, credit pulses of the collector
 
-A read request and its response travel in the same direction, and the owning
-slice answers a fixed number of cycles after the request reaches it. Every
-response therefore reaches the tail of its row a fixed number of cycles after
-the request left the head, whichever slice answered. The collector receives the
+A read request and its response travel in the same direction. A READ that
+reaches the ``bc`` register of its owning slice leaves that slice's ``rs_out`` 3
+cycles later, in every slice alike. Every response therefore reaches the tail of
+its row a fixed number of cycles after the request left the head, whichever
+slice answered. The collector receives the
 responses in order and never sees two in one cycle.
 
 The core reset travels along each row as well, one register per slice. Each
@@ -191,9 +206,11 @@ Lane ``k`` takes slot ``k`` of the word. It adds the scan phase, folds the phase
 into a quadrant, reads cosine and sine from the quarter-wave table, multiplies
 both by the pixel and rounds each product to 14 bits. The result enters the
 lane's queue at the crossbar. In every cycle each bank grants at most one queue
-head, the lowest-numbered lane first. The walker issues a word only while every
-lane queue can hold all that is in flight towards it, so lanes never stall.
-Stall cycles are taken, and counted, at the walker.
+head, the lowest-numbered lane first. Each lane queue holds 10 entries, and the
+walker keeps one credit for every entry. It issues a word only while every lane
+that the word feeds holds a credit, so lanes never stall. A pop is registered
+once before its credit returns to the walker. Stall cycles are taken at the
+walker.
 
 Each bank is one ``fakeregfile_64x64`` updated read-modify-write. The read port
 samples the address, the read data is registered, and in the next cycle the
@@ -226,28 +243,32 @@ sum from a forwarding register instead of the macro.
    * - E9
      - add and forwarding select done, bank write
 
-Without conflicts a kernel read reaches the accumulator write in 8 cycles, or 9
-with a two-cycle phase sum. The host's entry packer assumes at most 11, so the
-testbench asserts that bound on every update that met no conflict. The spare
-cycles are for the phase multiply or a register behind the macro outputs, should
-timing need them.
+In the RTL the phase sum takes two cycles. An entry enters its lane queue 6
+cycles after the kernel macro sampled its word, is granted in the next cycle if
+its bank is free, and is written 2 cycles after the grant. Without conflicts a
+kernel read therefore reaches the accumulator write in 9 cycles. The host's
+entry packer assumes at most 11, and the assertion ``a_kernel_to_bank`` in
+``ssb_slice`` checks the 9 cycles, and the bound, on every update that was
+granted in its first cycle at the queue head.
 
 Frames follow each other without a drain. Each entry carries its frame's parity
-to select the ``X`` and ``Y`` of its own frame buffer. A slice returns a frame's
-credit once the last update of that frame has been written to its banks, that is
-once the walker has passed pixel 143 (or word 2,559) and nothing of that frame
-is left in a lane, queue or bank pipeline. A frame without any entry in the
-slice returns its credit as soon as the walker passes it.
+to select the ``X`` and ``Y`` of its own frame buffer. The walker ends a frame
+after its last non-empty pixel or at word 2,559, whichever comes first, and at
+once for a frame with no entry in the slice. The slice returns the frame's
+credit when the walker has ended it and the busy flags of that parity, taken one
+cycle later, show nothing of the frame left in the kernel memory, a lane, a
+queue or a bank pipeline. The pulse leaves on ``cr_out`` at the next edge. At
+that point the last update of the frame has been written to the banks.
 
 Lanes
 ~~~~~
 
 The lane count is the parameter ``LANES``. Four are planned and five are
-accepted. It is set after the first synthesis to bring the slice nearest its
-24,000-cell estimate, and the function is never cut or padded to reach it. With
-five lanes the walker reads two consecutive words a cycle, which always lie in
-two different macros, and a realignment buffer deals five entries a cycle to
-the lanes.
+accepted, and the one nearer the 24,000-cell plan is taken. Synthesis gave
+28,223 cells at four lanes (commit 4e9e314) and 33,111 at five (the walker and
+queues before that commit), so ``LANES`` stays at 4. With five lanes the walker
+reads two consecutive words a cycle, which always lie in two different macros,
+and a realignment buffer deals five entries a cycle to the lanes.
 
 Throughput
 ----------
@@ -281,23 +302,36 @@ lowers the conflict stalls. It cannot scale the frame time down by 4/5.
    * - detector peak
      - 3,533
      - 300,000
+   * - workload run (``+test=workload``, commit 6afaa80)
+     - 2,949
+     - 359,000
 
 At the limit of 3,200 cycles the stalls take at most 640 cycles, 20% of the
 frame, and the engine still runs 10% above the detector's peak of 300,000
-frames/s. The input link is far from the limit. A FRAME packet is 30 words, or
-120 ns at 250 MHz, so the detector's peak takes 3.6% of the link.
+frames/s. The workload run gives 2,949 cycles, 1.06 GHz / 2,949 = 359,000
+frames/s, which is 20% above the peak. The input link is far from the limit. A
+FRAME packet is 30 words, or 120 ns at 250 MHz, so the detector's peak takes
+3.6% of the link.
 
-The testbench's workload run fills every slice's kernel memory with lists from
-the model's entry packer and reports ``frame_cycles`` (the longest frame period
-of the slowest slice, from a frame's first issued word to the next frame's first
-issued word) and ``stall_pct`` (conflict stall cycles as a share of those cycles,
-in percent). The targets hold them to at most 3,200 and under 20.
+The testbench's workload run fills every slice's kernel memory (2,560 words in
+the fullest slice) with lists from the model's entry packer and sends frames
+faster than the engine takes them. It reports ``frame_cycles``, the longest
+interval between two accepted FRAME headers while ``in_ready`` held the link back,
+in core cycles, so the slowest slice sets it. ``stall_pct`` is the share of those
+cycles in which the fullest slice issued no word, ``(frame_cycles - 2,560) /
+frame_cycles`` in percent. Every cycle without an issue counts as a stall, not
+only a bank conflict. The targets hold them to at most 3,200 and under 20. The
+run at commit 6afaa80 gives ``frame_cycles`` 2,949 and ``stall_pct`` 13.19.
+
+In the RTL of commit 4e9e314 an input word reaches the ``bc`` bus 4 to 5 core
+cycles after the link edge that accepted it, depending on the phase of the two
+clocks. A READ reaches ``out_valid`` 9 cycles after it leaves the broadcaster.
 
 Readout sends 2,048 words at one per cycle while ``out_ready`` stays high, that is
-2,048 x 0.943 ns = 1.93 us, plus the latency from the broadcaster through a row
-to the output stage (about 20 cycles, an estimate). The collector's 32 credits
-cover the round trip of a request and its credit (also about 20 cycles, an
-estimate), so a stream that is never held back runs at full rate.
+2,048 x 0.943 ns = 1.93 us, plus those 9 cycles. A READ and the collector credit
+that it earns come back to the broadcaster 14 cycles after the READ left,
+counted from the registers on the way. That is well inside the 32 credits, so a
+stream that is never held back runs at full rate.
 
 Memories
 --------
@@ -332,8 +366,8 @@ Memories
 
 The kernel macro's model gives 218 ps from clock to output and 50 ps of setup
 and hold on its inputs (estimates, from the abstract model). The registers that
-drive macro pins are placed next to the macros, and room is left there for hold
-buffers, because every macro input needs about 50 ps of hold at every corner.
+drive macro pins must sit next to the macros, with room for hold buffers,
+because every macro input needs about 50 ps of hold at every corner.
 The frame buffers, list counts, per-buffer ``X`` and ``Y`` and the geometry
 registers are written through clock gates.
 
@@ -367,11 +401,14 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice is sized from its macros and its cell area at 46% starting
-utilization, counted as cells and macros over the core area.
+utilization, counted as cells, taps and macros over the core area. The plan
+estimated 24,000 cells at 0.15 um2 and a core of 295.5 x 85.05 um. The first
+synthesis (commit 4e9e314) gave 28,223 cells, 8,753 of them registers, and the
+outline was derived again from it.
 
-.. list-table:: Slice area (cell figures are estimates until the first synthesis)
+.. list-table:: Slice area (make place-slice, run slice-p3)
    :header-rows: 1
-   :widths: 40 30 14
+   :widths: 40 34 14
 
    * - item
      - arithmetic
@@ -382,78 +419,106 @@ utilization, counted as cells and macros over the core area.
    * - bank macros
      - 4 x 8.36 x 28
      - 936.3
-   * - standard cells (estimate)
-     - 24,000 x 0.15
-     - 3,600
-   * - core at 46%
-     - (7,022.4 + 936.3 + 3,600) / 0.46
-     - 25,128
+   * - cells and taps after the scan swap, at the floorplan
+     - 13,428 - 7,958.7
+     - 5,469
+   * - cells and taps at global placement
+     - 13,642 - 7,958.7
+     - 5,683
+   * - core
+     - 342.36 x 85.05
+     - 29,118
+   * - utilization at the floorplan
+     - (7,958.7 + 5,469) / 29,118
+     - 46.1%
+   * - utilization after global placement
+     - (7,958.7 + 5,683) / 29,118
+     - 46.9%
 
-The macros are never turned by 90 degrees, because this FinFET process allows
-only R0, R180, MX and MY. The ten kernel macros therefore stand upright in one
-row along the slice's north edge, 42 um tall, and set the slice height. With a
-1.08 um margin to the north edge, a 1 um halo below the macros and a logic band
-of about 41 um, the slice is 85.05 um (315 rows of 0.27 um) tall. The area then
-sets the length at 25,128 / 85.05 = 295.5 um, which the floorplan script rounds
-up to whole sites.
+The height comes first. The macros are never turned by 90 degrees, because this
+FinFET process allows only R0, R180, MX and MY. The ten kernel macros therefore
+stand upright in one row against the slice's north core edge, and with their
+42 um, a 2 um halo and a logic band of 41 um the core is 85.05 um (315 rows of
+0.27 um) tall. A 1.08 um margin on every side makes the die 344.52 x 87.21 um.
+At 46% the cells and taps of the floorplan need (7,958.7 + 5,469) / 0.46 / 85.05
+= 343.2 um of core width. The floorplan takes 342.36 um (6,340 sites), which
+puts it at 46.1%, and the buffers that global placement adds bring it to 46.9%.
 
-Note that registers dominate the cell area, and 0.15 um2 per cell is on the
-small side. The 7,200 flip-flops of the slice (estimate) take 2,624 um2 as
-``SDFHx1`` scan flip-flops, 73% of the 3,600 um2, which leaves 0.058 um2 for each
-of the other 16,800 cells. If the first synthesis gives 0.09 um2 for those
-(0.172 um2 per cell overall), the core grows to 26,294 um2. A slice of 322 rows
-(86.94 um) by 302.4 um then holds 46% and keeps the strip at 7:1, so the outline
-moves by a few microns and the floorplan does not change in kind.
+Note that registers dominate the cell area. The 8,753 registers become ``SDFHx``
+scan flip-flops at the end of the floorplan step, and cells and taps come to
+about 0.2 um2 a cell instead of the 0.15 um2 of the plan. That, with 18% more
+cells, is why the slice grew by 47 um over the plan's estimate.
 
 Inside the slice
 ~~~~~~~~~~~~~~~~
 
-The kernel macros form five face-to-face pairs (MY on the left, R0 on the
-right), so the pins of both macros of a pair face a shared pin channel that
-opens south into the logic band. Read data pins lie on the lower half of the
-macro edge, next to the band. A pair carries up to 278 pin wires (2 x 139). The
-vertical tracks of M3 and M5 give 48.6 tracks per um, and with half of them left
-for local wiring and straps a pin channel needs 278 / 24.3 = 11.4 um. We take
-12 um.
+The floorplan script finds the macros by their masters and places them on a
+0.432 um grid in x and a 0.048 um grid in y, so the M4 pins of every orientation
+land on tracks. Every macro has a 2 um halo and is fixed before placement.
 
-.. list-table:: Slice floorplan figures (estimates until the first floorplan)
+The kernel macros form five face-to-face pairs (MY on the west, R0 on the east),
+so the pins of both macros of a pair face a shared pin channel that opens south
+into the logic band. Read data pins lie on the lower half of the macro edge,
+next to the band. The pairs are spread evenly between the west end and the
+banks, and the pin channel takes what the pair pitch allows, at most 10 um.
+Soft blockages keep the placer out of each pin channel, so the pin wires and
+the registers at the channel mouths have room.
+
+The four ``fakeregfile_64x64`` banks stand in one row at the east end, level with
+the kernel row and against the north core edge, as two face-to-face pairs
+(MY, R0). Under them the logic band is 55 um tall, which leaves room for the
+crossbar and the bank pipelines. There are no fences, and the placer arranges
+the logic in the band, pulled by the edge pins and the macro pins.
+
+.. list-table:: Slice floorplan as built (x from the die's west edge)
    :header-rows: 1
-   :widths: 40 30 16
+   :widths: 40 34 16
 
    * - item
      - arithmetic
      - um
-   * - kernel pair width
-     - 2 x 16.72 + 12
-     - 45.44
+   * - kernel pair pitch
+     - (289.44 - 4.43 - 1.08 - 3.02) / 5
+     - 56.18
+   * - kernel pin channel
+     - 10 before snapping to the grid
+     - 9.63
+   * - kernel pairs back to back
+     - 56.16 - 2 x 16.72 - 9.63
+     - 13.09
    * - kernel row
-     - 5 x 45.44 + 4 x 2 (back-to-back halos)
-     - 235.2
-   * - east end, full height
-     - 295.5 - 1 - 235.2 - 1
-     - 58.3
-   * - bank pair width
-     - 2 x 8.36 + 12
-     - 28.72
-   * - logic band height
-     - 85.05 - 1.08 - 42 - 1
-     - 40.97
+     - first pair at 3.89, last macro ends at 271.60
+     - 267.71
+   * - kernel row to banks
+     - 289.44 - 271.60
+     - 17.84
+   * - bank pin channel
+     - 6.05 before snapping to the grid
+     - 6.33
+   * - bank pairs back to back
+     - 317.09 - 312.49
+     - 4.60
+   * - east end of the banks to the core edge
+     - 343.44 - 340.14
+     - 3.30
+   * - logic band height under the kernel row
+     - 44.11 - 2 - 1.08
+     - 41.03
 
-The logic band runs east-west under the kernel row. The frame buffers and the
-configuration decode sit at its west end, where the broadcast bus enters. The
-walker's read mux sits under the middle of the kernel row and the lanes run east
-along the band. The east end, free of kernel macros, holds the four banks as two
-face-to-face pairs, one pair in the band and one level with the kernel row, with
-the crossbar between them and the result and credit registers along the east
-edge. Macro halos and soft blockages keep the mouths of the pin channels open.
-Placement density is held lower around the bank arbiters and the rounders (see
-Late changes).
+A pair of kernel macros carries up to 278 pin wires (2 x 139). The vertical
+tracks of M3 and M5 give 48.6 tracks per um, so the 9.63 um channel holds 468
+tracks and the pin wires take 59% of them. The plan asked for 11.4 um, with half
+of the tracks left for local wiring. The global router's estimate at slice-p3
+ends with 8 gcell edges over the adjusted capacity and none above 100%, the
+tightest spot lying in the band under the middle kernel pair. Routing has not
+been run, so the channel width is not proven yet.
 
-The chain buses enter and leave within the band's height. Every bus has its
-input pins on one edge at exactly the height of its output pins on the other, so
-the wires between neighbouring slices run straight across the channel.
-``core_clk``, ``scan_en`` and ``slice_id`` have their pins on the slice's south edge.
-Slices route on M1 to M6.
+The chain buses enter and leave in the lower half of the slice, beside the logic
+band. Every bus bit has its input pin on one edge at exactly the height of its
+output pin on the other (M4, 0.192 um pitch), so the wires between neighbouring
+slices run straight across the channel. ``core_clk``, ``scan_en`` and ``slice_id``
+have their pins in the middle of the slice's south edge on M5. Slices route on
+M2 to M6.
 
 Strip
 ~~~~~
@@ -462,67 +527,80 @@ The north row is placed as drawn and the south row is mirrored about the x axis
 (MX), so the logic band and the south-edge pins of every slice face the central
 channel. The mirrored kernel macros become MX and R180, which are still legal.
 
-.. list-table:: Strip (from the estimated slice outline)
+.. list-table:: Strip (make place-top, run top-p3)
    :header-rows: 1
-   :widths: 40 34 14
+   :widths: 36 44 14
 
    * - item
      - arithmetic
      - um
-   * - height
-     - 2 x 85.05 + 10 (central channel)
-     - 180.1
+   * - margin, west column and gap
+     - 1.08 + 10.8 + 2.16, snapped up to the 0.432 um grid
+     - 14.256
    * - slices of one row
-     - 4 x 295.5 + 3 x 10 (channels)
-     - 1,212
-   * - end columns
-     - 2 x 24
-     - 48
+     - 4 x 344.52 + 3 x 4.104 (channels)
+     - 1,390.392
+   * - gap, east column and margin
+     - 2.16 + 12.96 + 1.08
+     - 16.2
    * - length
-     - 1,212 + 48
-     - 1,260
+     - 14.256 + 1,390.392 + 16.2
+     - 1,420.848
+   * - height
+     - 7.56 + 2 x 87.21 + 10.776 (central channel), and 0.024 of grid snapping
+     - 200.340
    * - aspect
-     - 1,260 / 180.1
-     - 7.0
+     - 1,420.848 / 200.340
+     - 7.09
 
-Every channel between slices is 10 um, which leaves 2 um against the limit of
-12 um. Each end column gives 24 x 180.1 = 4,322 um2 to about 5,000 cells of the
-top (estimate, 750 um2 at 0.15 um2), so the columns are set by the aspect and not
-by their logic. When the first synthesis changes the slice, we change the slice
-length and keep the strip near 7:1 through the end columns.
+The channels between the slices of a row are 4.104 um, the 4 um minimum snapped
+to the grid. The rows stand against the north and south core edges, and the
+central channel between them is 10.776 um. It is kept for the ``core_clk`` trunk
+and the ``scan_en`` tree, which are not built yet, and it holds the two relay
+registers of the core reset, fenced into a 40 um region in the middle of the
+strip. Soft blockages close the rest of the central channel to the placer, so
+the top's own logic settles in the end columns, 11.18 um wide in the west and
+13.12 um in the east (from the core edge to the slices' halos). The top's cells
+and taps take about 1,960 um2 at top-p3 against 4,500 um2 of end columns, so the
+columns are set by the aspect and not by their logic.
+
+The 870 nets that hop between slices run straight from pin to pin across a
+4.1 um channel that has no rows, and placement leaves them unbuffered (run
+top-p1 shows why).
 
 .. list-table:: Margins
    :header-rows: 1
-   :widths: 40 16 16 16
+   :widths: 34 18 18 24
 
    * - quantity
-     - plan
-     - limit
+     - as built
+     - target
      - margin
-   * - slice utilization
-     - 46.0%
+   * - slice utilization at the floorplan
+     - 46.1%
      - 46% start
-     - none (it is the start)
-   * - channel between slices
-     - 10 um
+     - 0.1 point over
+   * - channel between slices of a row
+     - 4.104 um
      - 12 um
-     - 2 um
+     - 7.9 um
+   * - central channel
+     - 10.776 um
+     - 12 um
+     - 1.2 um
    * - strip aspect
-     - 7.0
+     - 7.09
      - about 7:1
-     - within 0.1%
+     - 1.3%
    * - kernel pin channel
-     - 12 um
-     - 11.4 um needed
-     - 0.6 um (estimate)
-   * - east end width
-     - 58.3 um
-     - 28.72 um pair
-     - 29.6 um for crossbar and registers
+     - 9.63 um
+     - 11.4 um (plan estimate)
+     - 1.8 um short, routing not run
 
-The floorplan check that runs with every landing holds the placed design to
-these targets: utilization, keep-outs, pin sides, macro orientation, scan chains
-and routing layers.
+The floorplan check that runs with every landing (``make check-floorplan`` and
+``make check-floorplan-top``) holds the floorplan and the placed design to these
+targets: utilization, keep-outs, pin sides, macro and slice orientation,
+channels, scan chains and routing layers.
 
 Clocks
 ------
@@ -537,12 +615,12 @@ Clocks
      - shift
      - reaches
    * - ``core_clk``
-     - east edge
+     - east edge, middle
      - 1.06 GHz (943 ps)
      - 100 MHz
      - both end columns and all slices, along the central channel
    * - ``link_clk``
-     - west edge
+     - west edge, middle
      - 250 MHz (4 ns)
      - 100 MHz
      - the link side of the west column
@@ -552,11 +630,13 @@ uncertainty 8 ps in both modes. Timing is closed at SS, 0.63 V, 100 C, and hold
 is checked at FF as well. No clock is divided or generated inside the block.
 
 ``core_clk`` enters on the east edge because the tightest ports, the result
-stream, are there. The output stage sits at the east end next to its pins, and
-the clock trunk runs west from the pin along the central channel to the clock pin
-of every slice and to the west column. Port budgets count from the mean arrival
-of the clock at the port registers, so the insertion delay of the trunk is not
-charged to them, but the skew among the port registers is.
+stream, are there. Its pin, like ``link_clk`` and ``scan_en`` on the west edge,
+sits in the middle of the edge at the height of the central channel. The output
+stage sits at the east end next to its pins, and the clock trunk is to run west
+from the pin along the central channel to the clock pin of every slice and to
+the west column. The clock trees are not built yet. Port budgets count from the
+mean arrival of the clock at the port registers, so the insertion delay of the
+trunk is not charged to them, but the skew among the port registers is.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -587,8 +667,8 @@ why that stage has two entries. The pin fans out to about 130 flip-flops through
 a short buffer tree and one mux level, and nothing else may lie on that path.
 
 Every bus between slices crosses one slice per cycle. It leaves one slice from a
-register and enters the register of the next slice in the same cycle, and about
-300 um of wire (the length of a slice) lies on one side of the hop or the other,
+register and enters the register of the next slice in the same cycle, and up to
+344 um of wire (the length of a slice) lies on one side of the hop or the other,
 depending on whether the register is placed near the input edge or the output
 edge. We therefore split the hop evenly rather than tie the placer to one edge.
 
@@ -608,35 +688,38 @@ edge. We therefore split the hop evenly rather than tie the placer to one edge.
    * - input pin to register, in the receiving slice
      - 943 - 28 - 472 (input delay)
      - 443
-   * - 10 um channel between the pins
+   * - 4.104 um channel between the pins
      - 915 - 444 - 443
      - 28
 
 Every slice input therefore carries an input delay of 472 ps and every slice
-output an output delay of 471 ps, whichever edge it is on. The side that holds
-the 300 um of wire needs about 320 ps at SS for the register's clock-to-output,
-the repeated wire and setup (estimate), which leaves about 120 ps of its 443 ps.
-The skew between the clock pins of neighbouring slices is not in these budgets.
-The flat timing of the whole block, which our own script runs across both
-levels, checks every hop with the real clock arrivals. Minimum external delays
-are zero.
+output an output delay of 471 ps, whichever edge it is on. The one exception is
+``slice_id``, which is tied at the top and never switches, so it gets 94 ps, a
+tenth of the period. The side that holds the wire needs about 320 ps at SS for
+the register's clock-to-output, the repeated wire and setup (estimate), which
+leaves about 120 ps of its 443 ps. The skew between the clock pins of
+neighbouring slices is not in these budgets. The flat timing of the whole block
+across both levels, one of our own scripts, is to check every hop with the real
+clock arrivals once the clock trees exist. It is not written yet. Minimum
+external delays are zero.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-Every exception carries its reason in the constraints. There are three kinds and
+Every exception carries its reason in the constraints. There are two kinds and
 no multicycle path.
 
 * Paths between ``core_clk`` and ``link_clk`` exist only inside the FIFO and its
-  flush handshake. They get ``set_max_delay -ignore_clock_latency`` of 0.943 ns
-  and no hold check. The Gray-coded pointer bits must arrive within one
-  receiving cycle of each other, and a FIFO word is read at least two core
-  cycles after the synchronized pointer shows it, so the bound covers both.
-* The reset pins are asynchronous. Besides the input delay that every port
-  carries, their paths into the first synchronizer flop get the same 0.943 ns
-  bound and no hold check, because the synchronizer resolves their timing.
+  flush handshake. In both directions and both modes they get
+  ``set_max_delay -ignore_clock_latency`` of 0.943 ns and no hold check. The
+  Gray-coded pointer bits must arrive within one receiving cycle of each other,
+  and a FIFO word is read at least two core cycles after the synchronized pointer
+  shows it, so the bound covers both.
 * ``scan_en`` is a constant in each mode (case analysis, 0 in ``func`` and 1 in
   ``shift``).
+
+The reset pins carry the input delay of their clock like any other port and are
+timed into the first flop of their synchronizer without an exception.
 
 Resets
 ------
@@ -649,36 +732,46 @@ synchronized reset of the logic behind it, so no port accepts or offers a
 transfer while that logic is held. The effect of each reset at the ports, and
 the minimum lengths, are in the interface specification.
 
-The core reset is synchronized in the east column. It travels to the heads of
-both rows and then down each row, one register per slice, so slice 3 leaves
-reset three cycles after slice 0. The top's own core logic is held for 8 more
-cycles than the row needs, so every slice is out of reset before the top sends
-its first beat.
+The core reset is synchronized in the east column. It crosses the strip to the
+heads of both rows through two relay registers and then runs down each row, one
+register per slice. Slices 0 and 4 leave reset 3 cycles after the synchronizer
+lets go, and slices 3 and 7 leave it 6 cycles after. The west column, which
+sends to the rows, leaves reset 8 cycles after the last slice, and the east
+column, which only receives, 2 cycles before the west column. Every slice is
+therefore out of reset before the top sends its first beat.
 
 FIFO pointers
 ~~~~~~~~~~~~~
 
-No FIFO pointer is ever cleared, because clearing a pointer while the other side
-runs makes the FIFO replay stale words. The write pointer is never reset and
-starts at any value. A link reset empties the FIFO by a request and acknowledge
-between the sides instead.
+Clearing a FIFO pointer while the other side reads it makes the FIFO replay
+stale words, so no reset clears a pointer outright. A link reset empties the
+FIFO by a request and acknowledge between the sides instead, and the write
+pointer returns to zero only at a point in that handshake where no read can see
+the jump.
 
-#. While its synchronized reset is active, the link side raises ``flush_req``. It
-   holds the request until it has seen the core side's acknowledge high after
-   its reset has ended. ``in_ready`` is low while the link reset, ``flush_req`` or
-   the synchronized acknowledge is high.
+#. While its synchronized reset is active, the link side raises
+   ``flush_request``. It holds the request until it has seen the core side's
+   acknowledge high after its reset has ended. ``in_ready`` is low while the link
+   reset, ``flush_request`` or the synchronized acknowledge is high.
 #. The core side acknowledges with its synchronized copy of the request. While it
    sees the request it copies the synchronized write pointer into the read
    pointer, which discards everything in the FIFO, and it tells the parser to
    drop a partial packet.
+#. While the link reset is still active and the link side sees the acknowledge
+   high, the write pointer returns to zero. The core side is copying the pointer
+   then, not reading, so the zero reaches the read pointer by the copy and no
+   read sees the jump.
 #. The request falls, then the acknowledge, and ``in_ready`` rises once the link
    side sees the acknowledge low.
 
-The write pointer last moves at least one link cycle before the request rises,
-so the pointer that the core side copies has settled. The acknowledge is the
+Apart from that return to zero, the write pointer last moves at least one link
+cycle before the request rises, so the pointer that the core side copies has
+settled. The acknowledge is the
 core side's synchronized copy of the request itself, with no other state, so the
-flush runs whether the core is in reset or not. A core reset alone never touches
-either pointer, and the FIFO keeps what it holds and goes on accepting words
+flush runs whether the core is in reset or not. Because the power-up reset runs
+the flush with the link reset held, both pointers are known after it, even in a
+four-state simulation. No other reset touches a pointer. A core reset alone
+never touches the FIFO, which keeps what it holds and goes on accepting words
 until it is full.
 
 Scan and clock gating
@@ -689,7 +782,7 @@ clock domain and run west to east, so every scan input is on the west edge and
 every scan output on the east edge. The flow replaces and stitches the
 flip-flops. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 
-.. list-table:: Scan chains (lengths are estimates)
+.. list-table:: Scan chains (stitched at global placement, runs slice-p3 and top-p3)
    :header-rows: 1
    :widths: 10 14 46 16
 
@@ -700,30 +793,34 @@ flip-flops. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
    * - 0, 1
      - ``core_clk``
      - slices 0 to 3 (north row), half of each slice
-     - 14,400 each
+     - 17,504 and 17,508
    * - 2, 3
      - ``core_clk``
      - slices 4 to 7 (south row), half of each slice
-     - 14,400 each
+     - 17,504 and 17,508
    * - 4
      - ``core_clk``
-     - the top's core flip-flops, west column then east column
-     - 2,500
+     - the top's core flip-flops
+     - 2,589
    * - 5
      - ``link_clk``
-     - the top's link flip-flops in the west column
-     - 1,100
+     - the top's link flip-flops
+     - 1,082
 
-A full load of the longest chains takes about 14,400 shift cycles, 144 us at
-100 MHz. The stitching orders each slice's flip-flops by location, from the west
-edge to the east edge, and ends every chain at a flip-flop near its output pin.
-Macros are not in the chains, so kernel memory, list counts and accumulators
-must be loaded again after a scan test.
+Each slice holds 4,376 flip-flops of its first chain and 4,377 of its second.
+A full load of the longest chains takes 17,508 shift cycles, 175 us at 100 MHz.
+In a slice the stitching splits the flip-flops at their median height, the
+south half to the first chain and the north half to the second, and runs each
+chain through 10 um columns in a serpentine from the west edge to the east
+edge. The top's chains run the same way through its own flip-flops, and each
+synchronizer's first stage is followed directly by its second. Macros are not
+in the chains, so kernel memory, list counts and accumulators must be loaded
+again after a scan test.
 
-Clock gates are ``ICGx*`` cells behind ``ssb_clock_gate``. Their test enable is
-``scan_en``, so every gated register shifts in ``shift`` mode. The frame buffers,
-list counts, per-buffer ``X`` and ``Y`` and the geometry registers are gated, and
-the RTL may gate other wide registers that are written rarely.
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``ssb_clock_gate``. Their test
+enable is ``scan_en``, so every gated register shifts in ``shift`` mode. The frame
+buffers, list counts, per-buffer ``X`` and ``Y``, the geometry registers and the
+words of the input FIFO and the collector are gated.
 
 Power
 -----
@@ -740,12 +837,16 @@ The slice grid has M1 and M2 followpin rails and M5 and M6 straps, and its suppl
 pins are the M6 straps. The kernel macros' supply pins run on M4 across the
 macro, and the M5 straps cross them. The top adds M7 straps over the slices and
 an M8 and M9 mesh. The top's sign-off feeds the supply at bump positions on a
-50 um pitch, not over whole straps. M8 and M9 carry power only.
+50 um pitch, not over whole straps. The VSS array is shifted by half a pitch in
+x and y against the VDD array, and every bump lands on a crossing of an M8 and an
+M9 strap of its own net, which gives 112 VDD and 84 VSS bumps (run top-p3). M8
+and M9 carry power only. No IR-drop analysis has been run yet.
 
 At most 28% of the cells may be SLVT, and LVT is open. We hold each level to the
-cap on its own, which holds the whole block to it as well. At the estimated
-sizes that allows 6,720 SLVT cells per slice and 2,800 in the top. The share is
-counted over placed standard cells other than fill and tap cells.
+cap on its own, which holds the whole block to it as well. At the synthesized
+sizes that allows 7,902 SLVT cells per slice and 1,900 in the top. The share is
+counted over placed standard cells other than fill and tap cells. The slice
+stands at 8.2% after global placement (slice-p3).
 
 Late changes
 ------------
@@ -779,6 +880,9 @@ cell must serve the function.
 * ECO 1 needs a small wait state per lane (a few flip-flops) and a new grant
   function per bank. It is expected to stay near 150 cells (estimate).
 * Placement density next to the arbiters and the rounders is held lower from the
-  first floorplan, so that new cells legalize close by and few cells move.
-* The clock tree keeps spare fanout at the leaves near those modules, and the
-  scan stitching script can put new flip-flops into the existing chains.
+  first placement, so that new cells legalize close by and few cells move. Each
+  of their cells is placed with 4 sites of padding on either side (303 cells at
+  slice-p3).
+* The clock tree is to keep spare fanout at the leaves near those modules, and
+  the scan stitching is to put new flip-flops into the existing chains. Neither
+  exists for the ECOs yet, and no ECO has been run.

@@ -686,7 +686,7 @@ module ssb_tb;
     link_release_pending = 1'b1;
   endtask
 
-  // Both resets from power-up for the minimum of 16 ns with both clocks
+  // Both resets from power-up for the minimum of 32 ns with both clocks
   // running. The first word is offered from inside the reset, so it goes in
   // on the first edge that in_ready allows.
   // The design's own assertions are held off until the power-up reset has
@@ -697,7 +697,7 @@ module ssb_tb;
     link_rst_n = 1'b0;
     wait (link_low_edges >= RESET_SYNC_EDGES);
     tx_limit = tx_count;
-    wait_until(clear_of_edges(16.0));
+    wait_until(clear_of_edges(32.0));
     $asserton;
     link_rst_n = 1'b1;
     core_rst_n = 1'b1;
