@@ -80,7 +80,8 @@
  "model": "model/ssb_model.py",
  "macros": [
   "fakeram_256x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "ssb_slice"
  ],
  "platform": "asap7",
  "flow": {
