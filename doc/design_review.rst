@@ -92,7 +92,8 @@ results.
        kernel words.
      - serious
      - The rows are folded across the slices (``s = qy[3] ? ~qy[2:0] : qy[2:0]``).
-     - ``+test=workload``
+     - run record "Slice map against kernel memory" (five slices over 2,560
+       words under the old map, none under the new one), ``+test=workload``
    * - C2
      - A short overlap of the two resets clears only one FIFO pointer, and the FIFO
        replays old packets.
@@ -134,6 +135,6 @@ results.
        acknowledge, the write pointer returns to zero. The core side copies the
        pointer then rather than reading, so both pointers are known after the
        power-up reset. No other reset touches a pointer.
-     - the testbench's check that ``in_ready`` is never unknown after a reset,
-       in four-state runs of the simulator, and ``+test=both_resets`` (seeds 1
-       to 3)
+     - ``make four-state`` (the reset runs in four-state simulation; without
+       the change ``+test=core_reset`` fails with ``in_ready`` unknown after
+       reset), ``make random-start``, ``+test=both_resets`` (seeds 1 to 3)
