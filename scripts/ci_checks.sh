@@ -25,6 +25,7 @@ step() {
 # Function: bench on both levels, mutants on the top
 step top_function signoff run signoff/ssb_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 step slice_function signoff run signoff/ssb_slice.toml --only lock,design,bench --out "$out/slice_function"
+step four_state make four-state random-start
 
 # Slice: synthesis, equivalence with the RTL, layout through global placement
 step slice_synthesis make synth-slice
