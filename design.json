@@ -73,7 +73,8 @@
    "+test=both_resets +seed=2",
    "+test=both_resets +seed=3",
    "+test=conflicts",
-   "+test=packets"
+   "+test=packets",
+   "+test=pace"
   ]
  },
  "spec": "doc/specification.rst",

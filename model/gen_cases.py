@@ -309,6 +309,107 @@ def case_packets(report):
     return stream, None
 
 
+def bank_per_slot_lists(rng, words_per_pixel):
+    """Every pixel fills whole words, and slot k always holds a frequency of bank k."""
+    lists = [[] for _ in range(PIXELS)]
+    for p in range(PIXELS):
+        for _ in range(words_per_pixel):
+            lists[p] += [(int(4 * rng.integers(0, 64) + k), int(rng.integers(0, 256))) for k in range(SLOTS)]
+    return lists
+
+
+def queue_hold_lists(rng, held, stream_words, tail_words):
+    """Lane 2 waits behind lanes 0 and 1 on bank 0, and drains before the next frame.
+
+    The first `held` words put lanes 0 to 2 on bank 0, the next `stream_words`
+    keep lanes 0 and 1 on bank 0 so that lane 2 cannot pop, and the last
+    `tail_words` move lanes 0 and 1 to banks 1 and 2 so that lane 2 empties
+    before the next frame reaches the queues.
+    """
+    def on_bank(bank):
+        return (int(4 * rng.integers(0, 64) + bank), int(rng.integers(0, 256)))
+
+    shapes = [(0, 0, 0)] * held + [(0, 0)] * stream_words + [(1, 2)] * tail_words
+    lists = [[] for _ in range(PIXELS)]
+    for p, banks in enumerate(shapes):
+        lists[p] = [on_bank(bank) for bank in banks]
+    return lists
+
+
+def case_pace(report):
+    rng = np.random.default_rng(808)
+    stream = Stream()
+
+    # slice 2 sets the pace, and its lane 2 holds five entries of each frame
+    # while the frame before it is credited
+    held_counts, held_words = lists_to_kernel(queue_hold_lists(rng, 5, 80, 24))
+    for s in range(SLICES):
+        if s == 2:
+            counts, words = held_counts, held_words
+        else:
+            counts, words = lists_to_kernel(bank_per_slot_lists(rng, 1))
+        load_slice(stream, rng, s, counts, words)
+    stream.geometry(3, 3, int(rng.integers(0, 65536)), int(rng.integers(0, 65536)))
+    stream.clear()
+    for _ in range(8):
+        stream.frame(random_frame(rng), spare=spare_bits(rng))
+    stream.readout()
+
+    # Each frame pushes five entries into lane 2, so frames of one parity
+    # always take the same half of its ten queue slots. A frame without
+    # entries in slice 2 swaps the halves.
+    stream.lists(2, [0] * PIXELS)
+    stream.frame(random_frame(rng), spare=spare_bits(rng))
+    stream.lists(2, held_counts)
+    for _ in range(8):
+        stream.frame(random_frame(rng), spare=spare_bits(rng))
+    stream.readout()
+
+    # slices 6 and 7 set the pace with 288 words and no bank conflict anywhere
+    stream.lists(2, [0] * PIXELS)
+    for s in (6, 7):
+        counts, words = lists_to_kernel(bank_per_slot_lists(rng, 2))
+        load_slice(stream, rng, s, counts, words)
+    for _ in range(8):
+        stream.frame(random_frame(rng), spare=spare_bits(rng))
+    stream.readout()
+    report.append("slice 2 paces the first two trains, slices 6 and 7 the third")
+    return stream, None
+
+
+def frame_trains(stream):
+    """Meta lines 'train FIRST FRAMES WORDS' for every run of back-to-back FRAMEs.
+
+    WORDS is the largest word count of any slice when no issued word of any
+    slice has a slot off its own bank (slot k on bank k), so no conflict stall
+    can occur and a frame takes exactly that many issue cycles. It is 0 when a
+    conflict is possible.
+    """
+    engine = Engine()
+    lines = []
+    frame_index = 0
+    previous_frame = False
+    train = None
+    for index, (_, kind, first, length) in enumerate(stream.packets):
+        if kind == FRAME and not previous_frame:
+            conflict_free = True
+            words = 0
+            for s in range(SLICES):
+                issued = walk(engine.kernel[s], engine.counts[s])
+                words = max(words, len(issued))
+                for _, slots in issued:
+                    conflict_free = conflict_free and all(
+                        slot is None or (slot[1] >> 8) & 3 == k for k, slot in enumerate(slots))
+            train = [frame_index, 0, words if conflict_free else 0]
+            lines.append(train)
+        if kind == FRAME:
+            train[1] += 1
+            frame_index += 1
+        previous_frame = kind == FRAME
+        engine.push_all(stream.words[first:first + 1 + length])
+    return [f"train {first} {frames} {words}" for first, frames, words in lines]
+
+
 def small_stream():
     stream, _ = case_small([])
     return stream
@@ -328,6 +429,55 @@ def case_reset_tail(report):
     return stream, None
 
 
+LINK_CUT_LISTS_WORDS = 9
+
+
+def after_reset_tail():
+    """Engine as the link_reset run leaves it: small, a link reset, then reset_tail."""
+    engine = Engine()
+    engine.push_all(small_stream().words)
+    engine.link_reset()
+    engine.push_all(case_reset_tail([])[0].words)
+    return engine
+
+
+def case_link_cut(report):
+    """GEOMETRY and LISTS that a link reset cuts, then frames that continue the scan.
+
+    The bench sends the GEOMETRY header alone and the LISTS header with its
+    first LINK_CUT_LISTS_WORDS payload words, each followed by a link reset,
+    and then the rest of the stream. The new counts of slice 2 drop the last
+    entry of every list whose words stay the same, so the counts that were
+    written show in the results.
+    """
+    rng = np.random.default_rng(909)
+    counts = after_reset_tail().counts[2]
+    stream = Stream()
+    stream.geometry(5, 2, int(rng.integers(0, 65536)), int(rng.integers(0, 65536)))
+    stream.lists(2, [count - 1 if count > 0 and count % 4 != 1 else count for count in counts])
+    for _ in range(3):
+        stream.frame(random_frame(rng), spare=spare_bits(rng))
+    stream.readout()
+    report.append(f"GEOMETRY cut after its header, LISTS after {LINK_CUT_LISTS_WORDS} payload words")
+    return stream, None
+
+
+def run_link_cut(stream, rounding):
+    engine = after_reset_tail()
+    engine.rounding = rounding
+    engine.results = []
+    engine.care = []
+    frames_before = engine.frames_accumulated
+    (_, _, geometry, _), (_, _, lists, length) = stream.packets[:2]
+    engine.push(stream.words[geometry])
+    engine.link_reset()
+    engine.push_all(stream.words[lists:lists + 1 + LINK_CUT_LISTS_WORDS])
+    engine.link_reset()
+    engine.push_all(stream.words[lists + 1 + length:])
+    engine.frames_in_case = engine.frames_accumulated - frames_before
+    return engine
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -336,6 +486,8 @@ CASES = {
     "conflicts": case_conflicts,
     "packets": case_packets,
     "reset_tail": case_reset_tail,
+    "pace": case_pace,
+    "link_cut": case_link_cut,
 }
 
 
@@ -356,7 +508,7 @@ def kernel_words_max(engine):
     return max(len(walk(engine.kernel[s], engine.counts[s])) for s in range(SLICES))
 
 
-def write_case(directory, stream, engine, even, uncared):
+def write_case(directory, stream, engine, even, uncared, extra=()):
     directory.mkdir(parents=True, exist_ok=True)
     care = engine.care
     for f, bit in enumerate(care):
@@ -373,6 +525,7 @@ def write_case(directory, stream, engine, even, uncared):
             f"results {len(engine.results)}",
             f"frames {engine.frames_in_case}",
             f"kernel_words_max {kernel_words_max(engine)}"]
+    meta += list(extra)
     meta += [f"packet {index} {kind} {first} {length}" for index, kind, first, length in stream.packets]
     hex_file("meta.txt", meta)
 
@@ -392,12 +545,21 @@ def main():
         if name == "reset_tail":
             prefix = small_stream()
             reset = Engine.core_reset
-        engine = run(stream, "half_up", prefix, reset)
-        even = run(stream, "half_even", prefix, reset)
+        if name == "link_cut":
+            engine = run_link_cut(stream, "half_up")
+            even = run_link_cut(stream, "half_even")
+        else:
+            engine = run(stream, "half_up", prefix, reset)
+            even = run(stream, "half_even", prefix, reset)
         if name == "reset_tail":
             for other in (Engine.link_reset, lambda e: (e.core_reset(), e.link_reset())):
                 assert run(stream, "half_up", prefix, other).results == engine.results
-        write_case(Path(options.out) / name, stream, engine, even, uncared)
+        extra = ()
+        if name == "pace":
+            extra = frame_trains(stream)
+        elif name == "link_cut":
+            extra = [f"lists_cut_words {LINK_CUT_LISTS_WORDS}"]
+        write_case(Path(options.out) / name, stream, engine, even, uncared, extra)
         if name == "workload":
             workload_report(engine, report)
         differ = sum(a != b for a, b in zip(engine.results, even.results))

@@ -21,6 +21,7 @@ module ssb_tb;
 
   localparam logic [3:0] TYPE_KERNEL = 4'd1;
   localparam logic [3:0] TYPE_LISTS = 4'd2;
+  localparam logic [3:0] TYPE_GEOMETRY = 4'd3;
   localparam logic [3:0] TYPE_CLEAR = 4'd4;
   localparam logic [3:0] TYPE_FRAME = 4'd5;
   localparam logic [3:0] TYPE_READOUT = 4'd6;
@@ -392,6 +393,39 @@ module ssb_tb;
              name, words, packets_listed, results, span.frames, span.kernel_words_max);
   endtask
 
+  // A number that meta.txt of a case gives under a key of its own
+  task automatic meta_number(input string name, input string key, output int value);
+    string line;
+    string found;
+    int file;
+    int status;
+    int number;
+    bit seen;
+    seen = 1'b0;
+    value = -1;
+    file = $fopen({"tests/cases/", name, "/meta.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open tests/cases/%s/meta.txt", name));
+      end_run();
+    end
+    while (!$feof(file)) begin
+      line = "";
+      status = $fgets(line, file);
+      if (status == 0) begin
+        break;
+      end
+      if ($sscanf(line, "%s %d", found, number) == 2 && found == key) begin
+        value = number;
+        seen = 1'b1;
+      end
+    end
+    $fclose(file);
+    if (!seen) begin
+      fail($sformatf("tests/cases/%s/meta.txt has no %s", name, key));
+      end_run();
+    end
+  endtask
+
   // Reset and input port
   // Consecutive link edges that sampled the raw link reset low
   int link_low_edges = 0;
@@ -519,6 +553,7 @@ module ssb_tb;
   int ready_mode = 0;
   int ready_pattern = 0;
   int ready_left = 0;
+  bit ready_hold = 1'b0;
   logic held_valid = 1'b0;
   logic [63:0] held_data = 64'd0;
   int out_in_link_reset = 0;
@@ -582,7 +617,9 @@ module ssb_tb;
     end
 
     // out_ready for the next edge
-    if (ready_mode == 0) begin
+    if (ready_hold) begin
+      out_ready <= 1'b0;
+    end else if (ready_mode == 0) begin
       out_ready <= 1'b1;
     end else begin
       if (ready_left == 0) begin
@@ -736,34 +773,21 @@ module ssb_tb;
     wait_results(sent.rx_end);
   endtask
 
-  task automatic run_workload();
-    case_span_t source;
-    case_span_t sent;
-    real longest;
+  // Steady-state frame period
+  // An interval between FRAME headers counts when the interval before it
+  // also ran from a FRAME header, and in_ready held the link back in both.
+  // The FIFO then refills only as the broadcaster takes a frame on a
+  // returned credit, so both headers went in a fixed time after a frame
+  // left the slices.
+  task automatic steady_intervals(output int intervals, output real longest, output real shortest);
     real interval;
-    int intervals;
-    int frame_cycles;
-    real stall_pct;
     bit steady;
     string steady_note [2];
-
     steady_note[0] = "";
     steady_note[1] = " (steady state)";
-    load_case("workload", source);
-    start_sending();
-    append_case(source, sent);
-    power_up();
-    wait_sent(sent.tx_end);
-    wait_results(sent.rx_end);
-
-    // Steady-state frame period
-    // An interval between FRAME headers counts when the interval before it
-    // also ran from a FRAME header, and in_ready held the link back in both.
-    // The FIFO then refills only as the broadcaster takes a frame on a
-    // returned credit, so both headers went in a fixed time after a frame
-    // left the slices.
-    longest = 0.0;
     intervals = 0;
+    longest = 0.0;
+    shortest = 0.0;
     for (int i = 1; i < frames_accepted; i++) begin
       interval = frame_time[i] - frame_time[i - 1];
       steady = i >= 2 && frame_waited[i] && frame_waited[i - 1] &&
@@ -771,19 +795,45 @@ module ssb_tb;
       $display("INFO FRAME header %0d accepted at %0.3f ns, %0.1f core cycles after the previous one%s",
                i, frame_time[i], interval / core_period, steady_note[steady]);
       if (steady) begin
-        intervals++;
+        if (intervals == 0 || interval < shortest) begin
+          shortest = interval;
+        end
         if (interval > longest) begin
           longest = interval;
         end
+        intervals++;
       end
     end
+  endtask
+
+  function automatic int core_cycles(input real interval);
+    return int'($ceil(interval / core_period - 0.001));
+  endfunction
+
+  task automatic run_workload();
+    case_span_t source;
+    case_span_t sent;
+    real longest;
+    real shortest;
+    int intervals;
+    int frame_cycles;
+    real stall_pct;
+
+    load_case("workload", source);
+    start_sending();
+    append_case(source, sent);
+    power_up();
+    wait_sent(sent.tx_end);
+    wait_results(sent.rx_end);
+
+    steady_intervals(intervals, longest, shortest);
     if (frames_accepted != source.frames) begin
       fail($sformatf("%0d FRAME headers accepted, the case has %0d", frames_accepted, source.frames));
     end
     if (intervals == 0) begin
       fail("no steady-state frame interval, so the frame period cannot be measured");
     end else begin
-      frame_cycles = int'($ceil(longest / core_period - 0.001));
+      frame_cycles = core_cycles(longest);
       stall_pct = 100.0 * real'(frame_cycles - source.kernel_words_max) / real'(frame_cycles);
       $display("INFO %0d steady-state intervals, kernel_words_max %0d", intervals, source.kernel_words_max);
       $display("FIGURE frame_cycles %0d", frame_cycles);
@@ -791,6 +841,117 @@ module ssb_tb;
       $display("FIGURE frames_from_ns %0.0f", frame_time[0]);
       $display("FIGURE frames_to_ns %0.0f", first_result_time);
     end
+  endtask
+
+  // Frame trains of a case: first FRAME, count, and the issue cycles of the
+  // slowest slice when no bank conflict can occur (0 otherwise)
+  localparam int MAX_TRAINS = 16;
+  int train_first [MAX_TRAINS];
+  int train_frames [MAX_TRAINS];
+  int train_words [MAX_TRAINS];
+  int trains = 0;
+
+  task automatic load_trains(input string name);
+    string line;
+    int file;
+    int status;
+    int first;
+    int frames;
+    int words;
+    trains = 0;
+    file = $fopen({"tests/cases/", name, "/meta.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open tests/cases/%s/meta.txt", name));
+      end_run();
+    end
+    while (!$feof(file)) begin
+      line = "";
+      status = $fgets(line, file);
+      if (status == 0) begin
+        break;
+      end
+      if ($sscanf(line, "train %d %d %d", first, frames, words) == 3 && trains < MAX_TRAINS) begin
+        train_first[trains] = first;
+        train_frames[trains] = frames;
+        train_words[trains] = words;
+        trains++;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // Frame pace
+  // Every frame of a train walks the same words, and the link sends faster
+  // than the slices take them. The first two FRAMEs fill the two buffers and
+  // the third waits for a credit, so from the fifth header on each header is
+  // taken as a frame leaves the slices. Those intervals must all be equal,
+  // give or take the link cycle that a header waits for, and where no bank
+  // conflict can occur a frame takes exactly its issue cycles. A credit that
+  // comes back late shows as a longer interval, and one of every two in a
+  // train when only one frame parity is affected.
+  localparam int PACED_FROM = 4;
+  localparam int PACED_TRAIN_MIN = 6;
+
+  task automatic check_pace();
+    int checked;
+    int last;
+    real interval;
+    real longest;
+    real shortest;
+    real limit;
+    checked = 0;
+    for (int t = 0; t < trains; t++) begin
+      if (train_frames[t] < PACED_TRAIN_MIN) begin
+        continue;
+      end
+      last = train_first[t] + train_frames[t] - 1;
+      if (last >= frames_accepted) begin
+        fail($sformatf("train %0d: %0d FRAME headers accepted, the train ends at FRAME %0d", t, frames_accepted, last));
+        continue;
+      end
+      longest = 0.0;
+      shortest = 0.0;
+      for (int i = train_first[t] + PACED_FROM; i <= last; i++) begin
+        interval = frame_time[i] - frame_time[i - 1];
+        if (i == train_first[t] + PACED_FROM || interval < shortest) begin
+          shortest = interval;
+        end
+        if (interval > longest) begin
+          longest = interval;
+        end
+      end
+      $display("INFO train %0d: FRAMEs %0d to %0d, paced intervals %0.1f to %0.1f core cycles, %0d issue cycles without conflicts",
+               t, train_first[t], last, shortest / core_period, longest / core_period, train_words[t]);
+      if (longest - shortest > link_period + core_period + 0.001) begin
+        fail($sformatf("train %0d: paced FRAME intervals range from %0.1f to %0.1f core cycles, more than a link cycle apart",
+                       t, shortest / core_period, longest / core_period));
+      end
+      limit = real'(train_words[t] + 1) * core_period + link_period;
+      if (train_words[t] > 0 && longest > limit + 0.001) begin
+        fail($sformatf("train %0d: a FRAME interval of %0.1f core cycles for frames of %0d issue cycles without a possible bank conflict",
+                       t, longest / core_period, train_words[t]));
+      end
+      checked++;
+    end
+    if (checked == 0) begin
+      fail("no train of back-to-back FRAMEs long enough to measure the pace");
+    end
+  endtask
+
+  task automatic run_pace();
+    case_span_t source;
+    case_span_t sent;
+    load_case("pace", source);
+    load_trains("pace");
+    start_sending();
+    append_case(source, sent);
+    power_up();
+    wait_sent(sent.tx_end);
+    wait_results(sent.rx_end);
+    if (frames_accepted != source.frames) begin
+      fail($sformatf("%0d FRAME headers accepted, the case has %0d", frames_accepted, source.frames));
+    end
+    check_pace();
   endtask
 
   task automatic run_flow();
@@ -823,6 +984,7 @@ module ssb_tb;
     int frame_copy;
     int kernel_copy;
     int readout_last;
+    int held_readout;
 
     load_case("small", base);
     load_case("reset_tail", tail);
@@ -892,6 +1054,48 @@ module ssb_tb;
 
     wait_sent(sent.tx_end);
     wait_results(sent.rx_end);
+
+    // A word that out_ready holds is lost in a core reset. The READOUTs that
+    // follow send the accumulators of reset_tail again.
+    readout_last = sent.rx_end - READOUT_WORDS;
+    held_readout = rx_count;
+    append_word({TYPE_READOUT, 60'd0});
+    mark_headers(tx_count - 1, tx_count, "READOUT");
+    append_expect_copy(readout_last, readout_last + READOUT_WORDS);
+    tx_limit = tx_count;
+    wait_results(held_readout + 300);
+    ready_hold = 1'b1;
+    repeat (6) @(posedge core_clk);
+    if (out_valid !== 1'b1) begin
+      fail("no result word waiting for out_ready before the core reset");
+    end
+    $display("INFO core reset with a word held by out_ready, after %0d words of a readout", rx_next - held_readout);
+    core_reset_pulse($realtime + 0.29);
+    rx_skip_to = rx_count;
+    wait (rx_skip_to < 0);
+    repeat (6) @(posedge core_clk);
+    if (out_valid !== 1'b0) begin
+      fail("the word held by out_ready is still offered after the core reset");
+    end
+    ready_hold = 1'b0;
+
+    append_word({TYPE_READOUT, 60'd0});
+    mark_headers(tx_count - 1, tx_count, "READOUT");
+    append_expect_copy(readout_last, readout_last + READOUT_WORDS);
+    tx_limit = tx_count;
+    wait_sent(tx_count);
+    wait_results(rx_count);
+  endtask
+
+  // Sends what was appended, lets the parser read it, then a link reset
+  localparam int PARSER_SETTLE_CYCLES = 24;
+
+  task automatic cut_by_link_reset(input real offset);
+    tx_limit = tx_count;
+    tx_restart = tx_count;
+    wait_sent(tx_count);
+    repeat (PARSER_SETTLE_CYCLES) @(posedge core_clk);
+    link_reset_pulse(next_link_edge() + offset);
   endtask
 
   task automatic run_link_reset();
@@ -904,9 +1108,21 @@ module ssb_tb;
     int held_readout;
     int readout_last;
     int out_before;
+    case_span_t cut;
+    int geometry_header;
+    int lists_header;
+    int lists_words;
 
     load_case("small", base);
     load_case("reset_tail", tail);
+    load_case("link_cut", cut);
+    meta_number("link_cut", "lists_cut_words", lists_words);
+    geometry_header = find_packet(cut.tx_first, cut.tx_end, TYPE_GEOMETRY, 0);
+    lists_header = find_packet(cut.tx_first, cut.tx_end, TYPE_LISTS, 0);
+    if (geometry_header < 0 || lists_header < 0 || lists_words < 1 || lists_words >= int'(tx_word[lists_header][15:0])) begin
+      fail("link_cut needs a GEOMETRY and a LISTS cut inside its payload");
+      end_run();
+    end
     tail_frame = find_packet(tail.tx_first, tail.tx_end, TYPE_FRAME, 1);
     if (find_packet(base.tx_first, base.tx_end, TYPE_FRAME, 0) < 0 || base.rx_end - base.rx_first < 2 * READOUT_WORDS ||
         find_packet(tail.tx_first, tail.tx_end, TYPE_KERNEL, 0) < 0 || tail_frame < 0) begin
@@ -978,6 +1194,27 @@ module ssb_tb;
     wait (link_release_pending == 1'b0);
     $display("INFO link reset with a READOUT in the FIFO: first transfer %0d link cycles after it", link_cycles_to_first);
 
+    wait_sent(tx_count);
+    wait_results(rx_count);
+
+    // GEOMETRY cut after its header, then LISTS cut inside its payload
+    // Nothing is offered during these resets, and the slices are idle, so the
+    // parser has read every word sent before each reset. The counts in those
+    // words are written, and the GEOMETRY changes nothing.
+    append_word(tx_word[geometry_header]);
+    tx_head[tx_count - 1] = 1'b1;
+    cut_by_link_reset(1.71);
+    append_word(tx_word[lists_header]);
+    tx_head[tx_count - 1] = 1'b1;
+    for (int i = 1; i <= lists_words; i++) begin
+      append_word(tx_word[lists_header + i]);
+    end
+    cut_by_link_reset(0.83);
+    $display("INFO link resets after a GEOMETRY header and after %0d words of a LISTS", lists_words);
+
+    append_copy(packet_end(lists_header), cut.tx_end);
+    append_expect_copy(cut.rx_first, cut.rx_end);
+    tx_limit = tx_count;
     wait_sent(tx_count);
     wait_results(rx_count);
   endtask
@@ -1130,6 +1367,7 @@ module ssb_tb;
       "both_resets": run_both_resets();
       "conflicts": run_case("conflicts");
       "packets": run_case("packets");
+      "pace": run_pace();
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         end_run();
