@@ -886,3 +886,32 @@ cell must serve the function.
 * The clock tree is to keep spare fanout at the leaves near those modules, and
   the scan stitching is to put new flip-flops into the existing chains. Neither
   exists for the ECOs yet, and no ECO has been run.
+
+Verification
+------------
+
+The self-checking testbench drives only the top's ports and compares every
+result word with the reference model's, bit for bit. Its twelve runs cover the
+sustained workload (which gives the frame figures and the activity for power),
+random gaps on both streams, READOUT and CLEAR right after the last frame, an
+empty and an unloaded slice, each reset alone in mid-traffic and in short
+packets, both resets overlapping at many clock phases, bank conflicts, unknown
+and wrong-length packets, and frame pacing. The pacing run (``+test=pace``) sends
+trains of identical frames and requires steady intervals between accepted FRAME
+headers, so a frame credit that comes back late, or a walker that loses a cycle
+per pixel, fails even where the results stay right.
+
+At commit 98b8d5d the sign-off command's mutant check caught 30 of 30 mutants
+over all modules and 19 of 20 in control logic. The one survivor holds a bank's
+update request on while a READ or CLEAR is served. That can only matter if an
+update and a READ or CLEAR reach a bank in the same cycle, which the credits
+rule out (configuration waits for every frame credit), and the RTL asserts that
+they never meet. No port-level test can catch it. Two weaknesses are known. The
+pacing run assumes that identical frames take identical time, so a correct
+change to the arbitration that broke this would trip it. The bench reports the
+frame period but does not itself fail the workload run above 3,200 cycles; the
+limit is held by the sign-off command's goal on that figure.
+
+The reset runs also run in four-state simulation from power-up, and the
+overlapping-reset run from three random start states (``make four-state``,
+``make random-start``).
