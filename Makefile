@@ -1,5 +1,6 @@
 # Avellaneda-SSB build
 include tools/tools.mk
+include tools/layout.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -45,7 +46,7 @@ SLICE_LIB_TYPICAL = $(SLICE_VIEWS)/ssb_slice.place.typical.lib
 
 .PHONY: all synth-slice synth-top equiv-slice place-slice check-floorplan check-floorplan-selftest clean-slice \
         views-slice place-top check-floorplan-top check-floorplan-top-selftest clean-top \
-        check-placed-slice check-placed-selftest ci
+        check-placed-slice check-placed-selftest ci route-slice gds-slice views-slice-final signoff-slice
 all: place-slice check-floorplan
 
 # Synthesis
@@ -113,6 +114,32 @@ runs/ssb_slice_place.png: $(BUILD)/ssb_slice/placed.def flow/ssb_slice/layout_im
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_slice/placed.png $@
 
+# Slice layout from placement to GDS
+# Every step after global placement runs again when a hook or setting
+# changes, because the flow itself does not follow its hooks.
+SLICE_ROUTE_HOOKS = $(addprefix flow/ssb_slice/,scan_ports.tcl cts.tcl post_cts.tcl global_route.tcl fill.tcl) tools/layout.mk
+SLICE_SYNTH_RESULTS = $(abspath $(SLICE_RESULTS)/1_2_yosys.v) $(abspath $(SLICE_RESULTS)/1_2_yosys.sdc)
+ORFS_SLICE_LATE = $(ORFS_SLICE) $(LAYOUT_TOOL_VARS) $(addprefix -o ,$(SLICE_SYNTH_RESULTS))
+
+route-slice: $(SLICE_RESULTS)/5_route.odb
+gds-slice: $(BUILD)/ssb_slice/routed.def $(SLICE_RESULTS)/6_final.gds runs/ssb_slice_route.png
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_ROUTE_HOOKS)
+	cd $(SLICE_RESULTS) && rm -f 3_4_* 3_5_* 3_place.* 4_* 5_* 6_* route.guide
+	$(ORFS_SLICE_LATE) $(abspath $@) 2>&1 | tee $(SLICE_FLOW)/route.log
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	cd $(SLICE_RESULTS) && rm -f 6_*
+	$(ORFS_SLICE_LATE) $(abspath $@) 2>&1 | tee $(SLICE_FLOW)/gds.log
+
+$(BUILD)/ssb_slice/routed.def: $(SLICE_RESULTS)/6_final.gds flow/ssb_slice/write_def.tcl
+	SOURCE_DB=$(SLICE_RESULTS)/6_final.odb TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
+
+runs/ssb_slice_route.png: $(BUILD)/ssb_slice/routed.def flow/ssb_slice/layout_image.tcl
+	LEFS="$(SLICE_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_slice/routed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
+	mkdir -p runs && cp $(BUILD)/ssb_slice/routed.png $@
+
 # Slice views for the top
 VIEW_SESSION = SOURCE_DB=$(SLICE_VIEW_DB) SDC=$(SLICE_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
                $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
@@ -141,6 +168,37 @@ $(SLICE_LIB_TYPICAL): $(SLICE_VIEW_DB) $(SLICE_VIEW_SDC) flow/ssb_slice/write_vi
 	LIBERTY="$(TYPICAL_LIBS)" VIEW_NAME=ssb_slice_place_typical TARGET_LIB=$@ \
 	    $(VIEW_SESSION) > $(SLICE_VIEWS)/typical.log 2>&1
 	grep '^view ' $(SLICE_VIEWS)/typical.log
+
+# Views of the routed slice, one corner a session, on the extracted wires of
+# the final database
+FINAL_VIEWS = $(BUILD)/ssb_slice/views
+FINAL_VIEW_SDC = $(FINAL_VIEWS)/ssb_slice.views.sdc
+FINAL_VIEW_SESSION = SOURCE_DB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef \
+                     SDC=$(FINAL_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+                     $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
+
+views-slice-final: $(FINAL_VIEWS)/ssb_slice.lef $(foreach corner,slow typical fast,$(FINAL_VIEWS)/ssb_slice.$(corner).lib)
+
+$(FINAL_VIEW_SDC): constraints/ssb_slice.func.sdc
+	mkdir -p $(FINAL_VIEWS) && sed -e '/set_driving_cell/d' $< > $@
+
+$(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.lef &: $(SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC) \
+                                                               flow/ssb_slice/write_views.tcl
+	LIBERTY="$(SLOW_LIBS)" VIEW_NAME=ssb_slice_slow TARGET_LIB=$(FINAL_VIEWS)/ssb_slice.slow.lib \
+	    TARGET_LEF=$(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEW_SESSION) > $(FINAL_VIEWS)/slow.log 2>&1
+	grep '^view ' $(FINAL_VIEWS)/slow.log
+
+$(FINAL_VIEWS)/ssb_slice.typical.lib: $(SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC) flow/ssb_slice/write_views.tcl
+	LIBERTY="$(TYPICAL_LIBS)" VIEW_NAME=ssb_slice_typical TARGET_LIB=$@ $(FINAL_VIEW_SESSION) > $(FINAL_VIEWS)/typical.log 2>&1
+	grep '^view ' $(FINAL_VIEWS)/typical.log
+
+$(FINAL_VIEWS)/ssb_slice.fast.lib: $(SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC) flow/ssb_slice/write_views.tcl
+	LIBERTY="$(FAST_LIBS)" VIEW_NAME=ssb_slice_fast TARGET_LIB=$@ $(FINAL_VIEW_SESSION) > $(FINAL_VIEWS)/fast.log 2>&1
+	grep '^view ' $(FINAL_VIEWS)/fast.log
+
+# Whole sign-off of the routed slice
+signoff-slice: gds-slice
+	signoff run signoff/ssb_slice.toml -j $(THREADS) --out $(BUILD)/ssb_slice/signoff 2>&1 | tee $(BUILD)/ssb_slice/signoff.log
 
 # Top layout through global placement, on the slice's views
 TOP_NETLIST ?= $(TOP_SYNTH)/ssb_top.v
@@ -247,3 +305,4 @@ ci:
 	scripts/ci_checks.sh
 
 include tools/sim.mk
+include scripts/checks.mk

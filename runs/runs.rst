@@ -8,6 +8,13 @@ otherwise. Overflow is the global router's estimate over the placed design.
 Area is the placer's design area (cells, taps and macros). DRC is not run
 before detailed routing, so that column stays empty until then.
 
+A routed slice is judged differently. Its slack and hold are sign-off's,
+with extracted wires, setup at the slow corner and hold at the fast one (FF,
+0.77 V, 25 C), and a layout that was not signed off shows the flow's figures
+at global routing instead. Its overflow is that of its own global routing,
+and its DRC column counts the markers that sign-off judges, or the router's
+own count where there was no sign-off.
+
 .. list-table::
    :header-rows: 1
 
@@ -55,6 +62,39 @@ before detailed routing, so that column stays empty until then.
      -
      - 13,642
      - :doc:`slice_place`
+   * - slice-r1
+     - slice
+     - commit 4e9e314
+     - GDS, sign-off (electrical and drop failed)
+     - +35.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 14,178
+     - :doc:`slice_route`
+   * - slice-r2
+     - slice
+     - commit 4e9e314
+     - GDS, flow reports only
+     - +12.0
+     - 0
+     - +10.0
+     - 1 track on M2
+     - 0
+     - not kept
+     - :doc:`slice_route`
+   * - slice-r3
+     - slice
+     - commit 4e9e314
+     - GDS, SIGNOFF PASS
+     - +30.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 14,230
+     - :doc:`slice_route`
    * - top-p1
      - top
      - commit 4e9e314, slice-p2 views

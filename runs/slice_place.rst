@@ -47,3 +47,10 @@ with free tracks, and 0.0% of the die above 100%; the tightest spot is at
 (145, 38) um in the band under the middle kernel pair. SLVT is 8.2% of the
 cells. Not yet run: clock tree, repair, routing, the fast corner and hold
 with real clocks.
+
+The memory straps added after slice-r1 (:doc:`slice_route`) leave this
+placement and its timing as they were, but take M5 tracks over the memories.
+The same estimate then ends with 7 edges over the adjusted capacity, 4 of
+them with no free track, and the router warns of congestion (GRT-0115). The
+global routing of the layout itself, with its own layer capacities, ends with
+none.

@@ -3,6 +3,12 @@ design = "designs/ssb_slice.json"
 
 [files]
 synth = "build/ssb_slice/synth/ssb_slice.v"
+def = "build/ssb_slice/routed.def"
+gds = "build/ssb_slice/flow/results/asap7/ssb_slice/base/6_final.gds"
+
+# Power and drop from the top's workload run, with slice 0 as the instance
+[power]
+mode = "func"
 
 [[macro]]
 name = "fakeram_256x64"

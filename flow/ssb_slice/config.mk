@@ -21,7 +21,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The memories have abstracts only. The GDS merge takes one pattern, so both
+# kinds are matched by their common prefix.
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The slice is 315 rows (85.05 um) tall, the height that the top strip gives
@@ -59,3 +61,37 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SLICE_DIR)/density.tcl
 # Instances that the ECOs rewrite (lane arbiter and rounders) get spare room
 export SSB_SPARE_ROOM_CELLS = *.u_arbiter.* *_rounder.*
 export SSB_SPARE_ROOM_SITES = 4
+
+# Resizing after placement
+export PRE_RESIZE_TCL = $(FLOW_SLICE_DIR)/scan_ports.tcl
+
+# Clock tree
+# The tree is built by the flow's step with these arguments, between our own
+# hooks: cts.tcl takes the memories off the clock net and sets the clock wire
+# estimate, post_cts.tcl hangs them on the register tree, reads the
+# constraints again against the built tree and repairs. The flow's SDC_FILE
+# is gone by then, so the hooks get the path under a name of their own.
+export SSB_SDC_FILE := $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SLICE_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SLICE_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  $(CTS_TOOL_ARGS)
+
+# Repair, at the slow corner for setup and the fast one for hold (ps). The
+# hold margin covers the few picoseconds that flat timing at the top reads
+# worse than the slice alone.
+export HOLD_SLACK_MARGIN = 10
+
+# The stock per-stage reports time paths from every input, and scan_en gates
+# the clock ahead of the registers that the port delays refer to. Such a
+# report can run without end, so they are left out and post_cts.tcl prints
+# its own slack.
+export SKIP_REPORT_METRICS = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SLICE_DIR)/global_route.tcl
+
+# Detailed routing and fill
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SLICE_DIR)/fill.tcl

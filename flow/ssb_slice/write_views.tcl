@@ -5,12 +5,26 @@ foreach lib $::env(LIBERTY) {
     read_liberty $lib
 }
 read_db $::env(SOURCE_DB)
+
+# A routed slice is timed on its tree and extracted wires, so the constraints
+# see the built tree (port budgets from the registers' mean clock arrival).
+set routed [info exists ::env(SPEF)]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+    set parasitics "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+}
 
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name ssb_slice $::env(TARGET_LIB)
-puts "view $::env(VIEW_NAME): [file tail $::env(TARGET_LIB)] from [file tail $::env(SOURCE_DB)], placement parasitics"
+puts "view $::env(VIEW_NAME): [file tail $::env(TARGET_LIB)] from [file tail $::env(SOURCE_DB)], $parasitics"
 
 # The abstract blocks every layer that the slice uses, so the top routes over
 # it on M7 alone and reaches its pins only from the edges.

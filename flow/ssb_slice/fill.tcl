@@ -1,0 +1,6 @@
+# Filler and decap cells before detailed routing
+# The router then sees their metal, so decaps never land against a wire. The
+# flow's own filler step after routing finds the rows full and adds nothing.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose

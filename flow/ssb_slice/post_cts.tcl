@@ -1,0 +1,104 @@
+# Memories onto the register tree
+# Each memory gets a buffer of its own, of the same cell as the nearest leaf
+# buffer of the register tree and fed from the same net, so the memory is
+# clocked one level deep like the registers beside it.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+proc is_buffer {inst} {
+    regexp {^BUFx} [[$inst getMaster] getName]
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set leaves {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        if {[drives_registers $output]} {
+            lappend leaves $inst
+        }
+        lappend nets $output
+    }
+}
+if {![llength $leaves]} {
+    error "no leaf buffers found under [$clock_net getName]"
+}
+
+set index 0
+foreach macro_name [lsort -unique [lmap entry $::memory_clock_pins {lindex $entry 0}]] {
+    set macro [$block findInst $macro_name]
+    set pins {}
+    foreach entry $::memory_clock_pins {
+        if {[lindex $entry 0] eq $macro_name} {
+            lappend pins [$macro findITerm [lindex $entry 1]]
+        }
+    }
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+
+    set feed [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "memory_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "memory_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+global_connect
+puts "memory clock buffers: $index, on [llength $leaves] leaf nets of the register tree"
+detailed_placement
+
+# Constraints again, now that the tree stands
+# The port delays count from the registers' mean clock arrival, which the SDC
+# reads off the tree once ::clock_tree_built is set.
+set ::clock_tree_built 1
+source $::env(SSB_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The flow keeps scan_en free, so shift paths are repaired for hold as well
+unset_case_analysis [get_ports scan_en]
+
+# Setup and hold repair on the tree
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
