@@ -53,8 +53,17 @@
   "instance": "dut.u_slice0",
   "plusargs": [
    "+test=workload",
+   "+test=flow +seed=1",
+   "+test=last_frame",
+   "+test=empty_slice",
+   "+test=core_reset",
+   "+test=link_reset",
+   "+test=both_resets +seed=1",
+   "+test=both_resets +seed=2",
+   "+test=both_resets +seed=3",
    "+test=conflicts",
-   "+test=last_frame"
+   "+test=packets",
+   "+test=pace"
   ]
  },
  "spec": "doc/specification.rst",
