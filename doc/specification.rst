@@ -907,8 +907,8 @@ update request on while a READ or CLEAR is served. That can only matter if an
 update and a READ or CLEAR reach a bank in the same cycle, which the credits
 rule out (configuration waits for every frame credit), and the RTL asserts that
 they never meet. No port-level test can catch it. At the slice's level, with
-the same twelve runs, three of the slice's own draw survive (commit after
-06de654): a stuck read enable of two banks, which only reads the register file
+the same twelve runs, three of the slice's own draw survive (mutant check of the slice at commit
+4e4a6ce): a stuck read enable of two banks, which only reads the register file
 when nothing uses the data and so changes power alone, and bit 2 of one lane's
 queue credit in the walker, which no run drives into a full queue. Two further
 weaknesses are known. The
