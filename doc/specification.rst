@@ -920,3 +920,48 @@ limit is held by the sign-off command's goal on that figure.
 The reset runs also run in four-state simulation from power-up, and the
 overlapping-reset run from three random start states (``make four-state``,
 ``make random-start``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4e9e314. Later RTL changes need a reason from a
+report, a review or a failing test, and the two late changes go through the
+ECO scripts, not through this RTL.
+
+The outline that 46% slice utilization gives for the strip, from the first
+synthesis at four lanes (28,223 cells a slice), is the one placed and routed
+since then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - aspect
+     - area (um2)
+   * - slice die
+     - 344.520
+     - 87.210
+     - 3.95
+     - 30,046
+   * - slice core
+     - 342.360
+     - 85.050
+     - 4.03
+     - 29,118
+   * - strip die
+     - 1,420.848
+     - 200.340
+     - 7.09
+     - 284,653
+   * - strip core
+     - 1,418.688
+     - 185.220
+     - 7.66
+     - 262,770
+
+The strip's width is four slices (1,378.08 um), three channels of 4.104 um and
+the two end columns; its height is two slices, the 10.776 um central channel
+and 7.56 um of clearance at the north and south edges, which keeps the die
+near 7:1.
