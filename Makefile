@@ -306,3 +306,4 @@ ci:
 
 include tools/sim.mk
 include scripts/checks.mk
+include flow/ssb_top/backend.mk

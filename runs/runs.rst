@@ -128,5 +128,38 @@ own count where there was no sign-off.
      -
      - 242,322
      - :doc:`top_place`
+   * - top-p4
+     - top
+     - commit 4e9e314, slice-p3 views
+     - global placement
+     - -5,314
+     - -8,786
+     - +11.7
+     - not run
+     -
+     - 242,328
+     - :doc:`top_route`
+   * - top-r1
+     - top
+     - commit 4e9e314, routed slice views
+     - GDS, sign-off stopped in drc
+     - +49.2 (extracted)
+     - 0
+     - +6.2 (fast)
+     - 0
+     - 0 (router)
+     - not kept
+     - :doc:`top_route`
+   * - top-r2
+     - top
+     - commit 4e9e314, routed slice views
+     - GDS and sign-off
+     - +122.2 (extracted)
+     - 0
+     - +3.4 (fast)
+     - 0
+     - 0 (router)
+     - 242,973
+     - :doc:`top_route`
 
 Synthesis counts, which set ``LANES``, are in :doc:`slice_synthesis`.

@@ -23,7 +23,8 @@ step() {
 }
 
 # Function: bench on both levels, mutants on the top
-step top_function signoff run signoff/ssb_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+step top_function signoff run signoff/ssb_top.toml --only lock,design,bench,mutants \
+    -D slice_views=build/ssb_top/views/ssb_slice.place --out "$out/top_function"
 step slice_function signoff run signoff/ssb_slice.toml --only lock,design,bench --out "$out/slice_function"
 step four_state make four-state random-start
 
@@ -41,7 +42,8 @@ step slice_early signoff run signoff/ssb_slice.toml --early build/ssb_slice/plac
 step top_placement make views-slice synth-top place-top
 step top_floorplan make check-floorplan-top
 step top_floorplan_rejects make check-floorplan-top-selftest
-step top_early signoff run signoff/ssb_top.toml --early build/ssb_top/placed.def --out "$out/top_early"
+step top_early signoff run signoff/ssb_top.toml --early build/ssb_top/placed.def \
+    -D slice_views=build/ssb_top/views/ssb_slice.place --out "$out/top_early"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -17,6 +17,7 @@ SLICE_VIEWS ?= $(PROJECT_DIR)/build/ssb_top/views
 export SLICE_LEF = $(SLICE_VIEWS)/ssb_slice.place.lef
 export SLICE_LIB_SLOW = $(SLICE_VIEWS)/ssb_slice.place.slow.lib
 export SLICE_LIB_FAST = $(SLICE_VIEWS)/ssb_slice.place.fast.lib
+export SLICE_GDS ?=
 
 # Libraries. The memory views are read, though no memory sits at this level,
 # because the constraints name their cells for the derate.
@@ -29,7 +30,8 @@ export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(SLICE_LIB_SLOW)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_LIB_FAST)
-export GDS_ALLOW_EMPTY = ssb_slice
+# The slice's memories have abstracts only, and stand empty in its GDS
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # Two rows of four slices (344.52 x 87.21 um) between a west and an east
@@ -74,3 +76,30 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP_DIR)/scan_stitch.tcl
+
+# Repair after placement: the top's chain ports get buffers and scan_en its
+# tree first
+export PRE_RESIZE_TCL = $(FLOW_TOP_DIR)/scan_enable.tcl
+
+# Clock tree
+# cts.tcl builds the core_clk trunk and hands the tree builder the nets below
+# it. post_cts.tcl reads the constraints again against the built tree and
+# repairs. The flow's SDC_FILE is gone by then, so the hooks get the path
+# under a name of their own.
+export SSB_SDC_FILE := $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_TOP_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SSB_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export SSB_TRUNK_SPACING = 175
+export SSB_COLUMN_CLOCK_STAGES = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  $(CTS_TOOL_ARGS)
+
+# Repair, at the slow corner for setup and the fast one for hold (ps)
+export HOLD_SLACK_MARGIN = 10
+
+# Detailed routing, fill and the final report
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_TOP_DIR)/fill.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/final_rc.tcl
+export ADDITIONAL_GDS = $(SLICE_GDS)

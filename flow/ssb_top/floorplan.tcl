@@ -143,33 +143,43 @@ if {$widest > $max_channel + 1e-6 || $central_channel < 0} {
 
 # Logic columns
 # Soft blockages close the central channel to the global placer, so the top's
-# logic settles in the two columns, pulled by its pins and the row ends. The
-# first stages of the reset pipes are fenced into the middle of the channel,
-# because each pipe crosses the 1.4 mm strip in two hops of one clock each.
-set middle_x [expr {($core_x0 + $core_x1) / 2}]
-set relay_box [list [expr {$middle_x - 20}] [expr {$south_y + $slice_height + $halo_y}] \
-    [expr {$middle_x + 20}] [expr {$north_y - $halo_y}]]
-lassign $relay_box x0 y0 x1 y1
-set region [odb::dbRegion_create $block relay]
-odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
-set group [odb::dbGroup_create $region relay]
-set relays 0
-foreach inst [$block getInsts] {
-    if {[string match {u_core_reset.*_reset_pipe*0*} [$inst getName]]} {
-        $group addInst $inst
-        incr relays
+# logic settles in the two columns, pulled by its pins and the row ends.
+set west_x1 [expr {[lindex $column_x 0] - $halo_x}]
+set east_x0 [expr {$slices_x1 + $halo_x}]
+set blockage [odb::dbBlockage_create $block \
+    [um [expr {[lindex $column_x 0] - $column_gap}]] [um [expr {$south_y + $slice_height}]] \
+    [um [expr {$slices_x1 + $column_gap}]] [um $north_y]]
+$blockage setSoft
+
+# Core reset relay
+# Each reset pipe takes its first stage beside the synchronizer in the east
+# column and its second stage beside its loads in the west column. The one
+# hop between them crosses the strip and is buffered by the repair after
+# placement. With the first stage fenced in the middle of the channel, both
+# of its 700 um wires stayed unbuffered and the second stage missed setup.
+proc fence {block name box patterns expected} {
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {$members != $expected} {
+        error "fence $name: expected $expected registers, found $members"
     }
 }
-if {$relays != 2} {
-    error "expected the first stages of both reset pipes, found $relays"
-}
-
-foreach box [list \
-        [list [expr {[lindex $column_x 0] - $column_gap}] [expr {$south_y + $slice_height}] \
-              [lindex $relay_box 0] $north_y] \
-        [list [lindex $relay_box 2] [expr {$south_y + $slice_height}] \
-              [expr {$slices_x1 + $column_gap}] $north_y]] {
-    lassign $box x0 y0 x1 y1
-    set blockage [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
-    $blockage setSoft
-}
+# The fences are small: a region is closed to every cell outside it.
+set relay_y0 [expr {$south_y + $slice_height + $halo_y}]
+set relay_y1 [expr {$relay_y0 + 4.0}]
+fence $block east_relay [list $east_x0 $relay_y0 $core_x1 $relay_y1] \
+    {u_core_reset.slice_reset_pipe*0* u_core_reset.west_reset_pipe*0*} 2
+fence $block west_relay [list $core_x0 $relay_y0 $west_x1 $relay_y1] \
+    {u_core_reset.slice_reset_pipe*1* u_core_reset.west_reset_pipe*1*} 2

@@ -28,10 +28,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# The mesh runs to the die's edges, so the straps reach under the whole pad of
+# every bump, also in the outer rows (pdngen ends them at the outer crossings).
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $m8_offset \
-    -starts_with POWER
+    -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $m9_offset \
-    -starts_with POWER
+    -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

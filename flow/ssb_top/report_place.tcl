@@ -46,11 +46,6 @@ set halo_x [[[$block findInst u_slice0] getHalo] xMin]
 set columns [dict create \
     west [list [$core xMin] [$core yMin] [expr {[[box_of $block u_slice0] xMin] - $halo_x}] [$core yMax]] \
     east [list [expr {[[box_of $block u_slice3] xMax] + $halo_x}] [$core yMin] [$core xMax] [$core yMax]]]
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        dict set columns [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
 proc inside {box x y} {
     lassign $box x0 y0 x1 y1
     expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
@@ -90,10 +85,9 @@ dict for {name box} $columns {
 set units {
     west  {u_link_reset.* u_framer.* u_input_fifo.* u_parser.* u_broadcaster.*
            u_core_reset.slice_reset_pipe*1* u_core_reset.west_reset_pipe*1*}
-    relay {u_core_reset.slice_reset_pipe*0* u_core_reset.west_reset_pipe*0*}
     east  {u_collector.* u_output_stage.* u_core_reset.*}
 }
-set stray [dict create west 0 relay 0 east 0]
+set stray [dict create west 0 east 0]
 set elsewhere 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
