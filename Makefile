@@ -307,3 +307,12 @@ ci:
 include tools/sim.mk
 include scripts/checks.mk
 include flow/ssb_top/backend.mk
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks on the routed levels. The slice's run comes first,
+# because the top's judges the slice by it.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top four-state random-start
