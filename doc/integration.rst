@@ -184,9 +184,12 @@ checkout.
 Status
 ------
 
-No level of the block has passed sign-off, and integration must treat every
-figure in these documents as open until the run records show a passing sign-off
-at every level.
+The slice is signed off (``SIGNOFF PASS``, run slice-r3). The top is routed to
+a merged GDS, but it is not signed off: its static IR drop with the slices'
+power counted is 5.0% (VDD) and 6.4% (VSS) against its 2% share, and the
+``levels`` and ``record`` checks wait for runs of their own (run top-r2,
+``signoff/pending``). Integration must treat the top's figures as open until a
+passing run of the top is recorded.
 
 .. list-table:: What is built
    :header-rows: 1
@@ -195,32 +198,26 @@ at every level.
    * - item
      - state
    * - RTL of the slice and the top
-     - complete, commit 4e9e314 (28,223 cells a slice and 6,789 of the top's
-       own)
+     - frozen at commit 4e9e314 (28,223 cells a slice and 6,789 of the top's
+       own after synthesis)
    * - testbench
-     - all eleven runs pass at commit 6afaa80, with ``frame_cycles`` 2,949 and
-       ``stall_pct`` 13.19 from the workload run
+     - all twelve runs pass on RTL and on the netlists of both levels, with
+       ``frame_cycles`` 2,949 and ``stall_pct`` 13.19 from the workload run
    * - slice layout
-     - through global placement (run slice-p3), worst slack -4.3 ps with ideal
-       clocks
+     - routed, GDS, views (abstract LEF and one Liberty a corner); setup
+       +30.2 ps, hold +7.8 ps, IR drop 0.47% (run slice-r3)
    * - top layout
-     - through global placement on trial views of the placed slice (run top-p3),
-       worst slack -2,426 ps, mostly on long wires that repair has not
-       buffered yet
-   * - landing checks
-     - the floorplan checks of both levels and the placed-design check of the
-       slice, each with a target that must reject a bad input. The placed-design
-       check was seen to reject a turned macro
+     - routed and merged with the slice GDS; setup +122 ps and hold +3.4 ps on
+       the slice's views (run top-r2); IR drop open
+   * - across both levels
+     - flat timing +1.5 ps setup and +3.1 ps hold, every scan chain shifts, the
+       targets the command does not measure are met (runs/own_checks.rst)
 
 Not built yet:
 
-* the clock trees, timing repair and routing of both levels, and the GDS,
-* views from a routed slice (the top is placed on trial views of the placed one),
-* the static IR-drop analysis against the 2% and 1% shares,
-* the project's own scripts for flat timing across both levels, the scan shift
-  simulation and the short four-state reset simulation,
-* both ECOs, their cell counts and their equivalence proofs,
-* every sign-off run beyond the lock, design, bench, coverage and early checks.
+* a top power grid that keeps the drop within 2% with the slices drawing their
+  power,
+* both ECOs, their cell counts and their equivalence proofs.
 
 Every figure that rests on the abstract SRAM models (``fakeram_256x64`` and
 ``fakeregfile_64x64``) remains an estimate even after sign-off, because those
