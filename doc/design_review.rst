@@ -124,9 +124,9 @@ results.
      - ``core_clk`` and ``core_rst_n`` are on the east edge, the output stage sits at
        the east end, and port budgets count from the mean clock arrival at the
        port registers.
-     - ``make check-floorplan-top`` (pin sides). The top's clock tree and port
-       timing are not built yet, so the east output budget is checked only at
-       global placement (run top-p3), with ideal clocks
+     - ``make check-floorplan-top`` (pin sides); the routed top's sign-off run
+       top-r2 (slack and clocks, port registers within 30 ps of the mean);
+       ``make check-targets`` (42.4 ps of 47.2 at the slow corner)
    * - B1
      - A four-state simulation of the power-up reset leaves ``in_ready`` unknown
        for ever, because no reset gives the FIFO pointers a value.
