@@ -154,3 +154,14 @@ antenna repair found nothing to do. The equivalence of the final netlist
 with the RTL rests on random cycles for 85 of 27,728 compare points (lane
 products), and five mutants survived within the bars; both are listed in
 ``runs/ssb_slice_signoff.txt``.
+
+Second whole run
+----------------
+
+The slice was routed once more from the same flow while the top's back end
+was being built, which gave a new GDS file that no run had judged, and the
+top's ``levels`` check failed on it. A second whole run of the slice on that
+GDS (``signoff run signoff/ssb_slice.toml -j 8 --record``) ended again in
+``SIGNOFF PASS ssb_slice: 27 passed``, with the same figures in
+``runs/signoff.csv``; the top's ``levels`` check then passed in a run of its
+own, and its pending row was removed.
