@@ -316,3 +316,37 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top four-state random-start
+
+# Hand-off views of the revision: GDS, abstract LEF, Liberty of each corner,
+# netlist, parasitics, constraints of both modes and pin order, for each level
+HANDOFF = $(BUILD)/handoff/base
+PIN_ORDER = openroad -no_init -exit scripts/pin_order.tcl
+TOP_VIEW_SDC = $(HANDOFF)/ssb_top/ssb_top.views.sdc
+TOP_VIEW_SESSION = SOURCE_DB=$(TOP_BACKEND_RESULTS)/6_final.odb SPEF=$(TOP_BACKEND_RESULTS)/6_final.spef \
+                   SDC=$(TOP_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CELL_NAME=ssb_top \
+                   $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
+
+.PHONY: handoff
+handoff: gds-slice views-slice-final gds-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ssb_slice $(HANDOFF)/ssb_top
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ssb_slice/ssb_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ssb_slice/ssb_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ssb_slice/ssb_slice.spef
+	cp $(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.typical.lib \
+	    $(FINAL_VIEWS)/ssb_slice.fast.lib $(HANDOFF)/ssb_slice/
+	cp constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(HANDOFF)/ssb_slice/
+	LEFS="$(SLICE_LEFS)" DEF=$(BUILD)/ssb_slice/routed.def TARGET=$(HANDOFF)/ssb_slice/pin_order.txt $(PIN_ORDER)
+	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(HANDOFF)/ssb_top/ssb_top.gds
+	cp $(TOP_BACKEND_RESULTS)/6_final.v $(HANDOFF)/ssb_top/ssb_top.v
+	cp $(TOP_BACKEND_RESULTS)/6_final.spef $(HANDOFF)/ssb_top/ssb_top.spef
+	cp constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(HANDOFF)/ssb_top/
+	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(TOP_VIEW_SDC)
+	LIBERTY="$(SLOW_LIBS) $(FINAL_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_slow \
+	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.slow.lib TARGET_LEF=$(HANDOFF)/ssb_top/ssb_top.lef \
+	    $(TOP_VIEW_SESSION) > $(HANDOFF)/ssb_top/slow.log 2>&1
+	LIBERTY="$(TYPICAL_LIBS) $(FINAL_VIEWS)/ssb_slice.typical.lib" VIEW_NAME=ssb_top_typical \
+	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.typical.lib $(TOP_VIEW_SESSION) > $(HANDOFF)/ssb_top/typical.log 2>&1
+	LIBERTY="$(FAST_LIBS) $(FINAL_VIEWS)/ssb_slice.fast.lib" VIEW_NAME=ssb_top_fast \
+	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.fast.lib $(TOP_VIEW_SESSION) > $(HANDOFF)/ssb_top/fast.log 2>&1
+	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF)/ssb_top/pin_order.txt $(PIN_ORDER)
+	ls -l $(HANDOFF)/*

@@ -23,7 +23,8 @@ if {$routed} {
     set parasitics "placement parasitics"
 }
 
-write_timing_model -library_name $::env(VIEW_NAME) -cell_name ssb_slice $::env(TARGET_LIB)
+set cell [expr {[info exists ::env(CELL_NAME)] ? $::env(CELL_NAME) : "ssb_slice"}]
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name $cell $::env(TARGET_LIB)
 puts "view $::env(VIEW_NAME): [file tail $::env(TARGET_LIB)] from [file tail $::env(SOURCE_DB)], $parasitics"
 
 # The abstract blocks every layer that the slice uses, so the top routes over
