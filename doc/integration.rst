@@ -185,10 +185,10 @@ Status
 ------
 
 The slice is signed off (``SIGNOFF PASS``, run slice-r3). The top is routed to
-a merged GDS, but it is not signed off: its static IR drop with the slices'
-power counted is 5.0% (VDD) and 6.4% (VSS) against its 2% share, and the
-``levels`` and ``record`` checks wait for runs of their own (run top-r2,
-``signoff/pending``). Integration must treat the top's figures as open until a
+a merged GDS, but it is not signed off: its whole run (top-r3) passes 28
+checks and leaves one open, the static IR drop, which with the slices' power
+counted is 5.0% (VDD) and 6.4% (VSS) against its 2% share
+(``signoff/pending``). Integration must treat the top's figures as open until a
 passing run of the top is recorded.
 
 .. list-table:: What is built

@@ -39,7 +39,7 @@ own count where there was no sign-off.
      - not run
      -
      - 13,709
-     - :doc:`slice_place`
+     - "Slice placement"
    * - slice-p2
      - slice
      - queue and walker changes
@@ -50,7 +50,7 @@ own count where there was no sign-off.
      - 2 tracks
      -
      - not kept
-     - :doc:`slice_place`
+     - "Slice placement"
    * - slice-p3
      - slice
      - commit 4e9e314
@@ -61,7 +61,7 @@ own count where there was no sign-off.
      - 8 tracks, none above capacity
      -
      - 13,642
-     - :doc:`slice_place`
+     - "Slice placement"
    * - slice-r1
      - slice
      - commit 4e9e314
@@ -72,7 +72,7 @@ own count where there was no sign-off.
      - 0
      - 0
      - 14,178
-     - :doc:`slice_route`
+     - "Slice from placement to GDS"
    * - slice-r2
      - slice
      - commit 4e9e314
@@ -83,7 +83,7 @@ own count where there was no sign-off.
      - 1 track on M2
      - 0
      - not kept
-     - :doc:`slice_route`
+     - "Slice from placement to GDS"
    * - slice-r3
      - slice
      - commit 4e9e314
@@ -94,7 +94,7 @@ own count where there was no sign-off.
      - 0
      - 0
      - 14,230
-     - :doc:`slice_route`
+     - "Slice from placement to GDS"
    * - top-p1
      - top
      - commit 4e9e314, slice-p2 views
@@ -105,7 +105,7 @@ own count where there was no sign-off.
      - not kept
      -
      - not kept
-     - :doc:`top_place`
+     - "Top placement"
    * - top-p2
      - top
      - commit 4e9e314, slice-p2 views
@@ -116,7 +116,7 @@ own count where there was no sign-off.
      - 0.099 (placer)
      -
      - not kept
-     - :doc:`top_place`
+     - "Top placement"
    * - top-p3
      - top
      - commit 4e9e314, slice-p3 views
@@ -127,7 +127,7 @@ own count where there was no sign-off.
      - not run
      -
      - 242,322
-     - :doc:`top_place`
+     - "Top placement"
    * - top-p4
      - top
      - commit 4e9e314, slice-p3 views
@@ -138,7 +138,7 @@ own count where there was no sign-off.
      - not run
      -
      - 242,328
-     - :doc:`top_route`
+     - "Top from placement to GDS"
    * - top-r1
      - top
      - commit 4e9e314, routed slice views
@@ -149,7 +149,7 @@ own count where there was no sign-off.
      - 0
      - 0 (router)
      - not kept
-     - :doc:`top_route`
+     - "Top from placement to GDS"
    * - top-r2
      - top
      - commit 4e9e314, routed slice views
@@ -160,6 +160,17 @@ own count where there was no sign-off.
      - 0
      - 0 (router)
      - 242,973
-     - :doc:`top_route`
+     - "Top from placement to GDS"
+   * - top-r3
+     - top
+     - the top-r2 layout, slice signed off again on its GDS
+     - sign-off, SIGNOFF OPEN (ir)
+     - +125.0 (sign-off)
+     - 0
+     - +4.2 (sign-off, fast)
+     - 0
+     - 0 (router), drc clean
+     - 242,973
+     - "Top from placement to GDS"
 
-Synthesis counts, which set ``LANES``, are in :doc:`slice_synthesis`.
+Synthesis counts, which set ``LANES``, are in "Slice synthesis and the lane count".

@@ -48,7 +48,7 @@ with free tracks, and 0.0% of the die above 100%; the tightest spot is at
 cells. Not yet run: clock tree, repair, routing, the fast corner and hold
 with real clocks.
 
-The memory straps added after slice-r1 (:doc:`slice_route`) leave this
+The memory straps added after slice-r1 ("Slice from placement to GDS") leave this
 placement and its timing as they were, but take M5 tracks over the memories.
 The same estimate then ends with 7 edges over the adjusted capacity, 4 of
 them with no free track, and the router warns of congestion (GRT-0115). The

@@ -165,3 +165,20 @@ widest the layers take) read 3.5% and 4.6%, so the mesh above M7 is not the
 whole cause; the path down to the slices' M6 pins through the M7 straps is
 next to look at. The trial was not adopted. Not run: flat timing across
 the hierarchy, and drc on the windows that the sample left out.
+
+top-r3: the second whole run
+----------------------------
+
+After the slice's second whole run on the GDS that the top merges, a whole run
+of the top on the same layout (``signoff run signoff/ssb_top.toml -j 8
+--record``) ended in ``SIGNOFF OPEN ssb_top: 28 passed; open: ir``. The
+``levels`` check passed, the figures went to ``runs/signoff.csv``, and the
+only open check is the drop::
+
+    OPEN  ir           0 of 2 items passed, 409 s
+            fail drop/VDD: 4.995 % (at most 2), 35 mV at u_slice4 (186.516, 52.299)
+            fail drop/VSS: 6.3744 % (at most 2), 44.6 mV at u_slice3 (1232.39, 147.645)
+
+The power of the whole top in that run is 236.4 mW, almost all of it the
+slices' 29.3 mW each. Nothing was changed for the drop in this session; the
+pending rows say what the voltage map shows.
