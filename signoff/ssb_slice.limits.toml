@@ -24,3 +24,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the slice at 46% starting utilization
+# (344.520 x 87.210 um)
+[[goal]]
+figure = "die_area_um2"
+max = 30100

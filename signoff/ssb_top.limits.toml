@@ -81,3 +81,9 @@ max = 3200
 [[goal]]
 figure = "bench_stall_pct"
 max = 19.99
+
+# Outline at RTL freeze: the strip that 46% slice utilization gives
+# (1,420.848 x 200.340 um, 7.09:1)
+[[goal]]
+figure = "die_area_um2"
+max = 284700
