@@ -220,3 +220,46 @@ check-targets-selftest: check-targets-inputs
 	grep -q '^FAIL SLVT share' $(CHECKS)/selftest/check_targets.log
 	grep -q '^FAIL kernel-to-bank latency: the bench run' $(CHECKS)/selftest/check_targets.log
 	@echo "check-targets rejects both bad inputs"
+
+# Hold buffers of both routed levels, by the pins they pad. Like the checks
+# above, the report reads the layouts as they stand and never starts the flow.
+HOLD = $(BUILD)/hold
+HOLD_BUFFERS = openroad -no_init -exit -threads $(CHECK_THREADS) scripts/hold_buffers.tcl
+
+.PHONY: hold-report hold-report-selftest
+
+hold-report: scripts/hold_buffers.tcl
+	mkdir -p $(HOLD)
+	rm -f $(HOLD)/ssb_slice.txt $(HOLD)/ssb_top.txt
+	LEFS="$(SLICE_LEFS)" DEF=$(BUILD)/ssb_slice/routed.def TARGET=$(HOLD)/ssb_slice.txt \
+	    $(HOLD_BUFFERS) > $(HOLD)/ssb_slice.log 2>&1 || { tail -5 $(HOLD)/ssb_slice.log; exit 1; }
+	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HOLD)/ssb_top.txt \
+	    $(HOLD_BUFFERS) > $(HOLD)/ssb_top.log 2>&1 || { tail -5 $(HOLD)/ssb_top.log; exit 1; }
+	cat $(HOLD)/ssb_slice.txt $(HOLD)/ssb_top.txt
+
+# The report must fail on a slice whose hold buffers are renamed away, on a
+# DEF that is not there and on a hold buffer whose output is on no net
+HOLD_SELFTEST = $(HOLD)/selftest
+
+hold-report-selftest: scripts/hold_buffers.tcl
+	mkdir -p $(HOLD_SELFTEST)
+	sed -E 's/\<hold([0-9]+)\>/pad\1/g' $(BUILD)/ssb_slice/routed.def > $(HOLD_SELFTEST)/no_hold.def
+	! grep -q -E '^ *- hold[0-9]+ ' $(HOLD_SELFTEST)/no_hold.def
+	if LEFS="$(SLICE_LEFS)" DEF=$(HOLD_SELFTEST)/no_hold.def $(HOLD_BUFFERS) > $(HOLD_SELFTEST)/no_hold.log 2>&1; then \
+	    echo "hold-report passed a slice without hold buffers"; exit 1; fi
+	grep 'ERROR' $(HOLD_SELFTEST)/no_hold.log
+	grep -q 'no hold buffers' $(HOLD_SELFTEST)/no_hold.log
+	rm -f $(HOLD_SELFTEST)/missing.def
+	if LEFS="$(SLICE_LEFS)" DEF=$(HOLD_SELFTEST)/missing.def $(HOLD_BUFFERS) > $(HOLD_SELFTEST)/missing.log 2>&1; then \
+	    echo "hold-report passed a missing DEF"; exit 1; fi
+	grep 'ERROR' $(HOLD_SELFTEST)/missing.log
+	grep -q 'cannot read' $(HOLD_SELFTEST)/missing.log
+	buffer=$$(sed -n -E 's/^ *- (hold[0-9]+) .*/\1/p' $(BUILD)/ssb_slice/routed.def | head -1); \
+	    test -n "$$buffer" && \
+	    sed -E "s/ \( $$buffer Y \)//" $(BUILD)/ssb_slice/routed.def > $(HOLD_SELFTEST)/loose_output.def && \
+	    ! grep -q -F "( $$buffer Y )" $(HOLD_SELFTEST)/loose_output.def
+	if LEFS="$(SLICE_LEFS)" DEF=$(HOLD_SELFTEST)/loose_output.def $(HOLD_BUFFERS) > $(HOLD_SELFTEST)/loose_output.log 2>&1; then \
+	    echo "hold-report passed a hold buffer on no net"; exit 1; fi
+	grep 'Error' $(HOLD_SELFTEST)/loose_output.log
+	grep -q 'is on no net' $(HOLD_SELFTEST)/loose_output.log
+	@echo "hold-report rejects all three bad inputs"
