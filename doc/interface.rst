@@ -9,6 +9,12 @@ ports of ``ssb_top`` and ``ssb_slice``, the packet and bus formats, the
 configuration state, the arithmetic of one update, and the outcome wherever two
 requests meet. The testbench and the reference model are written from it.
 
+Two revisions are delivered, the base and the ECO revision, which carries both
+late changes of the specification. At the ports they differ only in the
+rounding of results and in how long a frame takes. Inside a slice they also
+differ in the order in which a bank serves the lanes. Where the revisions
+differ, both are given.
+
 Top ports
 ---------
 
@@ -369,6 +375,9 @@ counts a frame still ends at word 2,559, but its results have no meaning.
      - both empty
    * - walker, lanes, queues, bank pipelines
      - idle and empty, no update pending
+   * - bank grant order (ECO revision only)
+     - lane order, lowest lane first, set on the second reset edge because
+       every queue is empty
    * - kernel and list write selection of every slice
      - none (a WRITE before the next SELECT is dropped)
    * - macro enables (``ce_in``, ``we_in``, ``ren_in``, ``wen_in``)
@@ -426,8 +435,8 @@ fractions of a turn.
 #. Fold, with ``ci = 255 - i`` (that is ``~i``), as in the table below.
 #. Products. ``Pc = v * c`` and ``Ps = v * s``, signed, with
    ``|P| <= 4,095 * 1,023 = 4,189,185``.
-#. Rounding to 14 bits, half up. ``R = floor((P + 256) / 512)``, an arithmetic
-   shift, in the range -8,182 to 8,182.
+#. Rounding to 14 bits, by revision as in the table below, in the range -8,182
+   to 8,182 in both.
 #. Accumulation. ``real[f] += sext(Rc)`` and ``imag[f] += sext(Rs)``, both modulo
    2^32.
 
@@ -451,18 +460,31 @@ fractions of a turn.
      - ``+T[i]``
      - ``-T[ci]``
 
-After ECO 2 the rounding is half to even. With ``b = floor(P / 512)`` and
-``r = P mod 512`` (0 to 511), ``R = b + 1`` where ``r > 256``, or where ``r = 256`` and
-``b`` is odd, and ``R = b`` otherwise. Only products that end exactly on a half
-(``r = 256``) round differently.
+.. list-table:: Rounding by revision
+   :header-rows: 1
+   :widths: 14 14 60
+
+   * - revision
+     - rounding
+     - ``R``
+   * - base
+     - half up
+     - ``floor((P + 256) / 512)``, an arithmetic shift
+   * - ECO revision
+     - half to even
+     - with ``b = floor(P / 512)`` and ``r = P mod 512`` (0 to 511), ``b + 1``
+       where ``r > 256``, or where ``r = 256`` and ``b`` is odd, and ``b``
+       otherwise
+
+Only products that end exactly on a half (``r = 256``) round differently.
 
 .. list-table:: Rounding at and near a half
    :header-rows: 1
    :widths: 16 20 20
 
    * - ``P``
-     - half up
-     - half to even (ECO 2)
+     - base
+     - ECO revision
    * - 256
      - 1
      - 0
@@ -552,9 +574,8 @@ each other without a drain. These two rules decide most of the cases below.
      - waits for the earlier frames, then sets the scan position to (0, 0). Later
        frames use the new geometry
    * - two lanes on one bank (one address or two) in one cycle
-     - the bank grants one queue head per cycle, the lowest-numbered lane first
-       (after ECO 1, the longest waiting). Every update is applied exactly once,
-       and the order is free
+     - the bank grants one queue head per cycle, chosen by revision as in the
+       table below. Every update is applied exactly once, and the order is free
    * - consecutive updates on one accumulator address, of one frame or of two
      - the later update takes the earlier sum from the forwarding register. Every
        update is applied exactly once, and the order is free because addition
@@ -570,6 +591,39 @@ each other without a drain. These two rules decide most of the cases below.
    * - result stream held by ``out_ready``
      - the collector's credits run out and read requests pause. No word is lost or
        repeated, and packets behind the READOUT wait
+
+Every outcome above is the same in both revisions, except which queue head a
+bank serves first. A head waits from the first cycle in which it stands at the
+head of its lane queue, which is also the first cycle of its request, and a
+head that is alone on its bank is granted in that cycle in both revisions.
+
+.. list-table:: Bank grant by revision
+   :header-rows: 1
+   :widths: 30 30 34
+
+   * - case
+     - base
+     - ECO revision
+   * - heads of two or more lanes request one bank
+     - the lowest-numbered lane
+     - the head that reached the head of its queue earliest, and of heads that
+       arrived in the same cycle the lowest-numbered lane
+   * - a head that has waited, against a newly arrived head of a lower lane
+     - the lower lane
+     - the head that has waited
+   * - the next head of a lane that was just granted
+     - ranks by its lane number
+     - goes behind every head that is already waiting
+   * - longest wait of a head
+     - no bound from the arbiter. A head waits for as long as lower lanes
+       bring entries for its bank
+     - 3 cycles (``LANES - 1``)
+   * - one accumulator address in consecutive cycles
+     - the later update takes the earlier sum from the forwarding register
+     - the same, in the grant order of this revision
+   * - results at the ports
+     - independent of the grant order
+     - independent of the grant order
 
 Reset behaviour
 ---------------

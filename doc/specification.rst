@@ -206,7 +206,8 @@ Lane ``k`` takes slot ``k`` of the word. It adds the scan phase, folds the phase
 into a quadrant, reads cosine and sine from the quarter-wave table, multiplies
 both by the pixel and rounds each product to 14 bits. The result enters the
 lane's queue at the crossbar. In every cycle each bank grants at most one queue
-head, the lowest-numbered lane first. Each lane queue holds 10 entries, and the
+head, the lowest-numbered lane first (in the ECO revision the head that has
+waited longest, see Late changes). Each lane queue holds 10 entries, and the
 walker keeps one credit for every entry. It issues a word only while every lane
 that the word feeds holds a credit, so lanes never stall. A pop is registered
 once before its credit returns to the walker. Stall cycles are taken at the
@@ -851,41 +852,829 @@ stands at 8.2% after global placement (slice-p3).
 Late changes
 ------------
 
-Two changes are expected after the netlist is frozen. Each lands once on the
-slice's routed database as a script, and the ECO revision carries both.
+Two changes come after the netlist is frozen. ECO 1 makes each bank grant the
+queue head that has waited longest instead of the lowest-numbered lane. It
+waits for the software team's approval of the matching entry packer. ECO 2
+makes the lanes round half to even instead of half up, and belongs to the next
+stepping. Each change is a script that runs on the slice's routed database and
+lands once on the master. ECO 2 runs on the database that ECO 1 leaves, and the
+ECO revision carries both. The RTL of commit 4e9e314 stays as it is, so make
+still rebuilds the base, and the changed RTL of each ECO is a patch in ``eco/``
+that make applies to a copy.
 
-ECO 1
-   On a bank conflict the bank grants the queue head that has waited longest
-   instead of the lowest-numbered lane. Equal waits go to the lowest-numbered
-   lane. It waits for the software team's approval of the matching entry packer.
+The floorplan, the macros, the clock tree and the power grid are frozen. Per
+slice the two changes together may add at most 300 cells and move at most
+1,000. New flip-flops join existing clock leaves and the existing scan chains.
+Each change is proven equivalent to its changed RTL and signed off again, with
+a sign-off configuration of its own that keeps the slice's limits, lists the
+frozen items and adds the two cell limits. At the ports the revisions differ
+only in the rounding of results and in the frame time that the new grant order
+gives. The top's own layout does not change. It takes the new slice views and
+is signed off again with them.
 
-ECO 2
-   The lanes round half to even instead of half up. It belongs to the next
-   stepping.
+Layout figures in this section (cell counts, positions, clock leaves, chains
+and slack) were read from the routed database of run slice-r3. The slack
+figures come from a timing query of ours on that database at the slow corner,
+with its extracted parasitics. Cell counts for the changes are estimates,
+because no ECO has been run yet.
 
-The floorplan, macros, clock tree and power grid are frozen. Per slice, the two
-changes together may add at most 300 cells and move at most 1,000. New
-flip-flops join existing clock leaves and scan chains. Each change is proven
-equivalent to its changed RTL and signed off again. Neither change alters a
-result at the ports except the rounding of ECO 2. ECO 1 changes only which
-update waits.
+Longest-waiting grant (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We prepare the base design for both without placing spare cells, because every
-cell must serve the function.
+A queue head starts to wait in the cycle in which it first stands at the head
+of its queue. That is also the first cycle in which it requests its bank,
+because a valid head always requests. Its wait is the number of cycles in which
+it requests and is refused, so a head that is granted in its first cycle has
+waited 0 cycles. Time spent in the queue behind older entries of the same lane
+does not count, and neither does time in the lane pipeline. Each bank grants,
+among the heads that request it, the one that arrived at the head earliest. Of
+heads that arrived in the same cycle, the lowest-numbered lane goes first. The
+grant stays in the cycle of the request, and a head that is alone on its bank
+is granted at once, as in the base.
 
-* The per-bank arbiter and the per-lane rounders are small modules of their own,
-  kept as hierarchy through synthesis. The rounder receives the full product and
-  adds a one-bit increment, so ECO 2 only replaces the logic of that increment
-  (roughly five cells per rounder, eight rounders at four lanes).
-* ECO 1 needs a small wait state per lane (a few flip-flops) and a new grant
-  function per bank. It is expected to stay near 150 cells (estimate).
-* Placement density next to the arbiters and the rounders is held lower from the
-  first placement, so that new cells legalize close by and few cells move. Each
-  of their cells is placed with 4 sites of padding on either side (303 cells at
-  slice-p3).
-* The clock tree is to keep spare fanout at the leaves near those modules, and
-  the scan stitching is to put new flip-flops into the existing chains. Neither
-  exists for the ECOs yet, and no ECO has been run.
+We do not order by the cycle in which an entry entered its queue, which is what
+the model's crossbar policy ``oldest`` does. The RTL would then need an entry
+time in every queue slot (40 slots in a slice), while the order of the four
+heads fits in 6 bits.
+
+Order register
+^^^^^^^^^^^^^^
+
+The heads only ever have to be ranked against each other, so the four
+arbiters share one register with a bit for each pair of lanes. It sits in a
+new module ``ssb_lane_order`` (instance ``u_crossbar.u_lane_order``), and the
+arbiters take it as a new input.
+
+.. list-table:: ``lower_first[5:0]`` (1 when the lower lane of the pair goes first)
+   :header-rows: 1
+   :widths: 8 8 8 8 8 8 8
+
+   * - bit
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - pair
+     - 0, 1
+     - 0, 2
+     - 0, 3
+     - 1, 2
+     - 1, 3
+     - 2, 3
+
+Lane ``k`` restarts in a cycle in which its head is popped or it has no valid
+head, ``restart[k] = pop[k] | ~head_valid[k]``. Its head in the next cycle, if
+there is one, is then new and goes behind every head that stays. For a pair
+``(i, j)`` with ``i < j`` the bit is loaded every cycle with
+``restart[j] | (lower_first & ~restart[i])``. Two lanes that restart together
+therefore tie, and the lower one goes first. All ones is plain lane order.
+
+The register has no reset term. During a core reset every queue is empty, so
+every lane restarts in every cycle and the register holds all ones from the
+second reset edge on, long before a head can be valid. It is control state in
+the sense of the Resets section all the same, and the interface specification
+lists it with the control state at core reset.
+
+Bank ``b`` grants lane ``k`` when lane ``k`` requests ``b`` and no other lane
+``j`` that requests ``b`` goes first:
+``grant[b][k] = request[b][k] & ~|{request[b][j] & first(j, k)}`` over
+``j != k``, where ``first(j, k)`` is the pair's bit for ``j < k`` and its
+inverse for ``j > k``.
+
+Per-lane wait counters give the same order. Because no head waits more than 3
+cycles (shown below), a counter needs 2 bits and no saturation, but the four
+counters take 8 flip-flops, their increment and clear logic, and six 2-bit
+comparators to rank the pairs, about 28 gates (estimate). The order register
+takes 6 flip-flops and about 18 gates (estimate), and its bits drive the grant
+without a comparator, which keeps a gate level off the grant path. We take the
+order register. With five lanes it would hold 10 bits.
+
+Examples
+^^^^^^^^
+
+In the tables a head is written as ``bank/since``, where ``since`` is the cycle
+in which it arrived at the head. The order runs from first to last, and a lane
+without a head is left out.
+
+In Example A the queues of lanes 0 to 3 hold entries for the banks b1, b1, b0
+(lane 0), b2, b1 (lane 1), b1, b2 (lane 2) and b3, b0 (lane 3), and their first
+entries arrive together in cycle 0. Lane 2 waits on bank 1 while lanes 1 and 3
+are granted on other banks, and lane 0's second entry goes behind it.
+
+.. list-table:: Example A: a tie, a wait while other lanes are granted, and the next entry
+   :header-rows: 1
+   :widths: 6 30 12 24 28
+
+   * - cycle
+     - heads of lanes 0, 1, 2, 3
+     - order
+     - grants
+     - note
+   * - 0
+     - b1/0, b2/0, b1/0, b3/0
+     - 0 1 2 3
+     - b1: 0, b2: 1, b3: 3
+     - lanes 0 and 2 tie on bank 1, lane 0 is lower
+   * - 1
+     - b1/1, b1/1, b1/0, b0/1
+     - 2 0 1 3
+     - b1: 2, b0: 3
+     - lane 2 waited 1 cycle. Lanes 0 and 1 are new and go behind it
+   * - 2
+     - b1/1, b1/1, b2/2, none
+     - 0 1 2
+     - b1: 0, b2: 2
+     - lanes 0 and 1 tie, lane 0 is lower
+   * - 3
+     - b0/3, b1/1, none, none
+     - 1 0
+     - b1: 1, b0: 0
+     - lane 1 waited 2 cycles
+
+The base grants bank 1 to lane 0 in cycles 0 and 1 and to lane 1 in cycle 2,
+so lane 2 waits 3 cycles instead of 1.
+
+In Example B lanes 0 to 2 hold only entries for bank 0 and lane 3 only entries
+for bank 1. In Example C all four lanes hold only entries for bank 0.
+
+.. list-table:: Example B: three lanes on bank 0, lane 3 on bank 1
+   :header-rows: 1
+   :widths: 6 30 12 24 28
+
+   * - cycle
+     - heads of lanes 0, 1, 2, 3
+     - order
+     - grants
+     - note
+   * - 0
+     - b0/0, b0/0, b0/0, b1/0
+     - 0 1 2 3
+     - b0: 0, b1: 3
+     -
+   * - 1
+     - b0/1, b0/0, b0/0, b1/1
+     - 1 2 0 3
+     - b0: 1, b1: 3
+     - lanes 0 and 3 tie behind lanes 1 and 2
+   * - 2
+     - b0/1, b0/2, b0/0, b1/2
+     - 2 0 1 3
+     - b0: 2, b1: 3
+     - lane 2 waited 2 cycles
+   * - 3
+     - b0/1, b0/2, b0/3, b1/3
+     - 0 1 2 3
+     - b0: 0, b1: 3
+     - from here on every bank-0 head waits 2 cycles
+
+In the base lane 0 takes bank 0 in every cycle until its queue runs dry, and
+only then lanes 1 and 2.
+
+.. list-table:: Example C: four lanes on bank 0, with the order register
+   :header-rows: 1
+   :widths: 6 30 14 12 10 28
+
+   * - cycle
+     - heads of lanes 0, 1, 2, 3
+     - ``lower_first`` bits 5 to 0
+     - order
+     - grant
+     - note
+   * - 0
+     - b0/0, b0/0, b0/0, b0/0
+     - 111111
+     - 0 1 2 3
+     - 0
+     -
+   * - 1
+     - b0/1, b0/0, b0/0, b0/0
+     - 111000
+     - 1 2 3 0
+     - 1
+     -
+   * - 2
+     - b0/1, b0/2, b0/0, b0/0
+     - 100001
+     - 2 3 0 1
+     - 2
+     -
+   * - 3
+     - b0/1, b0/2, b0/3, b0/0
+     - 001011
+     - 3 0 1 2
+     - 3
+     - lane 3 waited 3 cycles, the longest wait there is
+   * - 4
+     - b0/1, b0/2, b0/3, b0/4
+     - 111111
+     - 0 1 2 3
+     - 0
+     - lane 0's second head waited 3 cycles
+
+In Example D lane 0 is idle, and the queues of lanes 1 to 3 hold entries for
+the banks b0, b2 (lane 1), b2, b3 (lane 2) and b2, b1 (lane 3).
+
+.. list-table:: Example D: the longest-waiting lane against a lower-numbered newcomer
+   :header-rows: 1
+   :widths: 6 30 12 24 28
+
+   * - cycle
+     - heads of lanes 0, 1, 2, 3
+     - order
+     - grants
+     - note
+   * - 0
+     - none, b0/0, b2/0, b2/0
+     - 1 2 3
+     - b0: 1, b2: 2
+     - lanes 2 and 3 tie on bank 2
+   * - 1
+     - none, b2/1, b3/1, b2/0
+     - 3 1 2
+     - b2: 3, b3: 2
+     - lane 3 goes before the newcomer of lane 1. The base grants lane 1
+   * - 2
+     - none, b2/1, none, b1/2
+     - 1 3
+     - b2: 1, b1: 3
+     - lane 1 waited 1 cycle
+
+Two updates of one accumulator address can be granted in consecutive cycles, in
+either lane order. Lanes 0 and 2 hold updates ``a`` and ``c`` of local
+frequency 21 (bank 1, address 5), whose sum is ``s`` before, and both arrive in
+cycle 0.
+
+.. list-table:: Example E: one address in consecutive cycles
+   :header-rows: 1
+   :widths: 6 14 16 24 22 18
+
+   * - cycle
+     - grant on bank 1
+     - bank request stage
+     - read port samples
+     - add, then write
+     - previous sum from
+   * - 0
+     - lane 0 (``a``)
+     -
+     -
+     -
+     -
+   * - 1
+     - lane 2 (``c``)
+     - ``a``
+     - address 5 for ``a``
+     -
+     -
+   * - 2
+     -
+     - ``c``
+     - address 5 for ``c``, on the edge that writes ``s + a``
+     - ``s + a``
+     - macro (``s``)
+   * - 3
+     -
+     -
+     -
+     - ``s + a + c``
+     - forwarding register (``s + a``)
+
+The bank takes one update a cycle, so two updates of one address are at least a
+cycle apart in its pipeline. One cycle apart, the later read meets the earlier
+write on the same edge, the address compare sets the forward flag, and the add
+takes the sum from the forwarding register. Two or more cycles apart, the read
+comes after the write and the macro returns the new sum. Either way every
+update is added exactly once, and the order of the two does not change the sum
+because addition modulo 2^32 commutes. The compare looks only at the addresses
+in two consecutive stages of the bank, not at the lane that sent them, so the
+new grant order cannot break it.
+
+No starvation
+^^^^^^^^^^^^^
+
+Take a head ``H`` that arrives in cycle ``a`` and requests bank ``b``. In every
+cycle in which ``H`` is refused, bank ``b`` grants a head ``G`` of another lane
+that goes before ``H``, so ``G`` arrived in cycle ``a`` or earlier. ``G``
+leaves, and every later head of its lane arrives after cycle ``a`` and goes
+behind ``H``. Each of the other three lanes can therefore refuse ``H`` at most
+once, and ``H`` is granted by cycle ``a + 3``. No head waits more than
+``LANES - 1`` = 3 cycles, which Example C reaches.
+
+An entry has at most 9 entries ahead of it in its queue (10 credits per lane),
+and each of them holds the head for at most 4 cycles. An entry is therefore
+granted at most 40 cycles after its push and written to its bank at most 48
+cycles after its kernel read. An entry that meets a conflict as the head of an
+empty queue is written at most 12 cycles after its kernel read. The base
+arbiter gives no such bound, because a higher lane waits for as long as lower
+lanes bring entries for its bank.
+
+Rounding half to even (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``b = floor(P / 512)`` and ``r = P mod 512`` (0 to 511), the ECO revision
+rounds a product to ``b + 1`` where ``r > 256`` or where ``r = 256`` and ``b`` is
+odd, and to ``b`` otherwise. In the bits of the 23-bit product that is
+``R = P[22:9] + (P[8] & (P[9] | s))`` with the sticky bit ``s = |P[7:0]``.
+Only products that end exactly on a half (``r = 256``) round differently from
+the base.
+
+The present rounder computes ``P[22:9] + P[8]`` in 14 bits, so it wraps and does
+not saturate. It wraps only for ``P[22:9]`` = 8,191 with ``P[8]`` set, which
+needs ``P`` of 4,194,048 or more. The new rounder wraps for exactly the same
+products, because 8,191 is odd and a half there rounds up in both revisions. At
+the bottom of the range neither revision can wrap, because rounding never goes
+below ``b``. A lane never comes near either end: ``|P|`` is at most 4,095 x
+1,023 = 4,189,185, so ``R`` stays within -8,182 to 8,182 in both revisions.
+
+.. list-table:: Rounding at the halves and at the ends of the range
+   :header-rows: 1
+   :widths: 8 12 14 9 6 10 10 10
+
+   * - pixel
+     - table (index)
+     - ``P``
+     - ``b``
+     - ``r``
+     - ``P[8]``, ``P[9]``, ``s``
+     - base
+     - ECO revision
+   * - 2
+     - 128 (20)
+     - 256
+     - 0
+     - 256
+     - 1, 0, 0
+     - 1
+     - 0
+   * - 1
+     - 768 (138)
+     - 768
+     - 1
+     - 256
+     - 1, 1, 0
+     - 2
+     - 2
+   * - 3
+     - 768 (138)
+     - 2,304
+     - 4
+     - 256
+     - 1, 0, 0
+     - 5
+     - 4
+   * - 2
+     - -128 (20)
+     - -256
+     - -1
+     - 256
+     - 1, 1, 0
+     - 0
+     - 0
+   * - 1
+     - -768 (138)
+     - -768
+     - -2
+     - 256
+     - 1, 0, 0
+     - -1
+     - -2
+   * - 3
+     - -768 (138)
+     - -2,304
+     - -5
+     - 256
+     - 1, 1, 0
+     - -4
+     - -4
+   * - 4,064
+     - 1,016 (236)
+     - 4,129,024
+     - 8,064
+     - 256
+     - 1, 0, 0
+     - 8,065
+     - 8,064
+   * - 4,064
+     - -1,016 (236)
+     - -4,129,024
+     - -8,065
+     - 256
+     - 1, 1, 0
+     - -8,064
+     - -8,064
+   * - 4,095
+     - 1,023 (255)
+     - 4,189,185
+     - 8,182
+     - 1
+     - 0, 0, 1
+     - 8,182
+     - 8,182
+   * - 4,095
+     - -1,023 (255)
+     - -4,189,185
+     - -8,183
+     - 511
+     - 1, 1, 1
+     - -8,182
+     - -8,182
+   * - 
+     - 
+     - 4,194,048
+     - 8,191
+     - 256
+     - 1, 1, 0
+     - -8,192 (wraps)
+     - -8,192 (wraps)
+   * - 
+     - 
+     - -4,194,048
+     - -8,192
+     - 256
+     - 1, 0, 0
+     - -8,191
+     - -8,192
+   * - 
+     - 
+     - -4,194,304
+     - -8,192
+     - 0
+     - 0, 0, 0
+     - -8,192
+     - -8,192
+
+The first ten rows are products that a lane forms (the signed table value is
+the folded cosine or sine). 4,129,024 is the largest half that a lane can
+produce, and 4,189,185 the largest product. The last three rows can only be
+driven at the rounder's port. Of all 1,048,576 pairs of pixel value and table
+index, 10,368 give a half.
+
+The sticky bit
+^^^^^^^^^^^^^^
+
+The routed netlist does not hold ``P[7:0]``. The half-up rounder reads
+``P[8]`` and above only, so synthesis dropped ``product_cos_low[4:0]`` and
+``product_sin_low[4:0]`` of every lane, 40 registers in a slice, together with
+the partial products and sums behind them. Bringing them back would take those
+40 flip-flops and about 300 further cells (estimate), more than the budget of
+both changes.
+
+We register the sticky bit itself instead, one flip-flop per product. It is
+formed in the stage that forms the partial products, from the fold registers.
+``P mod 256`` is the low byte of the pixel's low byte times the table value's
+low byte, and it is zero exactly when the trailing zeros of those two bytes add
+up to 8 or more. With ``o[k]`` the OR of the pixel's bits below ``k`` and
+``q[m]`` the OR of the table value's bits below ``m`` (``o[0] = q[0] = 0``), the
+sticky bit is the AND of ``o[k] | q[8 - k]`` over ``k = 0`` to 8. A sign changes
+no trailing zero, so both products of a lane take ``o`` from
+``fold_cos_pixel``. The rounder then takes ``s`` as a new input. The new
+registers load on the same edge (E5) as the partial products, so the lane keeps
+its latency of four cycles.
+
+The changed RTL states the same thing: ``ssb_lane`` gets the registers
+``product_cos_sticky`` and ``product_sin_sticky``, loaded with whether the low
+byte of ``fold_cos_pixel[7:0]`` times ``fold_cos[7:0]`` (or ``fold_sin[7:0]``)
+is non-zero, and ``ssb_rounder`` gets the input ``sticky``.
+
+New flip-flops
+~~~~~~~~~~~~~~
+
+The script places each new flip-flop at the centre of the pins it connects to,
+as read from the database when it runs. The positions below are those that
+slice-r3 gives.
+
+.. list-table:: New flip-flops per slice
+   :header-rows: 1
+   :widths: 7 22 16 22 18 15
+
+   * - change
+     - registers
+     - position (um)
+     - near
+     - clock leaf (sinks before)
+     - scan chain, after
+   * - ECO 1
+     - ``u_crossbar.u_lane_order.lower_first[5:0]``
+     - 288.0, 33.5
+     - the four arbiters (x 286 to 290, y 32 to 35) and the queue read
+       pointers
+     - ``clkbuf_leaf_106`` (23), ``_115`` (22), ``_116`` (24), two flip-flops
+       on each
+     - 1, ``u_crossbar.g_lane[0].u_queue.read_pointer[2]``, all six in a row
+   * - ECO 2
+     - ``g_lane[0].u_lane.product_cos_sticky``
+     - 290.7, 15.6
+     - ``fold_cos``, ``product_cos_low``, cosine rounder
+     - ``clkbuf_leaf_178`` (24)
+     - 0, ``product_cos_high[2]``
+   * - ECO 2
+     - ``g_lane[0].u_lane.product_sin_sticky``
+     - 292.2, 7.6
+     - ``fold_sin``, ``product_sin_low``, sine rounder
+     - ``clkbuf_leaf_175`` (22)
+     - 0, ``product_sin_low[12]``
+   * - ECO 2
+     - ``g_lane[1].u_lane.product_cos_sticky``
+     - 262.7, 27.0
+     - as above, lane 1
+     - ``clkbuf_leaf_99`` (23)
+     - 1, ``product_cos_low[16]``
+   * - ECO 2
+     - ``g_lane[1].u_lane.product_sin_sticky``
+     - 261.0, 37.4
+     - as above, lane 1
+     - ``clkbuf_leaf_167`` (23)
+     - 1, ``u_crossbar.g_lane[3].u_queue.slot[9][8]``
+   * - ECO 2
+     - ``g_lane[2].u_lane.product_cos_sticky``
+     - 243.7, 6.6
+     - as above, lane 2
+     - ``clkbuf_leaf_92`` (22)
+     - 0, ``product_cos_high[7]``
+   * - ECO 2
+     - ``g_lane[2].u_lane.product_sin_sticky``
+     - 246.5, 14.2
+     - as above, lane 2
+     - ``clkbuf_leaf_93`` (22)
+     - 0, ``product_sin_low[12]``
+   * - ECO 2
+     - ``g_lane[3].u_lane.product_cos_sticky``
+     - 227.7, 25.0
+     - as above, lane 3
+     - ``clkbuf_leaf_82`` (23)
+     - 0, ``product_cos_high[3]``
+   * - ECO 2
+     - ``g_lane[3].u_lane.product_sin_sticky``
+     - 217.4, 32.2
+     - as above, lane 3
+     - ``clkbuf_leaf_68`` (20)
+     - 1, ``product_sin_high[2]``
+
+Register names come from the changed RTL as synthesis writes them, with its
+usual suffix. Leaf buffers are named ``clkbuf_leaf_N_core_clk`` in full.
+Flip-flops named without a path in the last column belong to the same lane as
+the new one.
+
+Clock leaves
+^^^^^^^^^^^^
+
+The tree is frozen, so a new flip-flop hangs on a leaf net that already clocks
+registers near it, and no clock buffer is added or resized. Gated clocks count.
+Of the slice's 450 register leaves, 285 lie behind a clock gate (4,960
+flip-flops of the frame buffers, list counts and phase bases) and 165 do not.
+The crossbar, the queues and the lanes are ungated, so their new flip-flops must
+go on an ungated leaf. Had a module been gated, its new flip-flops would go on
+that module's own gated leaf. The script walks the driver chain of each
+candidate leaf up to ``core_clk`` and rejects the leaf if a clock gate lies on
+the way. Of the leaves that remain, it takes the one whose buffer is nearest to
+the new flip-flop, provided the buffer drives at most 25 register clock pins,
+and puts at most two new flip-flops on one leaf. The memory clock buffers are
+not leaves in this sense. The leaves near the new flip-flops are
+``BUFx6f`` buffers with 20 to 24 sinks, and one more sink adds about a
+picosecond of latency to a leaf (estimate), which the tree's skew bound of
+30 ps (25.9 ps at slice-r3) can take.
+
+Scan chains
+^^^^^^^^^^^
+
+The chains are stitched by location. Chain 0 holds the scan flip-flops of the
+slice's south half and chain 1 those of the north half, split at the median
+height (25.38 um at slice-r3), and each runs in a serpentine through 10 um
+columns from west to east. A new flip-flop goes into the chain of the existing
+scan flip-flop nearest to it and directly after that flip-flop. The net that
+fed the next flip-flop's scan input now feeds the new flip-flop's scan input,
+and the next flip-flop's scan input is moved to the new flip-flop's output. The
+hold buffers already on the old hop stay where they are, and the new, short hop
+gets one if hold needs it. Every flip-flop has an inverting output, so each new
+flip-flop also flips the polarity of its chain.
+
+.. list-table:: Chain lengths per slice (planned)
+   :header-rows: 1
+   :widths: 12 16 16 16 18
+
+   * - chain
+     - base (slice-r3)
+     - after ECO 1
+     - after ECO 2
+     - in the top (chains 0 and 2, 1 and 3)
+   * - 0
+     - 4,376
+     - 4,376
+     - 4,381
+     - 17,524
+   * - 1
+     - 4,377
+     - 4,383
+     - 4,386
+     - 17,544
+
+A full load of the longest chain then takes 17,544 shift cycles, 175.4 us at
+100 MHz. The scan shift runs (``make scan-shift-slice`` and
+``make scan-shift-top``) trace every chain in the layout and take its length and
+polarity from there, so they follow the new chains without an edit. The
+floorplan check requires every scan flip-flop to be on a chain, which catches a
+new flip-flop left out. The final split between the chains is what the ECO run
+reports, because lane 3's cosine flip-flop lies at 25.0 um, next to the median.
+
+Cells added and moved
+~~~~~~~~~~~~~~~~~~~~~
+
+A cell counts as added when it is in the ECO's database but not in the database
+the ECO started from, and as moved when it is in both with another origin or
+orientation. Fillers, decaps and tap cells are left out of both counts. The
+script takes out the fillers and decaps where new cells go and puts them back
+afterwards. A cell that is resized in place is neither, and the script reports
+those on their own. The arbiter cells that ECO 1 removes do not offset what it
+adds.
+
+.. list-table:: Cells per slice (estimates)
+   :header-rows: 1
+   :widths: 40 12 12
+
+   * - item
+     - ECO 1
+     - ECO 2
+   * - new flip-flops
+     - 6
+     - 8
+   * - restart and next-order logic, with inverters for the second polarity
+     - 18
+     -
+   * - grant logic, about 2.5 gates for each lane and bank (16)
+     - 40
+     -
+   * - sticky logic, 8 gates for the pixel and 2 x 13 for the table values,
+       for each of 4 lanes
+     -
+     - 136
+   * - carry-in gate of the 8 rounders
+     -
+     - 8
+   * - hold buffers on the new scan hops
+     - 6
+     - 8
+   * - setup and hold repair on the changed paths
+     - 10
+     - 10
+   * - added
+     - 80
+     - 170
+   * - removed (the 6 cells of each of the 4 arbiters)
+     - 24
+     -
+   * - moved
+     - up to 100
+     - up to 200
+
+Together the changes add about 250 cells against the limit of 300, which leaves
+50 (17%). ECO 2 takes the larger part, because the low product bits that it
+needs were never built. The new cells take about 14 um2 (ECO 1) and 28 um2
+(ECO 2) at 0.45 um2 for a flip-flop and 0.15 um2 for a gate, 0.14 points of
+utilization. Within 8 um of each target position, fillers and decaps fill 100
+to 135 um2 at slice-r3. New cells should therefore find room without pushing
+others aside, and the figure for moved cells allows for one neighbour moved for
+each new cell where the nearest gap is too narrow.
+The script counts both figures against the database it started from, adds
+those of ECO 1 when it runs ECO 2, and fails above either limit.
+
+What stays as it is
+~~~~~~~~~~~~~~~~~~~
+
+Neither change touches a port register, a port or a pin, so the port budgets of
+the slice and the top, the pin order and the outline stay as they are. The
+floorplan is frozen with the pins.
+
+A kernel read still reaches its bank write in 9 cycles without a conflict, and
+the assertion ``a_kernel_to_bank`` keeps its bound of 11. ECO 1 grants a lone
+request in the cycle of the request, as the base does, and ECO 2 loads its new
+registers in the stage that already exists. The credits are unchanged. The
+walker still counts one credit per entry between its issue and the registered
+pop, and ECO 1 changes only in which cycle a pop happens.
+
+The frame time is held to 3,200 cycles and the stalls to under a fifth of the
+frame. Both grant orders keep a bank busy whenever any head requests it, so the
+banks do the same work and only the draining of the queues differs. The model's
+crossbar (5 cycles from issue to queue, 8 entries in flight per lane) gives a
+stall share of 3.1 to 7.8% per slice under the base order and 0.7 to 1.8% under
+its policy ``oldest`` for the workload lists (``python3 model/gen_cases.py
+workload``). A trial of the same model with the order of ECO 1, not kept in the
+repository, gave at most 1.5%. The model reads 8% low against the testbench for
+the base (2,724 against the 2,949 cycles of the workload run at commit
+6afaa80), so we expect the ECO revision's ``frame_cycles`` near 2,800
+(estimate). The testbench's workload run on the ECO netlist gives the figure of
+record, and the sign-off goal holds it to 3,200.
+
+The pacing run (``+test=pace``) requires that identical frames take identical
+time. In the base no arbitration state exists at all, since the arbiter is a
+function of the requests. What a frame inherits from the one before is the
+content of the lane pipelines and queues, because frames follow without a
+drain, while the walker starts every frame from word 0 with credits that count
+only entries in flight. ECO 1 adds the order register, which a frame inherits
+too when heads wait across the boundary. It is not reset per frame, but it only
+ranks the heads that are present, by an order that follows from the same
+history as the queue contents. The slice therefore stays a deterministic
+function of its state at the start of a frame, and a train of identical frames
+repeats as long as the walker never waits for a buffer in the middle of it,
+because only such a wait would let the link's clock phase into the slice. In
+both trains that slice 2 paces, a frame takes about 190 cycles (model estimate)
+while the next frame's 30 words arrive in about 127, so the buffer is full
+before the walker needs it. The model's crossbar gives a constant period for
+slice 2's lists under both orders, 191 cycles in the base and 196 with the order
+of ECO 1. The third train has no bank conflict at all (slot ``k`` always on bank
+``k``), so the order register never decides anything there. The ECO revision's
+pace run decides. The first train of that run was written so that lane 2
+holds five entries of each frame behind lanes 0 and 1 while the frame before is
+credited. Under ECO 1 lane 2 is no longer held back that long, so the ECO
+revision needs a variant of that train that still holds entries across a
+credit, for example all four lanes on one bank until every queue is full.
+
+Entry packer
+~~~~~~~~~~~~
+
+The packer of the model decides only the order of each pixel's entries in its
+kernel words. The results do not depend on that order, because every product
+is rounded on its own and the sums commute, so no packing can make a result
+wrong. It uses no latency bound. It ranks candidate orders by running them
+through the model's crossbar, which assumes a fixed 5 cycles from issue to the
+queue head and 8 entries in flight per lane, both approximations of the RTL (8
+cycles and 10 credits). The 11-cycle bound that the host's packer relies on is
+the one above, and ECO 1 does not change it.
+
+The packer does assume the base grant order in one place. It puts an entry that
+overflows its bank's own column into a lower lane where it can, because under
+lowest-lane-first such an entry costs its bank one cycle, while in a higher
+lane it waits until the bank's own lane runs dry. Under ECO 1 an entry in any
+lane waits at most 3 cycles at the head, and entries that arrive together still
+go in lane order, so the preference does no harm and is kept. The matching
+packer variant therefore changes only the model it ranks candidates with. The
+model's crossbar gets a policy that orders heads by the cycle they reached the
+head, as ECO 1 does, and the packer is run with it. Its present policy
+``oldest`` orders by queue entry and does not match the RTL. In the trial above,
+packing against the new order changed the worst slice by 4 cycles. A repacked
+kernel changes the input stream of the workload case but not its results.
+
+Equivalence and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is proven against its own changed RTL. The copy of the RTL with the
+patches applied (ECO 1 alone, then ECO 1 and ECO 2) is synthesized with the
+base's script and settings. Registers keep their names, and the arbiter, the
+rounder and the new ``ssb_lane_order`` keep their module borders. The routed,
+patched netlist of the ECO's database is then compared with that reference, with
+``scan_en`` held at 0 as for the base. The ECO script renames no register, so
+the 8,753 registers of the base pair by their names, and every new register
+carries the name that synthesis gives the RTL register. Every compare point
+must be proven. The new ones are small: the order bits and the grant cones
+behind the queue pointers and bank request registers, and for ECO 2 the sticky
+registers, each a function of 16 register bits, and the queue slots that the
+rounders feed. Neither ECO changes the 85 lane product points that the base
+proved only by random cycles, and they stay listed as such.
+
+Each ECO database is then signed off with its own configuration, as described
+at the start of this section, and the top is signed off again on the views of
+the ECO revision.
+
+Verification of the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results at the ports do not show the grant order, so ECO 1 is checked
+inside the slice. Its patch adds two assertions. ``a_head_wait`` fails when a
+head is refused ``LANES`` cycles in a row. ``a_longest_first`` keeps a
+simulation-only wait counter per lane, written from the definition above rather
+than from the order register, and fails when a grant goes to a head other than
+the requesting head with the highest count, lowest lane among equals. Both must
+be seen to fail once on the base arbiter. The run ``+test=conflicts`` puts four
+lanes on one bank, where lowest-lane-first makes lane 3 wait more than 3
+cycles. The testbench's twelve runs then pass on the ECO 1 netlist against the
+base expectations.
+
+For ECO 2 every test case already carries the model's half-even results
+(``expect_even.hex``), and the testbench takes them with ``+rounding=even``. In
+the workload case 1,404 of the 2,048 results differ between the two roundings,
+so the ECO revision must fail against the base expectations, which shows that
+the comparison sees the change. The mutant check, the scan shift runs and the
+four-state run are repeated on each revision.
+
+Open points
+~~~~~~~~~~~
+
+* All cell counts and moves above are estimates until the ECO scripts run. If
+  the two changes come out above 300 added cells, the limit stands and neither
+  function is cut, so the logic has to be mapped again more tightly.
+* The grant path has about 160 ps of setup slack through the arbiters at
+  slice-r3, and ECO 1 adds about two gate levels to it (estimate). The rounder
+  paths have at least 125 ps. ECO 2 adds one gate input to each of
+  ``fold_cos[7:0]``, ``fold_sin[7:0]`` and ``fold_cos_pixel[7:0]``, and the
+  slice's worst path starts at ``fold_cos[6]`` with 30.2 ps in sign-off. We
+  expect a few picoseconds from that (estimate), which the repair may meet by
+  resizing a fold register.
+* The model's policy for the order of ECO 1, the packer run with it, the ECO
+  variant of the pacing train, the two assertions and the new register names
+  are part of the ECO patches and do not exist yet.
+* Whether the ECO revision's frame time and stall share stay within their
+  limits is known only from the testbench's workload run on the ECO netlist.
 
 Verification
 ------------
@@ -913,7 +1702,8 @@ when nothing uses the data and so changes power alone, and bit 2 of one lane's
 queue credit in the walker, which no run drives into a full queue. Two further
 weaknesses are known. The
 pacing run assumes that identical frames take identical time, so a correct
-change to the arbitration that broke this would trip it. The bench reports the
+change to the arbitration that broke this would trip it (Late changes says why
+the grant order of ECO 1 keeps it). The bench reports the
 frame period but does not itself fail the workload run above 3,200 cycles; the
 limit is held by the sign-off command's goal on that figure.
 
