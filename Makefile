@@ -117,7 +117,8 @@ runs/ssb_slice_place.png: $(BUILD)/ssb_slice/placed.def flow/ssb_slice/layout_im
 # Slice layout from placement to GDS
 # Every step after global placement runs again when a hook or setting
 # changes, because the flow itself does not follow its hooks.
-SLICE_ROUTE_HOOKS = $(addprefix flow/ssb_slice/,scan_ports.tcl cts.tcl post_cts.tcl global_route.tcl fill.tcl) tools/layout.mk
+SLICE_ROUTE_HOOKS = $(addprefix flow/ssb_slice/,scan_ports.tcl cts.tcl post_cts.tcl global_route.tcl fill.tcl) \
+                    flow/scan_by_leaf.tcl tools/layout.mk
 SLICE_SYNTH_RESULTS = $(abspath $(SLICE_RESULTS)/1_2_yosys.v) $(abspath $(SLICE_RESULTS)/1_2_yosys.sdc)
 ORFS_SLICE_LATE = $(ORFS_SLICE) $(LAYOUT_TOOL_VARS) $(addprefix -o ,$(SLICE_SYNTH_RESULTS))
 

@@ -150,10 +150,11 @@ if {$level eq "top"} {
             "two rows of four, aligned[expr {[llength $order_faults] ? ": [join $order_faults {; }]" : ""}]"
     }
 
-    # Pins: west and east edges only, on the signal layers
+    # Pins: west and east edges only, on the signal layers. Chain 5 holds the
+    # west column's link-side flops, so its scan_out is on the west edge too.
     set sides {
-        west {in_* link_clk link_rst_n scan_en scan_in*}
-        east {out_* core_clk core_rst_n scan_out*}
+        west {in_* link_clk link_rst_n scan_en scan_in* scan_out?5?}
+        east {out_* core_clk core_rst_n scan_out?[0-4]?}
     }
     set misplaced {}
     set placed 0

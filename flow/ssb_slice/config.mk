@@ -72,6 +72,9 @@ export PRE_RESIZE_TCL = $(FLOW_SLICE_DIR)/scan_ports.tcl
 # constraints again against the built tree and repairs. The flow's SDC_FILE
 # is gone by then, so the hooks get the path under a name of their own.
 export SSB_SDC_FILE := $(SDC_FILE)
+export SSB_SCAN_BY_LEAF = $(PROJECT_DIR)/flow/scan_by_leaf.tcl
+export SSB_SCAN_CHAINS = 0 1
+export SSB_MEMORY_CLOCK_LEAD = 2
 export PRE_CTS_TCL = $(FLOW_SLICE_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SLICE_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

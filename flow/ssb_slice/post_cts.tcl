@@ -1,7 +1,10 @@
-# Memories onto the register tree
+# Memories onto the register tree, clocked early
 # Each memory gets a buffer of its own, of the same cell as the nearest leaf
-# buffer of the register tree and fed from the same net, so the memory is
-# clocked one level deep like the registers beside it.
+# buffer of the register tree. It is fed SSB_MEMORY_CLOCK_LEAD levels above
+# that leaf buffer's input, so the memory is clocked that many buffer stages
+# ahead of the registers beside it. The macros want 50 ps of input hold, and
+# the paths from registers into them have over 140 ps of setup slack, so the
+# early clock takes the place of hold buffers on every memory input.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 
@@ -19,6 +22,7 @@ proc drives_registers {net} {
 }
 
 set leaves {}
+set parent [dict create]
 set nets [list $clock_net]
 while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -35,6 +39,7 @@ while {[llength $nets]} {
         if {[drives_registers $output]} {
             lappend leaves $inst
         }
+        dict set parent [$output getName] $net
         lappend nets $output
     }
 }
@@ -67,6 +72,11 @@ foreach macro_name [lsort -unique [lmap entry $::memory_clock_pins {lindex $entr
     }
 
     set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $::env(SSB_MEMORY_CLOCK_LEAD)} {incr level} {
+        if {[dict exists $parent [$feed getName]]} {
+            set feed [dict get $parent [$feed getName]]
+        }
+    }
     set buffer [odb::dbInst_create $block [$nearest getMaster] "memory_clock_buffer_$index"]
     set net [odb::dbNet_create $block "memory_clock_$index"]
     $net setSigType CLOCK
@@ -80,7 +90,7 @@ foreach macro_name [lsort -unique [lmap entry $::memory_clock_pins {lindex $entr
     incr index
 }
 global_connect
-puts "memory clock buffers: $index, on [llength $leaves] leaf nets of the register tree"
+puts "memory clock buffers: $index, $::env(SSB_MEMORY_CLOCK_LEAD) levels above [llength $leaves] leaf nets of the register tree"
 detailed_placement
 
 # Constraints again, now that the tree stands
@@ -92,6 +102,14 @@ set_propagated_clock [all_clocks]
 
 # The flow keeps scan_en free, so shift paths are repaired for hold as well
 unset_case_analysis [get_ports scan_en]
+
+# Chains in leaf order, so that scan hops stay on one leaf net
+source $::env(SSB_SCAN_BY_LEAF)
+
+# Where hold still needs a delay, the kit's hold-delay cells give it in one
+# cell. The platform's list of unused cells bars them with the other
+# fractional-drive cells, for synthesis and setup repair.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # Setup and hold repair on the tree
 estimate_parasitics -placement

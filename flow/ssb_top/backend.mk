@@ -7,7 +7,7 @@ TOP_BACKEND = $(BUILD)/ssb_top/flow
 TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/asap7/ssb_top/base
 TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 TOP_SLICE_VIEWS = $(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.fast.lib
-TOP_BACKEND_HOOKS = $(wildcard flow/ssb_top/*.tcl) flow/ssb_top/config.mk flow/ssb_top/backend.mk \
+TOP_BACKEND_HOOKS = $(wildcard flow/ssb_top/*.tcl) flow/scan_by_leaf.tcl flow/ssb_top/config.mk flow/ssb_top/backend.mk \
                     flow/ssb_slice/scan_swap.tcl tools/layout.mk constraints/ssb_top.func.sdc
 TOP_FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch [expr {round($::env(SSB_BUMP_PITCH) * $dbu)}]
-set offset [expr {round($::env(SSB_BUMP_OFFSET) * $dbu)}]
+set offset_x [expr {round($::env(SSB_BUMP_OFFSET_X) * $dbu)}]
+set offset_y [expr {round($::env(SSB_BUMP_OFFSET_Y) * $dbu)}]
 
 proc straps {block net_name layer_name} {
     set boxes {}
@@ -33,9 +34,9 @@ set missing {}
 foreach net {VDD VSS} shift [list 0 [expr {$pitch / 2}]] {
     set m8 [straps $block $net M8]
     set m9 [straps $block $net M9]
-    for {set y [expr {$offset + $shift}]} {$y <= [$core yMax]} {incr y $pitch} {
+    for {set y [expr {$offset_y + $shift}]} {$y <= [$core yMax]} {incr y $pitch} {
         if {$y < [$core yMin]} continue
-        for {set x [expr {$offset + $shift}]} {$x <= [$core xMax]} {incr x $pitch} {
+        for {set x [expr {$offset_x + $shift}]} {$x <= [$core xMax]} {incr x $pitch} {
             if {$x < [$core xMin]} continue
             if {[covers $m8 $x $y] && [covers $m9 $x $y]} {
                 lappend bumps [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

@@ -59,9 +59,11 @@ export PDN_TCL = $(FLOW_TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_TOP_DIR)/bumps.tcl
 
 # Supply bumps on a 50 um pitch, one array for each rail, VSS shifted by half
-# a pitch in x and y against VDD
+# a pitch in x and y against VDD. The rows start 12.5 um up, so that both
+# rails get four rows of 28 bumps in the 185 um of core height.
 export SSB_BUMP_PITCH = 50
-export SSB_BUMP_OFFSET = 25
+export SSB_BUMP_OFFSET_X = 25
+export SSB_BUMP_OFFSET_Y = 12.5
 
 # Routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
@@ -87,6 +89,8 @@ export PRE_RESIZE_TCL = $(FLOW_TOP_DIR)/scan_enable.tcl
 # repairs. The flow's SDC_FILE is gone by then, so the hooks get the path
 # under a name of their own.
 export SSB_SDC_FILE := $(SDC_FILE)
+export SSB_SCAN_BY_LEAF = $(PROJECT_DIR)/flow/scan_by_leaf.tcl
+export SSB_SCAN_CHAINS = 4 5
 export PRE_CTS_TCL = $(FLOW_TOP_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

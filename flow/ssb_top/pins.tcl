@@ -35,6 +35,8 @@ proc place_group {block x patterns centre pitch middle} {
 }
 
 set middle [expr {$die_height / 2}]
-set west [place_group $block 0 {in_data* in_valid in_ready link_rst_n scan_in*} {link_clk scan_en} $pitch $middle]
-set east [place_group $block $die_width {out_data* out_valid out_ready core_rst_n scan_out*} {core_clk} $pitch $middle]
+# Chain 5 holds only link-side flops of the west column, so both its ends are
+# on the west edge. Chain 4 runs from the west column to the east one.
+set west [place_group $block 0 {in_data* in_valid in_ready link_rst_n scan_in* scan_out?5?} {link_clk scan_en} $pitch $middle]
+set east [place_group $block $die_width {out_data* out_valid out_ready core_rst_n scan_out?[0-4]?} {core_clk} $pitch $middle]
 puts "pins: $west west, $east east"

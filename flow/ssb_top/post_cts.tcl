@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 source $::env(SSB_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Chains in leaf order, so that scan hops stay on one leaf net
+source $::env(SSB_SCAN_BY_LEAF)
+
+# Where hold still needs a delay, the kit's hold-delay cells give it in one
+# cell. The platform's list of unused cells bars them with the other
+# fractional-drive cells, for synthesis and setup repair.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
 estimate_parasitics -placement
 report_clock_skew
 
