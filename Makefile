@@ -351,3 +351,6 @@ handoff: gds-slice views-slice-final gds-top
 	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.fast.lib $(TOP_VIEW_SESSION) > $(HANDOFF)/ssb_top/fast.log 2>&1
 	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF)/ssb_top/pin_order.txt $(PIN_ORDER)
 	ls -l $(HANDOFF)/*
+
+# Late changes on the routed slice
+include eco/eco.mk

@@ -1,0 +1,142 @@
+# Late changes on the routed slice: ECO 1 alone, and the ECO revision with both
+include tools/eco.mk
+
+ECO_PATCH_DIR ?= eco
+ECO_BUILD = $(BUILD)/eco
+ECO_THREADS ?= 4
+
+# Patches of each revision, in the order they apply
+.SECONDEXPANSION:
+ECO_PATCHES_eco1 = $(ECO_PATCH_DIR)/eco1.patch
+ECO_PATCHES_eco = $(ECO_PATCH_DIR)/eco1.patch $(ECO_PATCH_DIR)/eco2.patch
+
+.PHONY: eco-rtl-eco1 eco-rtl-eco synth-slice-eco1 synth-slice-eco eco1-slice eco2-slice \
+        equiv-slice-eco1 equiv-slice-eco signoff-slice-eco1 signoff-slice-eco
+
+# Patched copies of the project
+# The frozen files stay as they are. Each revision is a copy of every tracked
+# file with its patches applied, so a patch may touch the RTL, the model or
+# the bench alike.
+eco-rtl-eco1: $(ECO_BUILD)/eco1/designs/ssb_slice.json
+eco-rtl-eco: $(ECO_BUILD)/eco/designs/ssb_slice.json
+.SECONDARY: $(foreach revision,eco1 eco,$(ECO_BUILD)/$(revision)/patched $(ECO_BUILD)/$(revision)/designs/ssb_slice.json)
+
+$(ECO_BUILD)/%/patched: $$(ECO_PATCHES_$$*) $(RTL) designs/ssb_slice.json
+	rm -rf $(@D) && mkdir -p $(@D)
+	git ls-files -z | grep -z -v -E '^(build|runs)/' | xargs -0 cp --parents -t $(@D)
+	for patch in $(ECO_PATCHES_$*); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
+	done
+	if find $(@D) -name '*.rej' | grep .; then echo "rejected hunks in $(@D)"; exit 1; fi
+	touch $@
+
+# Design description of the revision: every project path that the copy holds
+# points into the copy
+$(ECO_BUILD)/%/designs/ssb_slice.json: $(ECO_BUILD)/%/patched
+	sed -E 's#"((rtl|tb|tests|model|doc)/[^"]*)"#"$(ECO_BUILD)/$*/\1"#g' $(ECO_BUILD)/$*/designs/ssb_slice.json > $@.new
+	mv $@.new $@
+	grep -q '"$(ECO_BUILD)/$*/rtl/ssb_slice.v"' $@
+
+# Synthesis of the patched RTL, with the options and kept modules of the base
+synth-slice-eco1: $(ECO_BUILD)/eco1/synth/ssb_slice.v
+synth-slice-eco: $(ECO_BUILD)/eco/synth/ssb_slice.v
+
+$(ECO_BUILD)/%/synth/ssb_slice.v: $(ECO_BUILD)/%/designs/ssb_slice.json constraints/ssb_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(@D) constraints/ssb_slice.func.sdc \
+	    "LANES=$(LANES)" "$(ECO_MODULES)" "" "$(SYNTH_DONT_USE)" $(ECO_THREADS) $(SLOW_LIBS) -- \
+	    $$(LC_ALL=C ls -1 $(ECO_BUILD)/$*/rtl/*.v $(ECO_BUILD)/$*/rtl/*.sv 2>/dev/null) \
+	    2>&1 | tee $(@D)/synth.log
+
+# Layouts: ECO 1 on the routed base, ECO 2 on the routed ECO 1
+ECO_RESULTS = $(SLICE_FLOW)/results/asap7/ssb_slice
+ECO_SCRIPTS = $(addprefix flow/ssb_slice/eco/,eco.tcl scan_netlist.tcl new_flops.tcl) $(ECO_PATCH_HOOK)
+ECO_FILL_CELLS = $(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+                 DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+# Hold margin of the base flow (ps)
+ECO_HOLD_MARGIN = 10
+ORFS_SLICE_ECO = $(ORFS_SLICE) $(LAYOUT_TOOL_VARS) NUM_CORES=$(ECO_THREADS)
+
+eco1-slice: $(addprefix $(ECO_RESULTS)/eco1/,6_final.gds eco_figures.txt chains.txt)
+eco2-slice: $(addprefix $(ECO_RESULTS)/eco2/,6_final.gds eco_figures.txt chains.txt)
+
+# $(call eco_layout,VARIANT,SOURCE RESULTS,REVISION)
+define eco_layout
+	rm -rf $(ECO_RESULTS)/$(1) $(SLICE_FLOW)/logs/asap7/ssb_slice/$(1) $(SLICE_FLOW)/reports/asap7/ssb_slice/$(1) \
+	    $(SLICE_FLOW)/objects/asap7/ssb_slice/$(1)
+	mkdir -p $(ECO_RESULTS)/$(1)
+	SOURCE_DB=$(2)/6_final.odb SOURCE_SDC=$(2)/6_1_fill.sdc SOURCE_SPEF=$(2)/6_final.spef \
+	    ECO_NETLIST=$(ECO_BUILD)/$(3)/synth/ssb_slice.v ECO_SCAN_NETLIST=$(ECO_RESULTS)/$(1)/eco_scan_ready.v \
+	    ECO_PATCH_HOOK=$(ECO_PATCH_HOOK) SLOW_LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
+	    RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE="$(DONT_USE)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+	    HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_ARGS="$(ECO_REPAIR_ARGS)" SIZING_ARGS="$(ECO_SIZING_ARGS)" RESULTS=$(ECO_RESULTS)/$(1) START_STATE=$(ECO_RESULTS)/$(1)/eco_start.txt \
+	    $(ECO_PLACE_ROUTE_RUN) flow/ssb_slice/eco/eco.tcl 2>&1 | tee $(ECO_RESULTS)/$(1)/eco.log
+	cp $(ECO_RESULTS)/$(1)/6_1_fill.sdc $(ECO_RESULTS)/$(1)/6_final.sdc
+	$(ORFS_SLICE_ECO) FLOW_VARIANT=$(1) do-6_report do-gds 2>&1 | tee $(ECO_RESULTS)/$(1)/final.log
+endef
+
+# The base is taken as it stands: its own rules are never run from here.
+$(ECO_RESULTS)/eco1/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(ECO_BUILD)/eco1/synth/ssb_slice.v $(ECO_SCRIPTS)
+	$(call eco_layout,eco1,$(SLICE_RESULTS),eco1)
+
+$(ECO_RESULTS)/eco2/6_final.gds: $(ECO_RESULTS)/eco1/6_final.gds $(ECO_BUILD)/eco/synth/ssb_slice.v $(ECO_SCRIPTS)
+	$(call eco_layout,eco2,$(ECO_RESULTS)/eco1,eco)
+
+# Figures of each variant against its start, and its scan chains for the
+# shift run
+$(ECO_RESULTS)/%/eco_figures.txt: $(ECO_RESULTS)/%/6_final.gds flow/ssb_slice/eco/report.tcl
+	SLOW_LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" SOURCE_DB=$(ECO_RESULTS)/$*/6_final.odb \
+	    SOURCE_SDC=$(ECO_RESULTS)/$*/6_final.sdc SPEF=$(ECO_RESULTS)/$*/6_final.spef \
+	    START_STATE=$(ECO_RESULTS)/$*/eco_start.txt TARGET=$@ \
+	    $(ECO_PLACE_ROUTE_RUN) flow/ssb_slice/eco/report.tcl > $(ECO_RESULTS)/$*/eco_figures.log 2>&1
+	grep -v -E '^(added|removed|resized|moved) ' $@
+
+$(ECO_RESULTS)/%/chains.txt: $(ECO_RESULTS)/%/6_final.gds scripts/scan_chains.tcl
+	LEFS="$(SLICE_LEFS)" DEF=$(ECO_RESULTS)/$*/6_final.def CHAINS=$@ \
+	    openroad -no_init -exit -threads $(ECO_THREADS) scripts/scan_chains.tcl > $(ECO_RESULTS)/$*/chains.log 2>&1
+	cat $@
+
+# Equivalence of each routed variant with its changed RTL
+ECO_VARIANT_eco1 = eco1
+ECO_VARIANT_eco = eco2
+equiv-slice-eco1: $(ECO_BUILD)/eco1/equiv/report.json
+equiv-slice-eco: $(ECO_BUILD)/eco/equiv/report.json
+
+$(ECO_BUILD)/%/equiv/report.json: $$(ECO_RESULTS)/$$(ECO_VARIANT_$$*)/6_final.gds $(ECO_BUILD)/%/synth/ssb_slice.v \
+                                  $(ECO_EQUIVALENCE_JOB) tools/eco.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp -r $(ECO_BUILD)/$*/synth/ssb_slice.ref.v.boxes $(ECO_BUILD)/$*/synth/stages $(@D)/in/
+	$(call ECO_EQUIVALENCE_INPUTS,$(ECO_BUILD)/$*/synth/ssb_slice.ref.v,$(ECO_RESULTS)/$(ECO_VARIANT_$*)/6_final.v,$(@D)/in)
+	$(call EQUIVALENCE_RUN,$(@D)) 2>&1 | tee run.log
+
+# The check must reject the routed ECO 1 against the unchanged RTL
+.PHONY: equiv-slice-eco-selftest eco-figures-selftest
+equiv-slice-eco-selftest: $(ECO_RESULTS)/eco1/6_final.gds $(SLICE_SYNTH)/ssb_slice.ref.v $(ECO_EQUIVALENCE_JOB) tools/eco.mk
+	rm -rf $(ECO_BUILD)/selftest/equiv && mkdir -p $(ECO_BUILD)/selftest/equiv/in
+	cp -r $(SLICE_SYNTH)/ssb_slice.ref.v.boxes $(SLICE_SYNTH)/stages $(ECO_BUILD)/selftest/equiv/in/
+	$(call ECO_EQUIVALENCE_INPUTS,$(SLICE_SYNTH)/ssb_slice.ref.v,$(ECO_RESULTS)/eco1/6_final.v,$(ECO_BUILD)/selftest/equiv/in)
+	if $(call EQUIVALENCE_RUN,$(ECO_BUILD)/selftest/equiv) > run.log 2>&1; then \
+	    echo "the equivalence check passed ECO 1 against the unchanged RTL"; exit 1; fi
+	grep -h -o 'Verdict: [A-Z ]*' $(ECO_BUILD)/selftest/equiv/eqcheck.log
+	@echo "the equivalence check rejects ECO 1 against the unchanged RTL"
+
+# The figures must fail a layout whose grid differs from its start: here the
+# start state is given one grid shape that the layout lacks
+eco-figures-selftest: $(ECO_RESULTS)/eco1/eco_figures.txt
+	mkdir -p $(ECO_BUILD)/selftest
+	{ cat $(ECO_RESULTS)/eco1/eco_start.txt; echo 'grid {VDD M6 0 0 1 1} 1'; } > $(ECO_BUILD)/selftest/start_extra_grid.txt
+	if SLOW_LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" SOURCE_DB=$(ECO_RESULTS)/eco1/6_final.odb \
+	    SOURCE_SDC=$(ECO_RESULTS)/eco1/6_final.sdc SPEF=$(ECO_RESULTS)/eco1/6_final.spef \
+	    START_STATE=$(ECO_BUILD)/selftest/start_extra_grid.txt TARGET=$(ECO_BUILD)/selftest/figures.txt \
+	    $(ECO_PLACE_ROUTE_RUN) flow/ssb_slice/eco/report.tcl > $(ECO_BUILD)/selftest/figures.log 2>&1; then \
+	    echo "the figures passed a changed grid"; exit 1; fi
+	grep 'power grid' $(ECO_BUILD)/selftest/figures.log
+	@echo "the figures reject a changed grid"
+
+# Whole sign-off of each revision, one run on the machine at a time
+signoff-slice-eco1: eco1-slice equiv-slice-eco1
+	signoff run signoff/ssb_slice_eco1.toml -j $(ECO_THREADS) --out $(ECO_BUILD)/eco1/signoff 2>&1 | tee $(ECO_BUILD)/eco1/signoff.log
+
+signoff-slice-eco: eco2-slice equiv-slice-eco
+	signoff run signoff/ssb_slice_eco.toml -j $(ECO_THREADS) --out $(ECO_BUILD)/eco/signoff 2>&1 | tee $(ECO_BUILD)/eco/signoff.log
