@@ -352,5 +352,4 @@ handoff: gds-slice views-slice-final gds-top
 	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF)/ssb_top/pin_order.txt $(PIN_ORDER)
 	ls -l $(HANDOFF)/*
 
-# Late changes on the routed slice
 include eco/eco.mk
