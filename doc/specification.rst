@@ -511,8 +511,9 @@ tracks of M3 and M5 give 48.6 tracks per um, so the 9.63 um channel holds 468
 tracks and the pin wires take 59% of them. The plan asked for 11.4 um, with half
 of the tracks left for local wiring. The global router's estimate at slice-p3
 ends with 8 gcell edges over the adjusted capacity and none above 100%, the
-tightest spot lying in the band under the middle kernel pair. Routing has not
-been run, so the channel width is not proven yet.
+tightest spot lying in the band under the middle kernel pair. The routed slice
+(slice-r3 and every run since) has no router violation, which proves the
+channel width.
 
 The chain buses enter and leave in the lower half of the slice, beside the logic
 band. Every bus bit has its input pin on one edge at exactly the height of its
@@ -557,7 +558,7 @@ channel. The mirrored kernel macros become MX and R180, which are still legal.
 The channels between the slices of a row are 4.104 um, the 4 um minimum snapped
 to the grid. The rows stand against the north and south core edges, and the
 central channel between them is 10.776 um. It is kept for the ``core_clk`` trunk
-and the ``scan_en`` tree, which are not built yet, and it holds the two relay
+and the ``scan_en`` tree, and it holds the two relay
 registers of the core reset, fenced into a 40 um region in the middle of the
 strip. Soft blockages close the rest of the central channel to the placer, so
 the top's own logic settles in the end columns, 11.18 um wide in the west and
@@ -635,9 +636,19 @@ stream, are there. Its pin, like ``link_clk`` and ``scan_en`` on the west edge,
 sits in the middle of the edge at the height of the central channel. The output
 stage sits at the east end next to its pins, and the clock trunk is to run west
 from the pin along the central channel to the clock pin of every slice and to
-the west column. The clock trees are not built yet. Port budgets count from the
+the west column. Port budgets count from the
 mean arrival of the clock at the port registers, so the insertion delay of the
 trunk is not charged to them, but the skew among the port registers is.
+
+The memories of a slice are clocked ahead of its registers. The tree builder
+sees only the registers, and each memory then gets a buffer of its own, fed two
+tree levels above the leaf buffer nearest to it. The macros want 50 ps of hold
+on every input, and the register-to-memory paths have over 140 ps of setup
+slack at SS (slice-r3), so the early clock replaces hold buffers there. In a
+routed slice the median clock arrival at the memories moved from 22 ps after
+the registers to 16 ps before them at SS, and from 17 ps after to 7 ps before
+at FF. Paths out of the memories gain as much, and the read-modify-write path
+of a bank starts and ends on the same memory clock.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -701,8 +712,7 @@ the register's clock-to-output, the repeated wire and setup (estimate), which
 leaves about 120 ps of its 443 ps. The skew between the clock pins of
 neighbouring slices is not in these budgets. The flat timing of the whole block
 across both levels, one of our own scripts, is to check every hop with the real
-clock arrivals once the clock trees exist. It is not written yet. Minimum
-external delays are zero.
+clock arrivals (``make flat-timing``). Minimum external delays are zero.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -779,8 +789,10 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop (``SDFH*``). The chains are kept apart by
-clock domain and run west to east, so every scan input is on the west edge and
-every scan output on the east edge. The flow replaces and stitches the
+clock domain. Every scan input is on the west edge. Chains 0 to 4 end on the
+east edge, and chain 5, which holds only the link-side flip-flops of the west
+column, ends on the west edge beside them, so no chain crosses the strip more
+than once. The flow replaces and stitches the
 flip-flops. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 
 .. list-table:: Scan chains (stitched at global placement, runs slice-p3 and top-p3)
@@ -814,7 +826,15 @@ In a slice the stitching splits the flip-flops at their median height, the
 south half to the first chain and the north half to the second, and runs each
 chain through 10 um columns in a serpentine from the west edge to the east
 edge. The top's chains run the same way through its own flip-flops, and each
-synchronizer's first stage is followed directly by its second. Macros are not
+synchronizer's first stage is followed directly by its second.
+
+Once the clock tree stands, each chain is put in clock-leaf order: it keeps its
+flip-flops and its ends, and the flip-flops of one leaf net follow each other,
+leaves in the order in which the serpentine first reached them. A hop between
+two flip-flops of one leaf has almost no skew, so the flip-flop's own
+clock-to-output covers the scan input's hold. This took the hops that run
+between leaf nets from 5,674 to 536 in a slice and from 3,110 to 421 in the
+top, and most scan hold buffers with them (runs/hold_repair.rst). Macros are not
 in the chains, so kernel memory, list counts and accumulators must be loaded
 again after a scan test.
 
@@ -835,13 +855,72 @@ top takes the larger share because it carries the current of the whole strip
 over the longer distance.
 
 The slice grid has M1 and M2 followpin rails and M5 and M6 straps, and its supply
-pins are the M6 straps. The kernel macros' supply pins run on M4 across the
-macro, and the M5 straps cross them. The top adds M7 straps over the slices and
-an M8 and M9 mesh. The top's sign-off feeds the supply at bump positions on a
-50 um pitch, not over whole straps. The VSS array is shifted by half a pitch in
-x and y against the VDD array, and every bump lands on a crossing of an M8 and an
-M9 strap of its own net, which gives 112 VDD and 84 VSS bumps (run top-p3). M8
-and M9 carry power only. No IR-drop analysis has been run yet.
+pins are the M6 straps, 16 a rail across the whole width. The kernel macros'
+supply pins run on M4 across the macro, and the M5 straps cross them. The top
+adds M7 straps over everything, an M8 and M9 mesh under the supply bumps, and
+M5 and M6 straps where it has cells of its own. M8 and M9 carry power only.
+
+We size the top grid from its current. The workload draws 236.4 mW (top-r3),
+338 mA on each rail at the 0.7 V of the typical corner: 41.9 mA for each slice
+(10.3 mW of logic from its own run and 19 mW of memories) and 2.9 mA for the
+top's own cells. The bumps stand on a 50 um pitch for each rail, VSS half a
+pitch off VDD in both directions. Rows start 12.5 um from the core's bottom
+edge, which gives both rails four rows of 28 bumps (112 each, 3.0 mA a bump).
+The first grid started its rows at 25 um, so VSS, half a pitch further up, got
+only three rows (84 bumps) and read worse than VDD. Each segment from a bump
+into a slice gets a share of the top's 14 mV (2%):
+
+.. list-table:: Top grid, per rail (sheet resistance 0.40 ohm on M7 to M9)
+   :header-rows: 1
+   :widths: 24 36 22 9 9
+
+   * - segment
+     - what it carries
+     - drop (estimate)
+     - share
+     - mV
+   * - bump into M9
+     - 3.0 mA over a 16 um pad on a 1.6 um strap
+     - under 0.5 mV
+     - 0.25%
+     - 1.75
+   * - M9 and M8 mesh, 1.6 um at 50 um
+     - a 50 x 50 um cell's 3.2 mA along a strap to its bumps
+     - I R / 8 = 5.0 mV on M8 alone, about half with M9
+     - 0.75%
+     - 5.25
+   * - M7, 0.544 um at 5.4 um
+     - 0.35 mA along 50 um between M8 straps of its net
+     - 1.6 mV (3.2 at the first grid's 10.8 um)
+     - 0.5%
+     - 3.5
+   * - M7 to the slice's M6 pins
+     - 41.9 mA over 1,024 via arrays a slice, 41 uA each
+     - 0.2 mV
+     - 0.25%
+     - 1.75
+   * - margin
+     -
+     -
+     - 0.25%
+     - 1.75
+
+The M7 straps are as wide as the layer allows (0.544 um), so their pitch was
+halved instead, which also doubles the connections onto the slices' pins. The
+mesh stays at 1.6 um, under the width from which the rules ask for two cuts in
+every via. The estimates add to about 7 mV, 1% of the supply, and the open
+tool's drop analysis with each slice's current spread along its pin straps
+(``make ir-spread``) reads 0.79% on VDD and 0.67% on VSS at the top's cells and
+0.36% and 0.37% at the slices' pins (top-r4 trial). With the slice's own 0.47%
+the worst path from a bump to a cell in a slice drops 0.84% of the 3%.
+
+The sign-off command's drop analysis reads more, 4.26% and 4.60%. It takes each
+slice's current at one node in the middle of each of its pin straps, so 41.9 mA
+enters at 16 nodes in one column at the slice's centre instead of along the
+342 um straps, and the M6 and M7 wires next to that column carry the whole
+slice. Every node over 2% in that analysis lies within 19 um of such a column.
+The item stands open with this reason in the pending list, and ``make
+ir-spread`` stands in for it (runs/top_ir.rst).
 
 At most 28% of the cells may be SLVT, and LVT is open. We hold each level to the
 cap on its own, which holds the whole block to it as well. At the synthesized
