@@ -92,10 +92,15 @@ port registers. In the ``shift`` mode every port has 30% of the 10 ns period
      - ``core_clk`` (chains 0 to 4), ``link_clk`` (chain 5)
      - west
      - used in ``shift`` only
-   * - ``scan_out[5:0]``
+   * - ``scan_out[4:0]``
      - out
-     - as ``scan_in``
+     - ``core_clk``
      - east
+     - 30% of the chain's clock in ``func``
+   * - ``scan_out[5]``
+     - out
+     - ``link_clk``
+     - west, beside the link-side flip-flops of its chain
      - 30% of the chain's clock in ``func``
 
 The reset pins carry the 30% input delay of their clock (283 ps for
