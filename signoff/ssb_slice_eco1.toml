@@ -66,8 +66,8 @@ reason = "scan flops are swapped in and chains stitched after the floorplan; the
 [frozen]
 start = "build/ssb_slice/routed.def"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
-except = ["*.u_arbiter.*", "*_rounder.*", "_*_", "rebuffer*"]
-reason = "*.u_arbiter.*: the arbiters' new flops join leaves of the tree (clock_tree counts them as added) and their old gates are removed. *_rounder.*: rounder gates on the changed paths are resized and shifted by the placer. _*_: gates that synthesis names by number are removed from the changed cones, or resized on the changed paths and shifted. rebuffer*: repair buffers that the base flow put on the old grant nets die with them."
+except = ["*.u_arbiter.*", "_*_", "rebuffer*"]
+reason = "*.u_arbiter.*: the arbiters' new flops join leaves of the tree (clock_tree counts them as added) and their old gates are removed. _*_: gates that synthesis names by number are removed from the changed cones, or resized on the changed paths and shifted. rebuffer*: repair buffers that the base flow put on the old grant nets die with them."
 
 [[goal]]
 figure = "cells_added"

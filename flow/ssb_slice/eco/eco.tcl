@@ -176,6 +176,29 @@ proc make_room {block cells} {
     return $removed
 }
 
+# Places of unchanged cells
+# The patch and the repairs may shift a cell of the base to make way; every
+# unchanged cell goes back to its start place, and the changed ones give way.
+proc restore_places {block start_cells} {
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[is_filler $inst] || ![dict exists $start_cells $name]} {
+            continue
+        }
+        lassign [dict get $start_cells $name] master x y orient
+        lassign [$inst getLocation] now_x now_y
+        if {$master eq [[$inst getMaster] getName] && ($now_x != $x || $now_y != $y || [$inst getOrient] ne $orient)} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr restored
+        }
+    }
+    if {$restored} {
+        puts "restored: $restored unchanged cells back to their start places"
+    }
+}
+
 # Placement of changed cells
 # Every other cell is locked, so only new and resized cells move.
 proc place_changed {block changed} {
@@ -229,6 +252,7 @@ proc release {objects} {
     }
 }
 
+restore_places $block $start_cells
 set patched [changed_cells $block $start_cells]
 set removed_fillers [make_room $block $patched]
 place_changed $block $patched
@@ -239,6 +263,7 @@ set held [hold_unchanged $block $start_cells $start_pins]
 repair_design
 repair_timing -setup {*}$::env(SIZING_ARGS)
 release $held
+restore_places $block $start_cells
 set patched [changed_cells $block $start_cells]
 set removed_fillers [make_room $block $patched]
 place_changed $block $patched
@@ -322,6 +347,7 @@ for {set round 1} {$round <= 2 && ($setup < 0 || $hold < 0)} {incr round} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(REPAIR_ARGS)
     release $held_cells
 
+    restore_places $block $start_cells
     set changed [changed_cells $block $start_cells]
     set removed_fillers [make_room $block $changed]
     place_changed $block $changed

@@ -146,8 +146,8 @@ if {![llength $free_leaves]} {
 
 # Each new flop becomes its scan master in the same place. Its clock pin goes
 # to the nearest leaf of its own tree (the free register tree, or the tree
-# below its module's clock gate), its scan enable to the scan_en net of the
-# nearest scan flop, and it goes into the chain right behind that flop.
+# below its module's clock gate), and it takes the scan enable net and the
+# chain position right behind the nearest scan flop on that leaf.
 set ::eco_new_flops {}
 foreach inst $fresh {
     set name [$inst getName]
@@ -188,8 +188,15 @@ foreach inst $fresh {
     $flop setLocation {*}$location
     $flop setPlacementStatus PLACED
 
-    # Scan enable and chain position from the nearest scan flop
-    set neighbour [nearest $flop $scan_flops]
+    # Scan enable and chain position from the nearest scan flop on the same
+    # leaf, so the chain keeps to the order of the tree's leaves
+    set same_leaf {}
+    foreach other $scan_flops {
+        if {[[$other findITerm CLK] getNet] eq $clock_net} {
+            lappend same_leaf $other
+        }
+    }
+    set neighbour [nearest $flop [expr {[llength $same_leaf] ? $same_leaf : $scan_flops}]]
     [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
     set sink [chain_sink_of $neighbour]
     set chain_net [$sink getNet]
