@@ -96,7 +96,7 @@ def variants(order, generator, tries):
         yield [entry for row in rows for entry in row]
 
 
-def pack_slice(pixel_lists, tries=24, lookahead=1, seed=1, model=None):
+def pack_slice(pixel_lists, tries=24, lookahead=1, seed=1, model=None, policy="lowest"):
     """Per-pixel entry lists of one slice to (counts, kernel words).
 
     Entries are (local, weight) pairs with the weight already quantized. Each
@@ -104,9 +104,13 @@ def pack_slice(pixel_lists, tries=24, lookahead=1, seed=1, model=None):
     the moved entries are tried on the crossbar model, continuing into the next
     pixel, and the one that issues soonest is kept. A kernel word is a tuple of up
     to four 16-bit entries.
+
+    The model grants by `policy` unless a model is given. The ECO revision's
+    packer is policy "arrival": pack_pixel stays as it is, because a lower lane
+    does no harm under that order, and only the ranking of candidates changes.
     """
     if model is None:
-        model = Crossbar()
+        model = Crossbar(policy=policy)
     orders = [pack_pixel(pixel_lists[p]) for p in range(PIXELS)]
     for p in range(PIXELS):
         following = [word for q in range(p + 1, min(p + 1 + lookahead, PIXELS)) for word in bank_words(orders[q])]

@@ -322,45 +322,82 @@ def frame_bound(bank_words):
     return len(bank_words), max([len(bank_words)] + load)
 
 
+POLICIES = ("lowest", "oldest", "arrival")
+
+# Timing of the RTL's walker and crossbar: a word issued in cycle t can be
+# granted from cycle t + 8, a lane holds 10 credits, and a pop in cycle g
+# credits the walker for an issue in cycle g + 2. With these the crossbar
+# model gives the RTL's frame period, as long as the slice never waits for a
+# frame buffer.
+RTL_TIMING = dict(latency=8, depth=10, credit_delay=2)
+
+
 class Crossbar:
     """Cycle-approximate walker, lane queues and crossbar of one slice.
 
     An entry issued in cycle t reaches its lane queue head at t + latency at the
-    earliest. Each bank grants one queue head a cycle, lowest lane first (policy
-    "oldest": the head that has waited longest, lowest lane on a tie). The walker
-    issues a word only if every lane keeps at most `depth` entries issued and not
-    yet granted, so it stalls instead of the lanes.
+    earliest. Each bank grants one queue head a cycle, chosen by the policy:
+
+    - "lowest": the lowest lane (the base arbiter);
+    - "oldest": the head that entered its queue first, lowest lane on a tie;
+    - "arrival": the head that reached the head of its queue first, lowest
+      lane on a tie (the ECO revision's arbiter). A head arrives when it is in
+      the queue and the head before it has gone.
+
+    The walker issues a word only if every lane keeps at most `depth` entries
+    issued and not yet credited back, so it stalls instead of the lanes. A
+    grant credits its entry back `credit_delay` cycles later, in time for that
+    cycle's issue.
     """
 
-    def __init__(self, latency=5, depth=8, policy="lowest"):
+    def __init__(self, latency=5, depth=8, policy="lowest", credit_delay=0):
+        if policy not in POLICIES:
+            raise ValueError(f"unknown crossbar policy {policy!r}")
         self.latency = latency
         self.depth = depth
         self.policy = policy
+        self.credit_delay = credit_delay
         self.lanes = [deque() for _ in range(4)]
         self.reserved = [0] * 4
+        self.popped = [-1] * 4
+        self.returns = deque()
         self.cycle = 0
 
     def copy(self):
-        other = Crossbar(self.latency, self.depth, self.policy)
+        other = Crossbar(self.latency, self.depth, self.policy, self.credit_delay)
         other.lanes = [deque(lane) for lane in self.lanes]
         other.reserved = list(self.reserved)
+        other.popped = list(self.popped)
+        other.returns = deque(self.returns)
         other.cycle = self.cycle
         return other
+
+    def head_since(self, lane):
+        """Cycle in which the lane's present head arrived at the head of its queue."""
+        return max(self.lanes[lane][0][0], self.popped[lane] + 1)
 
     def grant(self):
         busy = set()
         order = range(4)
         if self.policy == "oldest":
             order = sorted(order, key=lambda k: (self.lanes[k][0][0] if self.lanes[k] else self.cycle + 1, k))
+        elif self.policy == "arrival":
+            order = sorted(order, key=lambda k: (self.head_since(k) if self.lanes[k] else self.cycle + 1, k))
         for lane in order:
             queue = self.lanes[lane]
             if queue and queue[0][0] <= self.cycle and queue[0][1] not in busy:
                 busy.add(queue[0][1])
                 queue.popleft()
-                self.reserved[lane] -= 1
+                self.popped[lane] = self.cycle
+                if self.credit_delay:
+                    self.returns.append((self.cycle + self.credit_delay, lane))
+                else:
+                    self.reserved[lane] -= 1
 
     def issue(self, word):
         """Advance one cycle offering `word`; True if it was issued."""
+        while self.returns and self.returns[0][0] <= self.cycle:
+            self.reserved[self.returns.popleft()[1]] -= 1
         self.grant()
         issued = all(self.reserved[k] + (word[k] >= 0) <= self.depth for k in range(4))
         if issued:
@@ -386,10 +423,10 @@ class Crossbar:
             self.cycle += 1
 
 
-def crossbar(bank_words, frames=4, latency=5, depth=8, policy="lowest"):
+def crossbar(bank_words, frames=4, latency=5, depth=8, policy="lowest", credit_delay=0):
     """Per-frame cycles (first issue to the next frame's first issue), stall cycles
     and the drain after the last issue, for back-to-back frames of one slice."""
-    model = Crossbar(latency, depth, policy)
+    model = Crossbar(latency, depth, policy, credit_delay)
     starts = []
     last = 0
     for _ in range(frames):
