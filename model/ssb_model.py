@@ -347,7 +347,9 @@ class Crossbar:
     The walker issues a word only if every lane keeps at most `depth` entries
     issued and not yet credited back, so it stalls instead of the lanes. A
     grant credits its entry back `credit_delay` cycles later, in time for that
-    cycle's issue.
+    cycle's issue. Words may carry a tag (a frame number, say): `last_grant`
+    keeps the cycle of the last grant of each tag. `overtakes` counts the grants
+    that went to a lane while a lower lane's head requested the same bank.
     """
 
     def __init__(self, latency=5, depth=8, policy="lowest", credit_delay=0):
@@ -361,6 +363,8 @@ class Crossbar:
         self.reserved = [0] * 4
         self.popped = [-1] * 4
         self.returns = deque()
+        self.last_grant = {}
+        self.overtakes = 0
         self.cycle = 0
 
     def copy(self):
@@ -369,6 +373,8 @@ class Crossbar:
         other.reserved = list(self.reserved)
         other.popped = list(self.popped)
         other.returns = deque(self.returns)
+        other.last_grant = dict(self.last_grant)
+        other.overtakes = self.overtakes
         other.cycle = self.cycle
         return other
 
@@ -383,10 +389,19 @@ class Crossbar:
             order = sorted(order, key=lambda k: (self.lanes[k][0][0] if self.lanes[k] else self.cycle + 1, k))
         elif self.policy == "arrival":
             order = sorted(order, key=lambda k: (self.head_since(k) if self.lanes[k] else self.cycle + 1, k))
+        lowest = {}
+        for lane in range(4):
+            queue = self.lanes[lane]
+            if queue and queue[0][0] <= self.cycle:
+                lowest.setdefault(queue[0][1], lane)
         for lane in order:
             queue = self.lanes[lane]
             if queue and queue[0][0] <= self.cycle and queue[0][1] not in busy:
                 busy.add(queue[0][1])
+                if lowest[queue[0][1]] < lane:
+                    self.overtakes += 1
+                if queue[0][2] is not None:
+                    self.last_grant[queue[0][2]] = self.cycle
                 queue.popleft()
                 self.popped[lane] = self.cycle
                 if self.credit_delay:
@@ -394,7 +409,7 @@ class Crossbar:
                 else:
                     self.reserved[lane] -= 1
 
-    def issue(self, word):
+    def issue(self, word, tag=None):
         """Advance one cycle offering `word`; True if it was issued."""
         while self.returns and self.returns[0][0] <= self.cycle:
             self.reserved[self.returns.popleft()[1]] -= 1
@@ -403,16 +418,16 @@ class Crossbar:
         if issued:
             for k in range(4):
                 if word[k] >= 0:
-                    self.lanes[k].append((self.cycle + self.latency, word[k]))
+                    self.lanes[k].append((self.cycle + self.latency, word[k], tag))
                     self.reserved[k] += 1
         self.cycle += 1
         return issued
 
-    def run(self, bank_words):
+    def run(self, bank_words, tag=None):
         """Issue all words; returns the cycle of each issue."""
         cycles = []
         for word in bank_words:
-            while not self.issue(word):
+            while not self.issue(word, tag):
                 pass
             cycles.append(self.cycle - 1)
         return cycles
@@ -439,3 +454,12 @@ def crossbar(bank_words, frames=4, latency=5, depth=8, policy="lowest", credit_d
     periods = [starts[i + 1] - starts[i] for i in range(len(starts) - 1)]
     stalls = [period - len(bank_words) for period in periods]
     return periods, stalls, model.cycle - 1 - last
+
+
+def frame_timeline(bank_words, frames, **options):
+    """First issue and last grant of each of `frames` back-to-back frames of one
+    slice, and the number of grants that went past a lower lane's head."""
+    model = Crossbar(**options)
+    starts = [model.run(bank_words, tag=frame)[0] for frame in range(frames)]
+    model.drain()
+    return starts, [model.last_grant[frame] for frame in range(frames)], model.overtakes
