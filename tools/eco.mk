@@ -24,3 +24,6 @@ define ECO_EQUIVALENCE_INPUTS
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(ECO_THREADS)|' \
 	    $(ECO_EQUIVALENCE_JOB) > $(3)/../job.yaml
 endef
+
+# $(call ECO_EQUIVALENCE_VERDICT,FOLDER): the verdict line of a run
+ECO_EQUIVALENCE_VERDICT = grep -h -o 'Verdict: [A-Z ]*' $(1)/eqcheck.log
