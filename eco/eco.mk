@@ -118,7 +118,7 @@ equiv-slice-eco-selftest: $(ECO_RESULTS)/eco1/6_final.gds $(SLICE_SYNTH)/ssb_sli
 	$(call ECO_EQUIVALENCE_INPUTS,$(SLICE_SYNTH)/ssb_slice.ref.v,$(ECO_RESULTS)/eco1/6_final.v,$(ECO_BUILD)/selftest/equiv/in)
 	if $(call EQUIVALENCE_RUN,$(ECO_BUILD)/selftest/equiv) > run.log 2>&1; then \
 	    echo "the equivalence check passed ECO 1 against the unchanged RTL"; exit 1; fi
-	grep -h -o 'Verdict: [A-Z ]*' $(ECO_BUILD)/selftest/equiv/eqcheck.log
+	$(call ECO_EQUIVALENCE_VERDICT,$(ECO_BUILD)/selftest/equiv)
 	@echo "the equivalence check rejects ECO 1 against the unchanged RTL"
 
 # The figures must fail a layout whose grid differs from its start: here the

@@ -69,13 +69,17 @@ half to even::
 Results
 -------
 
-Both variants routed with no violation left by the router and passed the
-equivalence check (eqcheck exit 0, ``make equiv-slice-eco1`` and
-``make equiv-slice-eco``). Our own figures compare each variant with its
-start (laypnr, extracted wires, setup at SS, hold at FF). The sign-off
-figures come from ``signoff run signoff/ssb_slice_eco1.toml --only
-frozen,equiv,slack -j 4`` and the same for ``ssb_slice_eco.toml``, both
-against the routed base.
+The figures below are of the last runs, on the base as routed again with
+the flow of commit 5f169ba (chains in clock-leaf order, the kit's
+hold-delay cells free for repair). The variants of the earlier base had gone with it, because
+a new base flow empties the slice's flow folder, and they were made again
+from the new base with the same commands. Both variants routed with no
+violation left by the router and passed the equivalence check (exit code 0 of the equivalence checker,
+``make equiv-slice-eco1`` and ``make equiv-slice-eco``). Our own figures
+compare each variant with its start (the place-and-route tool's timer on
+extracted wires, setup at SS, hold at FF). The sign-off figures come from ``signoff run
+signoff/ssb_slice_eco1.toml --only frozen,equiv,slack -j 4`` and the same
+for ``ssb_slice_eco.toml``, both against the routed base.
 
 .. list-table:: Scratch trial
    :header-rows: 1
@@ -85,33 +89,33 @@ against the routed base.
      - scratch ECO 2 on ECO 1
      - both on the base, sign-off
    * - cells added
-     - 105 (16 flops)
-     - 241 (40 flops)
-     - 346
+     - 99 (16 flops; sign-off 99)
+     - 233 (40 flops)
+     - 332
    * - cells removed
-     - 18
-     - 3
-     - 21
+     - 15 (sign-off 15)
+     - 5
+     - 20
    * - cells resized
-     - 23
-     - 31
-     - 54
+     - 35 (sign-off 35)
+     - 4
+     - 39
    * - cells moved
-     - 5
-     - 5
-     - 10
+     - 1 (sign-off 1)
+     - 3
+     - 4
    * - nets rerouted
-     - 254 (sign-off 271)
-     - 551
-     - 826
+     - 230 (sign-off 244)
+     - 514
+     - 760
    * - setup slack, before and after (ps)
-     - +17.6, +17.6 (sign-off after +30.4)
-     - +17.6, +2.7
-     - +8.2 after
+     - +19.9, +4.6 (sign-off after +20.0)
+     - +4.6, +2.6
+     - +8.0 after
    * - hold slack, before and after (ps)
-     - +8.0, +7.3 (sign-off after +7.0)
-     - +7.3, +7.3
-     - +7.0 after
+     - +10.1, +10.1 (sign-off after +9.7)
+     - +10.1, +10.1
+     - +9.7 after
    * - power grid shapes changed
      - 0 of 81,816
      - 0 of 81,816
@@ -121,19 +125,25 @@ against the routed base.
      - 4,406 and 4,403
      - base: 4,376 and 4,377
 
-The sign-off runs ended ``PASS`` on frozen, equiv and slack for both
-configurations, after the exceptions of ECO 1 were matched to the run
-(``frozen`` first failed on a rounder gate that the setup repair had
-resized and the placer shifted by 0.65 um). Sign-off's slack on the base
-was +30.2 ps setup and +7.8 ps hold (run slice-r3). The scan shift run
-takes the new chain lengths above from ``chains.txt`` in each variant's
-results, which also gives their polarity (chain 1 inverts).
+The sign-off runs ended in ``PASS`` on frozen, equiv and slack for both
+configurations. The frozen exceptions were matched to these runs: on the
+earlier base, ``frozen`` had failed once on a rounder gate that the setup
+repair resized and the placer shifted by 0.65 um, and once on two names
+that matched no change. Sign-off's slack of the rebuilt base itself was not
+measured here. The scan shift run takes the new chain lengths above from
+``chains.txt`` in each variant's results, which also gives their polarity
+(chain 1 inverts). All 16 new flops of scratch ECO 1 went into chain 1,
+and the 40 of scratch ECO 2 into both.
 
-The patch of scratch ECO 1, as the tool reports it::
+In scratch ECO 1, 36 of 36,767 inputs of registers, macros and ports got
+another signal, 15 cells went and 98 came with the patch. The script's own
+log::
 
-    [INFO ECO-0020] Of 36767 inputs of registers, blocks and output ports 36 get another signal.
-      50 gates of the new netlist come, ... The solver proved 2516 nets equal and gave up on 0.
-    [INFO ECO-0023] Of 113735 cells 18 go and 101 come; ...
+    new flops: 16 on clock leaves and scan chains
+    patch: 98 cells added or changed, 425 fillers taken out for them
+    patch repaired: 99 cells added or changed
+    patch routed: 166 nets with changed pins, setup -75.1 ps, hold 10.1 ps
+    repair round 1: 134 cells added or changed in all, setup 4.7 ps, hold 10.1 ps
 
 What we changed on the way
 --------------------------
@@ -144,21 +154,27 @@ hold buffers (4,265 cells gone, the wires of 17,514 nets cut), because the
 netlist has no scan. The script now writes a scan-ready copy in which every
 flop of the base is its scan master with ``scan_en`` and its old chain
 neighbour, and the patch then touched only the changed cones (18 cells
-gone, 101 come).
+gone and 101 come on the earlier base).
 
-After the patch, scratch ECO 1 missed setup by 330.6 ps. The new grant
-nets fan out to every data select (36 and 38 loads) and the patch drove
-them with ``INVx1`` polarity inverters, where the base's repair had
-buffered them. Repair on extracted wires then added 191 buffers, and with
-cell moves allowed it also moved 159 cells of the base. The script now runs
-a design repair and a sizing pass on the patch's own cells and nets before
-routing (the miss fell to 44.3 ps), sizes first in the setup repair, and
-passes laypnr's ``-skip_cell_moves``. That took cells added from 297 to 105.
+On the earlier base, scratch ECO 1 missed setup by 330.6 ps after the
+patch. The new grant nets fan out to every data select (36 and 38 loads)
+and the patch drove them with ``INVx1`` polarity inverters, where the
+base's repair had buffered them. Repair on extracted wires then added 191
+buffers, and with cell moves allowed it also moved 159 cells of the base.
+The script now runs a design repair and a sizing pass on the patch's own
+cells and nets before routing (the miss fell to 44.3 ps), sizes first in
+the setup repair, and passes the place-and-route tool's option that keeps
+its repair from moving cells (see the tools' README). That took cells
+added from 297 to 105 on the earlier base. On the rebuilt base two flops of
+a lane queue still moved, though they were locked at every legalization
+(which step shifted them was not traced). Every unchanged cell now goes
+back to its start place before the changed cells are legalized, and no
+register of the base moves.
 
 What failed or is open
 ----------------------
 
-* The scratch change breaks the budget: both together add 346 cells
+* The scratch change breaks the budget: both together add 332 cells
   against 300. Most of scratch ECO 2 comes from the product's low bits. The
   base synthesis dropped ``product_cos_low[4:0]`` and ``product_sin_low[4:0]``
   of every lane (40 flops), because the rounder did not read
@@ -167,9 +183,12 @@ What failed or is open
   RTL forms the sticky bit before the product registers.
 * The patch adds inverters where it takes a base net of the other polarity:
   35 in scratch ECO 1 and 91 in scratch ECO 2. No step merges them yet.
-* Hold on the changed paths ends at +7.3 ps (own figure) and +7.0 ps
-  (sign-off), inside the 10 ps margin that the base flow keeps. Hold
-  repair left a few ends within the margin and reported it (RSZ-0064).
+* Setup after scratch ECO 1 is +4.6 ps by our figure and +20.0 ps by
+  sign-off, whose timer reads the changed paths differently. Our repair
+  stops once the changed paths meet, so by our figure most of the base's
+  margin (+19.9 ps) is spent. On the earlier base, hold
+  ended at +7.0 ps in sign-off, inside the 10 ps margin that the base flow
+  keeps, and hold repair reported ends left within the margin.
 * The frozen exceptions of both sign-off configurations follow this trial.
   Sign-off fails a name that matches no change, so they must be matched
   again to the runs of the real patches.
@@ -180,5 +199,5 @@ What failed or is open
 * Not run: the whole sign-off of either revision, the bench and gate-level
   simulation of the ECO revisions (the cases expect the base's rounding
   unless a patch brings new ones), the scan shift run on the variants, and
-  the goals check (``cells_added`` 346 is over its bound of 300 as measured
-  above).
+  the goals check (``cells_added`` 332 is over its bound of 300 as
+  measured above).
