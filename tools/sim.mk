@@ -24,3 +24,7 @@ random-start:
 	    tail -1 $(BUILD)/sim/random_start_$$seed.log | grep -qx 'BENCH PASS' || { echo "random start $$seed: no BENCH PASS"; exit 1; }; \
 	    echo "random start $$seed: BENCH PASS"; \
 	done
+
+# $(call SIMULATE,SOURCES,TOP,LOG,PLUSARGS): one run of a bench, passed only
+# when its last line is BENCH PASS
+SIMULATE = $(SIMULATOR) sim $(1) --top $(2) --threads 2 $(4) > $(3) 2>&1 && tail -1 $(3) | grep -qx 'BENCH PASS'
