@@ -309,14 +309,17 @@ include tools/sim.mk
 include scripts/checks.mk
 include flow/ssb_top/backend.mk
 
-# Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks on the routed levels. The slice's run comes first,
-# because the top's judges the slice by it.
+# Every level of both revisions from a clean checkout to GDS, the sign-off
+# command on each, and the project's own checks on the routed levels. A
+# slice's run comes before its top's, because the top judges the slice by it.
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top four-state random-start
+	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top four-state random-start ir-spread hold-report
+	$(MAKE) signoff-slice-eco1
+	$(MAKE) signoff-slice-eco
+	$(MAKE) signoff-top-eco
 
 # Hand-off views of the revision: GDS, abstract LEF, Liberty of each corner,
 # netlist, parasitics, constraints of both modes and pin order, for each level
@@ -327,8 +330,10 @@ TOP_VIEW_SESSION = SOURCE_DB=$(TOP_BACKEND_RESULTS)/6_final.odb SPEF=$(TOP_BACKE
                    SDC=$(TOP_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CELL_NAME=ssb_top \
                    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
 
-.PHONY: handoff
-handoff: gds-slice views-slice-final gds-top
+.PHONY: handoff handoff-base
+handoff: handoff-base handoff-eco
+
+handoff-base: gds-slice views-slice-final gds-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ssb_slice $(HANDOFF)/ssb_top
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ssb_slice/ssb_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ssb_slice/ssb_slice.v
@@ -353,3 +358,4 @@ handoff: gds-slice views-slice-final gds-top
 	ls -l $(HANDOFF)/*
 
 include eco/eco.mk
+include eco/top_eco.mk

@@ -911,8 +911,8 @@ mesh stays at 1.6 um, under the width from which the rules ask for two cuts in
 every via. The estimates add to about 7 mV, 1% of the supply, and the open
 tool's drop analysis with each slice's current spread along its pin straps
 (``make ir-spread``) reads 0.79% on VDD and 0.67% on VSS at the top's cells and
-0.36% and 0.37% at the slices' pins (top-r4 trial). With the slice's own 0.47%
-the worst path from a bump to a cell in a slice drops 0.84% of the 3%.
+0.36% and 0.37% at the slices' pins (top-r4). With the slice's own 0.64%
+(slice-r4) the worst path from a bump to a cell in a slice drops 1.01% of the 3%.
 
 The sign-off command's drop analysis reads more, 4.26% and 4.60%. It takes each
 slice's current at one node in the middle of each of its pin straps, so 41.9 mA
@@ -1439,8 +1439,8 @@ slice-r3 gives.
      - 288.0, 33.5
      - the four arbiters (x 286 to 290, y 32 to 35) and the queue read
        pointers
-     - ``clkbuf_leaf_106`` (23), ``_115`` (22), ``_116`` (24), two flip-flops
-       on each
+     - ``clkbuf_leaf_106`` (23) and ``_115`` (22), two flip-flops on each,
+       ``_116`` (24) and ``_123`` (23), one on each
      - 1, ``u_crossbar.g_lane[0].u_queue.read_pointer[2]``, all six in a row
    * - ECO 2
      - ``g_lane[0].u_lane.product_cos_sticky``
@@ -1508,12 +1508,15 @@ go on an ungated leaf. Had a module been gated, its new flip-flops would go on
 that module's own gated leaf. The script walks the driver chain of each
 candidate leaf up to ``core_clk`` and rejects the leaf if a clock gate lies on
 the way. Of the leaves that remain, it takes the one whose buffer is nearest to
-the new flip-flop, provided the buffer drives at most 25 register clock pins,
-and puts at most two new flip-flops on one leaf. The memory clock buffers are
-not leaves in this sense. The leaves near the new flip-flops are
-``BUFx6f`` buffers with 20 to 24 sinks, and one more sink adds about a
-picosecond of latency to a leaf (estimate), which the tree's skew bound of
-30 ps (25.9 ps at slice-r3) can take.
+the new flip-flop, provided the buffer drives at most 25 register clock pins
+with the new flip-flops counted, and puts at most two new flip-flops on one
+leaf. ``clkbuf_leaf_116`` has room for one ``lower_first`` flip-flop only, so
+the sixth goes to ``clkbuf_leaf_123``, the next nearest ungated leaf, 6.6 um
+from their position. It lies in the north half too, so the chain lengths below
+stay as they are. The memory clock buffers are not leaves in this sense. The
+leaves near the new flip-flops are ``BUFx6f`` buffers with 20 to 24 sinks, and
+one more sink adds about a picosecond of latency to a leaf (estimate), which
+the tree's skew bound of 30 ps (25.9 ps at slice-r3) can take.
 
 Scan chains
 ^^^^^^^^^^^
@@ -1635,39 +1638,52 @@ pop, and ECO 1 changes only in which cycle a pop happens.
 The frame time is held to 3,200 cycles and the stalls to under a fifth of the
 frame. Both grant orders keep a bank busy whenever any head requests it, so the
 banks do the same work and only the draining of the queues differs. The model's
-crossbar (5 cycles from issue to queue, 8 entries in flight per lane) gives a
-stall share of 3.1 to 7.8% per slice under the base order and 0.7 to 1.8% under
-its policy ``oldest`` for the workload lists (``python3 model/gen_cases.py
-workload``). A trial of the same model with the order of ECO 1, not kept in the
-repository, gave at most 1.5%. The model reads 8% low against the testbench for
-the base (2,724 against the 2,949 cycles of the workload run at commit
-6afaa80), so we expect the ECO revision's ``frame_cycles`` near 2,800
-(estimate). The testbench's workload run on the ECO netlist gives the figure of
-record, and the sign-off goal holds it to 3,200.
+crossbar with the RTL's timing (a word can be granted 8 cycles after its issue
+at the earliest, a lane holds 10 credits, and a pop credits the walker for an
+issue 2 cycles later) gives the workload 2,946 cycles a frame under the base
+order, against 2,949 in the testbench's workload run, and 2,662 under the order
+of ECO 1 (``python3 model/gen_cases.py --revision eco``). The ECO revision's
+workload run gives the figure of record (see Verification of the changes), and
+the sign-off goal holds it to 3,200.
 
-The pacing run (``+test=pace``) requires that identical frames take identical
-time. In the base no arbitration state exists at all, since the arbiter is a
-function of the requests. What a frame inherits from the one before is the
-content of the lane pipelines and queues, because frames follow without a
-drain, while the walker starts every frame from word 0 with credits that count
-only entries in flight. ECO 1 adds the order register, which a frame inherits
-too when heads wait across the boundary. It is not reset per frame, but it only
-ranks the heads that are present, by an order that follows from the same
-history as the queue contents. The slice therefore stays a deterministic
-function of its state at the start of a frame, and a train of identical frames
-repeats as long as the walker never waits for a buffer in the middle of it,
-because only such a wait would let the link's clock phase into the slice. In
-both trains that slice 2 paces, a frame takes about 190 cycles (model estimate)
-while the next frame's 30 words arrive in about 127, so the buffer is full
-before the walker needs it. The model's crossbar gives a constant period for
-slice 2's lists under both orders, 191 cycles in the base and 196 with the order
-of ECO 1. The third train has no bank conflict at all (slot ``k`` always on bank
-``k``), so the order register never decides anything there. The ECO revision's
-pace run decides. The first train of that run was written so that lane 2
-holds five entries of each frame behind lanes 0 and 1 while the frame before is
-credited. Under ECO 1 lane 2 is no longer held back that long, so the ECO
-revision needs a variant of that train that still holds entries across a
-credit, for example all four lanes on one bank until every queue is full.
+The pacing run (``+test=pace``) sends trains of identical frames and checks their
+intervals. A frame inherits the content of the lane pipelines and queues from
+the frame before, because frames follow without a drain, and under ECO 1 the
+order register as well. The state at the start of a frame can then repeat over
+two or more frames instead of one, under either order. In the model's crossbar
+with the RTL's timing, a train of eight words with slot banks (0,0,3,1)
+(0,2,3,3) (1,0,3,2) (0,3,0,1) (2,1,3,1) (2,2,0,2) (2,2,2,0) (0,3,0,1) takes 16
+cycles every frame under the base order, but 10, 13 and 16 cycles in turn under
+ECO 1. So we do not take a steady period for granted. The case generator runs
+every train of the ECO revision's cases through the model's crossbar with the
+order of ECO 1, and it stops unless the slice that sets the pace repeats every
+frame and never waits for a frame buffer, and every other slice either repeats
+every frame too or is faster by more than a link cycle. It writes that period
+into the case (a ``paced`` line of ``meta.txt``), and the bench checks every
+interval of the train, and the train's whole span, against it within a link
+cycle and a core cycle.
+
+The walker must not wait for a frame buffer in the middle of a train, because
+such a wait lets the link's clock phase into the slice. Buffer n + 1 is free
+only once frame n - 1 has drained, which happens while frame n is walked, and is
+then filled over the credit path and the link. The walk of frame n must
+therefore outlast the last grant of frame n - 1 by the write (2 cycles), the
+busy flags and ``cr_out`` (2), up to 4 credit hops to the broadcaster, the 30
+words of the FRAME at 250 MHz (127), the link-to-bus latency (5) and up to 4
+broadcast hops, 144 cycles in all (estimate). The generator checks this for the
+slice that sets the pace.
+
+The first two trains of the base's pace case hold five entries of lane 2 behind
+lanes 0 and 1 while the frame before is credited, which ECO 1 no longer does.
+The ECO revision's pace case (``pace_eco``) puts all four lanes of slice 2 on
+bank 0 for 55 words instead, so the queues are full at every frame boundary and
+hold entries of the next frame while the frame before is credited. Slice 2 then
+takes 220 cycles a frame and has 42 cycles to spare before it needs the next
+buffer. With 55 entries a lane, frames of one parity keep to one half of the
+ten queue slots, as in the base case. Under the base order the same train
+alternates between 235 and 205 cycles, so the case also tells the two orders
+apart at the ports. The third train has no bank conflict (slot ``k`` always on
+bank ``k``) and stays as it is.
 
 Entry packer
 ~~~~~~~~~~~~

@@ -92,9 +92,9 @@ budget of each segment is in the specification.
    * - ir_spread, slice pins
      - 0.36%
      - 0.37%
-   * - ir_spread, slice pins plus the slice's own drop (0.47%)
-     - 0.83%
-     - 0.84%
+   * - ir_spread, slice pins plus the slice's own drop (0.64%, slice-r4)
+     - 1.00%
+     - 1.01%
 
 The grid meets its budget, and the sign-off command still reads over 2% only at
 the slices' centre columns and next to them. The two drop items therefore stand

@@ -263,3 +263,27 @@ hold-report-selftest: scripts/hold_buffers.tcl
 	grep 'Error' $(HOLD_SELFTEST)/loose_output.log
 	grep -q 'is on no net' $(HOLD_SELFTEST)/loose_output.log
 	@echo "hold-report rejects all three bad inputs"
+
+# Drop of the top grid with each slice's current spread over its supply pins,
+# plus the slice's own drop from its sign-off run; the stand-in for the
+# sign-off command's drop check at the top (see signoff/pending). Each slice
+# draws what the top's sign-off configuration gives it (macro_mw), the top's
+# own cells the rest of the sign-off run's power (236.4 - 8 x 29.3 mW).
+IR_SPREAD = $(BUILD)/ssb_top/ir_spread
+IR_SPREAD_ENV = LEFS="$(filter-out %ssb_slice.lef,$(TOP_FINAL_LEFS))" SLICE_LEF=$(FINAL_VIEWS)/ssb_slice.lef \
+                DEF=$(BUILD)/ssb_top/routed.def BUMPS=$(BUILD)/ssb_top/routed_bumps.txt \
+                SLICE_MW=$$(sed -n 's/^macro_mw.ssb_slice = //p' signoff/ssb_top.toml) TOP_MW=2.0 \
+                SLICE_DROP_PCT=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["ir_drop_pct"])' \
+                    $(BUILD)/ssb_slice/signoff/report.json)
+IR_SPREAD_RUN = openroad -no_init -threads $(THREADS) -exit scripts/ir_spread.tcl
+
+.PHONY: ir-spread ir-spread-selftest
+ir-spread: $(BUILD)/ssb_top/routed.def scripts/ir_spread.tcl
+	$(IR_SPREAD_ENV) WORK=$(IR_SPREAD) $(IR_SPREAD_RUN) > $(IR_SPREAD).log 2>&1 || { grep -E '^(drop|ir_spread|Error)' $(IR_SPREAD).log; exit 1; }
+	grep -E '^(drop|ir_spread)' $(IR_SPREAD).log
+
+# The check must fail when the slices draw ten times their power
+ir-spread-selftest: $(BUILD)/ssb_top/routed.def scripts/ir_spread.tcl
+	if $(IR_SPREAD_ENV) SLICE_MW=293 WORK=$(IR_SPREAD)_selftest $(IR_SPREAD_RUN) > $(IR_SPREAD)_selftest.log 2>&1; then \
+	    echo "ir-spread passed slices at ten times their power"; exit 1; fi
+	grep -E '^ir_spread .* FAIL' $(IR_SPREAD)_selftest.log

@@ -1,0 +1,81 @@
+# ECO revision of the top: the routed base top, unchanged, with the views and
+# GDS of the ECO slice (both late changes)
+
+ECO_SLICE_RESULTS = $(ECO_RESULTS)/eco2
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_VIEW_SESSION = SOURCE_DB=$(ECO_SLICE_RESULTS)/6_final.odb SPEF=$(ECO_SLICE_RESULTS)/6_final.spef \
+                   SDC=$(FINAL_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+                   $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
+TOP_ECO_RESULTS = $(TOP_BACKEND)/results/asap7/ssb_top/eco
+
+.PHONY: views-slice-eco gds-top-eco signoff-top-eco handoff-eco
+
+# Views of the ECO slice, one corner a session
+views-slice-eco: $(ECO_VIEWS)/ssb_slice.lef $(foreach corner,slow typical fast,$(ECO_VIEWS)/ssb_slice.$(corner).lib)
+
+$(ECO_VIEWS)/ssb_slice.slow.lib $(ECO_VIEWS)/ssb_slice.lef &: $(ECO_SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC) \
+                                                           flow/ssb_slice/write_views.tcl
+	mkdir -p $(ECO_VIEWS)
+	LIBERTY="$(SLOW_LIBS)" VIEW_NAME=ssb_slice_eco_slow TARGET_LIB=$(ECO_VIEWS)/ssb_slice.slow.lib \
+	    TARGET_LEF=$(ECO_VIEWS)/ssb_slice.lef $(ECO_VIEW_SESSION) > $(ECO_VIEWS)/slow.log 2>&1
+	grep '^view ' $(ECO_VIEWS)/slow.log
+
+$(ECO_VIEWS)/ssb_slice.typical.lib: $(ECO_SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC) flow/ssb_slice/write_views.tcl
+	mkdir -p $(ECO_VIEWS)
+	LIBERTY="$(TYPICAL_LIBS)" VIEW_NAME=ssb_slice_eco_typical TARGET_LIB=$@ $(ECO_VIEW_SESSION) > $(ECO_VIEWS)/typical.log 2>&1
+	grep '^view ' $(ECO_VIEWS)/typical.log
+
+$(ECO_VIEWS)/ssb_slice.fast.lib: $(ECO_SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC) flow/ssb_slice/write_views.tcl
+	mkdir -p $(ECO_VIEWS)
+	LIBERTY="$(FAST_LIBS)" VIEW_NAME=ssb_slice_eco_fast TARGET_LIB=$@ $(ECO_VIEW_SESSION) > $(ECO_VIEWS)/fast.log 2>&1
+	grep '^view ' $(ECO_VIEWS)/fast.log
+
+# The ECO leaves the slice's outline and pins as they are, so the routed top
+# stands as it is and only its GDS is merged again with the ECO slice's
+gds-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BACKEND_RESULTS)/6_final.gds $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_VIEWS)/ssb_slice.lef
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(addprefix $(TOP_BACKEND_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_fill.sdc) $(TOP_ECO_RESULTS)/
+	cp $(TOP_BACKEND_RESULTS)/bumps.txt $(TOP_ECO_RESULTS)/
+	$(ORFS_TOP_BACKEND) FLOW_VARIANT=eco SLICE_LEF=$(abspath $(ECO_VIEWS)/ssb_slice.lef) \
+	    SLICE_GDS=$(abspath $(ECO_SLICE_RESULTS)/6_final.gds) do-gds 2>&1 | tee $(TOP_ECO_RESULTS)/gds.log
+	test -s $@
+
+# One whole sign-off at a time, as for the base
+signoff-top-eco: gds-top-eco views-slice-eco
+	while pgrep -f 'signoff[ ]run' > /dev/null; do sleep 60; done
+	signoff run signoff/ssb_top_eco.toml -j $(THREADS) --out $(BUILD)/ssb_top/signoff_eco 2>&1 | tee $(BUILD)/ssb_top/signoff_eco.log
+
+# Hand-off views of the ECO revision, as those of the base
+HANDOFF_ECO = $(BUILD)/handoff/eco
+TOP_ECO_VIEW_SESSION = SOURCE_DB=$(TOP_ECO_RESULTS)/6_final.odb SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+                       SDC=$(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CELL_NAME=ssb_top \
+                       $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
+
+handoff-eco: gds-top-eco views-slice-eco
+	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO)/ssb_slice $(HANDOFF_ECO)/ssb_top
+	cp $(ECO_SLICE_RESULTS)/6_final.gds $(HANDOFF_ECO)/ssb_slice/ssb_slice.gds
+	cp $(ECO_SLICE_RESULTS)/6_final.v $(HANDOFF_ECO)/ssb_slice/ssb_slice.v
+	cp $(ECO_SLICE_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_slice/ssb_slice.spef
+	cp $(ECO_VIEWS)/ssb_slice.lef $(ECO_VIEWS)/ssb_slice.slow.lib $(ECO_VIEWS)/ssb_slice.typical.lib \
+	    $(ECO_VIEWS)/ssb_slice.fast.lib $(HANDOFF_ECO)/ssb_slice/
+	cp constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(HANDOFF_ECO)/ssb_slice/
+	SOURCE_DB=$(ECO_SLICE_RESULTS)/6_final.odb TARGET_DEF=$(HANDOFF_ECO)/ssb_slice/ssb_slice.def \
+	    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
+	LEFS="$(SLICE_LEFS)" DEF=$(HANDOFF_ECO)/ssb_slice/ssb_slice.def TARGET=$(HANDOFF_ECO)/ssb_slice/pin_order.txt $(PIN_ORDER)
+	rm $(HANDOFF_ECO)/ssb_slice/ssb_slice.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_ECO)/ssb_top/ssb_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF_ECO)/ssb_top/ssb_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_top/ssb_top.spef
+	cp constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(HANDOFF_ECO)/ssb_top/
+	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc
+	LIBERTY="$(SLOW_LIBS) $(ECO_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_eco_slow \
+	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.slow.lib TARGET_LEF=$(HANDOFF_ECO)/ssb_top/ssb_top.lef \
+	    $(TOP_ECO_VIEW_SESSION) > $(HANDOFF_ECO)/ssb_top/slow.log 2>&1
+	LIBERTY="$(TYPICAL_LIBS) $(ECO_VIEWS)/ssb_slice.typical.lib" VIEW_NAME=ssb_top_eco_typical \
+	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.typical.lib $(TOP_ECO_VIEW_SESSION) > $(HANDOFF_ECO)/ssb_top/typical.log 2>&1
+	LIBERTY="$(FAST_LIBS) $(ECO_VIEWS)/ssb_slice.fast.lib" VIEW_NAME=ssb_top_eco_fast \
+	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.fast.lib $(TOP_ECO_VIEW_SESSION) > $(HANDOFF_ECO)/ssb_top/fast.log 2>&1
+	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF_ECO)/ssb_top/pin_order.txt $(PIN_ORDER)
+	ls -l $(HANDOFF_ECO)/*
