@@ -13,7 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model.lune import Geometry, PIXELS, SLICES, DETECTOR, slice_of_frequency  # noqa: E402
 from model.packer import pack_slice, quantize_lists, SLOTS  # noqa: E402
 from model.packets import Stream, entry, kernel_word  # noqa: E402
-from model.ssb_model import (Engine, slice_figures, walk,  # noqa: E402
+from model.ssb_model import (Crossbar, Engine, RTL_TIMING, crossbar, frame_timeline,  # noqa: E402
+                             slice_bank_words, slice_figures, walk,
                              KERNEL_WORDS, FRAME, LISTS, GEOMETRY, CLEAR, READOUT)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -377,6 +378,135 @@ def case_pace(report):
     return stream, None
 
 
+def on_bank(rng, bank):
+    return (int(4 * rng.integers(0, 64) + bank), int(rng.integers(0, 256)))
+
+
+def pile_words(rng, bank, words, one_address=False):
+    """`words` whole words with all four slots on one bank, on four addresses or on one."""
+    entries = []
+    for _ in range(words):
+        if one_address:
+            local = int(4 * rng.integers(0, 64) + bank)
+            entries += [(local, int(rng.integers(0, 256))) for _ in range(4)]
+        else:
+            entries += [(int(4 * row + bank), int(rng.integers(0, 256))) for row in rng.choice(64, 4, replace=False)]
+    return entries
+
+
+def queue_fill_lists(rng):
+    """Lists that pile entries onto one bank until the lane queues behind lane 0 are full."""
+    lists = [[] for _ in range(PIXELS)]
+    for p in range(PIXELS):
+        kind = p % 8
+        bank = int(rng.integers(0, 4))
+        if kind == 0:
+            lists[p] = pile_words(rng, bank, int(rng.integers(6, 15)))
+        elif kind == 1:
+            lists[p] = pile_words(rng, bank, int(rng.integers(3, 7)), one_address=True)
+        elif kind == 2:
+            # lanes 1 to 3 on one bank, lane 0 beside them
+            for _ in range(int(rng.integers(4, 9))):
+                lists[p] += [on_bank(rng, (bank + 1) % 4)] + [on_bank(rng, bank) for _ in range(3)]
+        elif kind == 3:
+            for _ in range(int(rng.integers(2, 7))):
+                lists[p] += [on_bank(rng, k) for k in range(SLOTS)]
+        elif kind == 4:
+            # lanes 2 and 3 on one bank, short stalls
+            for _ in range(int(rng.integers(3, 7))):
+                lists[p] += [on_bank(rng, 0), on_bank(rng, 1), on_bank(rng, bank), on_bank(rng, bank)]
+        elif kind == 5:
+            lists[p] = [(int(rng.integers(0, 256)), int(rng.integers(0, 256)))
+                        for _ in range(4 * int(rng.integers(2, 7)))]
+    return lists
+
+
+QUEUE_FILL_FRAMES = 12
+
+
+def case_queue_fill(report):
+    """Frames whose entries pile onto one bank, paced by slice 0.
+
+    Slice 0 walks the full lists and every other slice half of its own, so
+    slice 0 sets the frame period. Its lane queues 1 to 3 fill up to all ten
+    entries, and the walker stalls for their credits.
+    """
+    rng = np.random.default_rng(1010)
+    stream = Stream()
+    for s in range(SLICES):
+        lists = queue_fill_lists(rng)
+        if s > 0:
+            lists = [pixel if p % 2 == 0 else [] for p, pixel in enumerate(lists)]
+        counts, words = lists_to_kernel(lists)
+        load_slice(stream, rng, s, counts, words)
+    stream.geometry(4, 3, int(rng.integers(0, 65536)), int(rng.integers(0, 65536)))
+    stream.clear()
+    for _ in range(QUEUE_FILL_FRAMES):
+        stream.frame(random_frame(rng), spare=spare_bits(rng))
+    stream.readout()
+    return stream, None
+
+
+def queue_peaks(bank_words, frames):
+    """Most entries that each lane queue holds at once, for back-to-back frames."""
+    model = Crossbar(policy="lowest", **RTL_TIMING)
+    peaks = [0] * SLOTS
+    for _ in range(frames):
+        for word in bank_words:
+            while True:
+                for lane, queue in enumerate(model.lanes):
+                    peaks[lane] = max(peaks[lane], sum(1 for ready, _, _ in queue if ready <= model.cycle))
+                if model.issue(word):
+                    break
+    return peaks
+
+
+# Cycles from the last grant of frame n - 1 to the end of the walk of frame n
+# that the next buffer needs: write, busy flags and cr_out, credit hops, the
+# FRAME on the link, the link-to-bus latency and broadcast hops.
+BUFFER_REFILL = 144
+
+
+def paced_trains(stream, report):
+    """Meta lines 'paced FIRST FRAMES CYCLES' for every run of back-to-back FRAMEs.
+
+    CYCLES is the steady frame period of the slowest slice in the model's
+    crossbar with the RTL's timing, bank conflicts and credit stalls included.
+    """
+    engine = Engine()
+    lines = []
+    frame_index = 0
+    previous_frame = False
+    train = None
+    for _, kind, first, length in stream.packets:
+        if kind == FRAME and not previous_frame:
+            slowest = (0, 0)
+            for s in range(SLICES):
+                banks = slice_bank_words(engine.kernel[s], engine.counts[s])
+                if not banks:
+                    continue
+                periods, _, _ = crossbar(banks, QUEUE_FILL_FRAMES, policy="lowest", **RTL_TIMING)
+                periods = periods[:-1]
+                assert periods[-1] == periods[-2] == periods[-3]
+                peaks = queue_peaks(banks, QUEUE_FILL_FRAMES)
+                report.append(f"slice {s}: {len(banks)} words, {periods[-1]} cycles a frame, "
+                              f"lane queues hold up to {peaks}")
+                slowest = max(slowest, (periods[-1], s))
+            banks = slice_bank_words(engine.kernel[slowest[1]], engine.counts[slowest[1]])
+            starts, last_grants, _ = frame_timeline(banks, QUEUE_FILL_FRAMES + 1, policy="lowest", **RTL_TIMING)
+            spare = min(starts[n + 1] - last_grants[n - 1] for n in range(1, QUEUE_FILL_FRAMES)) - BUFFER_REFILL
+            assert spare > 0, f"slice {slowest[1]} would wait for a frame buffer"
+            report.append(f"slice {slowest[1]} sets the pace with {spare} cycles to spare for the next buffer")
+            train = [frame_index, 0, slowest[0]]
+            lines.append(train)
+        if kind == FRAME:
+            train[1] += 1
+            frame_index += 1
+        previous_frame = kind == FRAME
+        engine.push_all(stream.words[first:first + 1 + length])
+    return [f"paced {first} {frames} {cycles}" for first, frames, cycles in lines]
+
+
 def frame_trains(stream):
     """Meta lines 'train FIRST FRAMES WORDS' for every run of back-to-back FRAMEs.
 
@@ -488,6 +618,7 @@ CASES = {
     "reset_tail": case_reset_tail,
     "pace": case_pace,
     "link_cut": case_link_cut,
+    "queue_fill": case_queue_fill,
 }
 
 
@@ -559,6 +690,8 @@ def main():
             extra = frame_trains(stream)
         elif name == "link_cut":
             extra = [f"lists_cut_words {LINK_CUT_LISTS_WORDS}"]
+        elif name == "queue_fill":
+            extra = paced_trains(stream, report)
         write_case(Path(options.out) / name, stream, engine, even, uncared, extra)
         if name == "workload":
             workload_report(engine, report)
