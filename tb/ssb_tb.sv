@@ -954,6 +954,117 @@ module ssb_tb;
     check_pace();
   endtask
 
+  // Paced trains under bank conflicts
+  // The case gives the model's steady frame period of the slowest slice with
+  // its conflict and credit stalls. A header waits for a link edge, so every
+  // interval may be off by about a link cycle, and so may the span of the
+  // whole train. A stall that the model does not make, or one that it makes
+  // and the slice skips, adds up over the train until the span shows it.
+  int paced_first [MAX_TRAINS];
+  int paced_frames [MAX_TRAINS];
+  int paced_cycles [MAX_TRAINS];
+  int paced_trains = 0;
+
+  task automatic load_paced(input string name);
+    string line;
+    int file;
+    int status;
+    int first;
+    int frames;
+    int cycles;
+    paced_trains = 0;
+    file = $fopen({"tests/cases/", name, "/meta.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open tests/cases/%s/meta.txt", name));
+      end_run();
+    end
+    while (!$feof(file)) begin
+      line = "";
+      status = $fgets(line, file);
+      if (status == 0) begin
+        break;
+      end
+      if ($sscanf(line, "paced %d %d %d", first, frames, cycles) == 3 && paced_trains < MAX_TRAINS) begin
+        paced_first[paced_trains] = first;
+        paced_frames[paced_trains] = frames;
+        paced_cycles[paced_trains] = cycles;
+        paced_trains++;
+      end
+    end
+    $fclose(file);
+    if (paced_trains == 0) begin
+      fail($sformatf("tests/cases/%s/meta.txt has no paced train", name));
+      end_run();
+    end
+  endtask
+
+  task automatic check_paced_cycles(input int frame_offset);
+    int first;
+    int last;
+    real expected;
+    real interval;
+    real span;
+    real margin;
+    margin = link_period + core_period + 0.001;
+    for (int t = 0; t < paced_trains; t++) begin
+      first = frame_offset + paced_first[t] + PACED_FROM;
+      last = frame_offset + paced_first[t] + paced_frames[t] - 1;
+      if (paced_frames[t] < PACED_TRAIN_MIN || last >= frames_accepted) begin
+        fail($sformatf("paced train %0d: %0d FRAME headers accepted, the train of %0d ends at FRAME %0d",
+                       t, frames_accepted, paced_frames[t], last));
+        continue;
+      end
+      expected = real'(paced_cycles[t]) * core_period;
+      for (int i = first; i <= last; i++) begin
+        interval = frame_time[i] - frame_time[i - 1];
+        if (interval < expected - margin || interval > expected + margin) begin
+          fail($sformatf("paced train %0d: FRAME %0d came %0.1f core cycles after the one before, the model gives %0d",
+                         t, i, interval / core_period, paced_cycles[t]));
+        end
+      end
+      span = frame_time[last] - frame_time[first - 1];
+      $display("INFO paced train %0d: FRAMEs %0d to %0d, %0.2f core cycles a frame on average, the model gives %0d",
+               t, first, last, span / core_period / real'(last - first + 1), paced_cycles[t]);
+      if (span < real'(last - first + 1) * expected - margin || span > real'(last - first + 1) * expected + margin) begin
+        fail($sformatf("paced train %0d: %0d frames took %0.1f core cycles, the model gives %0d",
+                       t, last - first + 1, span / core_period, (last - first + 1) * paced_cycles[t]));
+      end
+    end
+  endtask
+
+  function automatic int count_packets(input int first, input int last, input logic [3:0] kind);
+    int count;
+    count = 0;
+    for (int index = first; index < last; index = packet_end(index)) begin
+      if (packet_type(index) == kind) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Bank conflicts, then frames that fill the lane queues behind lane 0
+  task automatic run_conflicts();
+    case_span_t conflicts;
+    case_span_t fill;
+    case_span_t sent;
+    int frames_before;
+    load_case("conflicts", conflicts);
+    load_case("queue_fill", fill);
+    load_paced("queue_fill");
+    frames_before = count_packets(conflicts.tx_first, conflicts.tx_end, TYPE_FRAME);
+    start_sending();
+    append_case(conflicts, sent);
+    append_case(fill, sent);
+    power_up();
+    wait_sent(sent.tx_end);
+    wait_results(sent.rx_end);
+    if (frames_accepted != frames_before + fill.frames) begin
+      fail($sformatf("%0d FRAME headers accepted, the cases have %0d", frames_accepted, frames_before + fill.frames));
+    end
+    check_paced_cycles(frames_before);
+  endtask
+
   task automatic run_flow();
     case_span_t source;
     case_span_t sent;
@@ -1365,7 +1476,7 @@ module ssb_tb;
       "core_reset": run_core_reset();
       "link_reset": run_link_reset();
       "both_resets": run_both_resets();
-      "conflicts": run_case("conflicts");
+      "conflicts": run_conflicts();
       "packets": run_case("packets");
       "pace": run_pace();
       default: begin
