@@ -562,9 +562,9 @@ def case_reset_tail(report):
 LINK_CUT_LISTS_WORDS = 9
 
 
-def after_reset_tail():
+def after_reset_tail(rounding="half_up"):
     """Engine as the link_reset run leaves it: small, a link reset, then reset_tail."""
-    engine = Engine()
+    engine = Engine(rounding)
     engine.push_all(small_stream().words)
     engine.link_reset()
     engine.push_all(case_reset_tail([])[0].words)
@@ -593,8 +593,7 @@ def case_link_cut(report):
 
 
 def run_link_cut(stream, rounding):
-    engine = after_reset_tail()
-    engine.rounding = rounding
+    engine = after_reset_tail(rounding)
     engine.results = []
     engine.care = []
     frames_before = engine.frames_accumulated
