@@ -28,3 +28,9 @@ random-start:
 # $(call SIMULATE,SOURCES,TOP,LOG,PLUSARGS): one run of a bench, passed only
 # when its last line is BENCH PASS
 SIMULATE = $(SIMULATOR) sim $(1) --top $(2) --threads 2 $(4) > $(3) 2>&1 && tail -1 $(3) | grep -qx 'BENCH PASS'
+
+# $(call SIMULATE_BENCH,SOURCES,TOP,LOG,PLUSARGS): one run of the top-level
+# bench with the kernel macros starting from random contents, as the memories
+# do on silicon. In four states the never-loaded slice of +test=empty_slice
+# walks unknown entries into its queues, and every check on its grants fails.
+SIMULATE_BENCH = $(call SIMULATE,$(1),$(2),$(3),--two-state=random:1 --two-state-module fakeram_256x64 $(4))
