@@ -17,11 +17,12 @@ ECO_PATCHES_eco = $(ECO_PATCH_DIR)/eco1.patch $(ECO_PATCH_DIR)/eco2.patch
 # The frozen files stay as they are. Each revision is a copy of every tracked
 # file with its patches applied, so a patch may touch the RTL, the model or
 # the bench alike.
-eco-rtl-eco1: $(ECO_BUILD)/eco1/designs/ssb_slice.json
-eco-rtl-eco: $(ECO_BUILD)/eco/designs/ssb_slice.json
-.SECONDARY: $(foreach revision,eco1 eco,$(ECO_BUILD)/$(revision)/patched $(ECO_BUILD)/$(revision)/designs/ssb_slice.json)
+eco-rtl-eco1: $(ECO_BUILD)/eco1/designs/ssb_slice.json $(ECO_BUILD)/eco1/design.json
+eco-rtl-eco: $(ECO_BUILD)/eco/designs/ssb_slice.json $(ECO_BUILD)/eco/design.json
+.SECONDARY: $(foreach revision,eco1 eco,$(ECO_BUILD)/$(revision)/patched $(ECO_BUILD)/$(revision)/designs/ssb_slice.json \
+                                        $(ECO_BUILD)/$(revision)/design.json)
 
-$(ECO_BUILD)/%/patched: $$(ECO_PATCHES_$$*) $(RTL) designs/ssb_slice.json
+$(ECO_BUILD)/%/patched: $$(ECO_PATCHES_$$*) $(RTL) designs/ssb_slice.json design.json tb/ssb_tb.sv
 	rm -rf $(@D) && mkdir -p $(@D)
 	git ls-files -z | grep -z -v -E '^(build|runs)/' | xargs -0 cp --parents -t $(@D)
 	for patch in $(ECO_PATCHES_$*); do \
@@ -38,14 +39,66 @@ $(ECO_BUILD)/%/designs/ssb_slice.json: $(ECO_BUILD)/%/patched
 	mv $@.new $@
 	grep -q '"$(ECO_BUILD)/$*/rtl/ssb_slice.v"' $@
 
-# Synthesis of the patched RTL, with the options and kept modules of the base
+# The same for the top, whose bench the sign-off of the revision's function runs
+$(ECO_BUILD)/%/design.json: $(ECO_BUILD)/%/patched
+	sed -E 's#"((rtl|tb|tests|model|doc)/[^"]*)"#"$(ECO_BUILD)/$*/\1"#g' $(ECO_BUILD)/$*/design.json > $@.new
+	mv $@.new $@
+	grep -q '"$(ECO_BUILD)/$*/rtl/ssb_top.v"' $@
+
+# The revision's bench in the simulator: the RTL and bench files and every run
+# of its design description, with the macro and cell models
+ECO_SIM_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v tb/cells/ICGx1_ASAP7_75t_L.v
+.PHONY: eco-bench-sim-eco1 eco-bench-sim-eco eco-rounder-check eco-rounder-check-selftest
+
+eco-bench-sim-eco1 eco-bench-sim-eco: eco-bench-sim-%: $(ECO_BUILD)/%/design.json
+	mkdir -p $(ECO_BUILD)/$*/sim
+	sources="$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $<)"; \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< | \
+	while read -r plusargs; do \
+	    log=$(ECO_BUILD)/$*/sim/$$(echo $$plusargs | tr -d '+' | tr ' =' '_-').log; \
+	    if $(call SIMULATE_BENCH,$(addprefix $(ECO_BUILD)/$*/,$(ECO_SIM_MODELS)) $$sources,ssb_tb,$$log,$$plusargs); \
+	    then echo "$$plusargs: BENCH PASS"; else echo "$$plusargs: failed, see $$log"; exit 1; fi; \
+	done
+
+# The grant checks of ECO 1 must fail on the base arbiter: the revision's
+# conflicts run on the unchanged RTL, with the checks bound in
+.PHONY: eco-grant-checks-selftest
+eco-grant-checks-selftest: $(ECO_BUILD)/eco1/patched
+	mkdir -p $(ECO_BUILD)/selftest
+	if $(call SIMULATE_BENCH,$(addprefix $(ECO_BUILD)/eco1/,$(ECO_SIM_MODELS)) $(RTL) \
+	    $(ECO_BUILD)/eco1/tb/ssb_grant_checks.sv $(ECO_BUILD)/eco1/tb/ssb_tb.sv,ssb_tb,$(ECO_BUILD)/selftest/grant_checks.log,+test=conflicts); then \
+	    echo "the grant checks passed the base arbiter"; exit 1; fi
+	grep -m1 'the longest-waiting head is' $(ECO_BUILD)/selftest/grant_checks.log
+	grep -m1 'its head was refused' $(ECO_BUILD)/selftest/grant_checks.log
+	@echo "the grant checks reject the base arbiter"
+
+# Every 23-bit product through the ECO revision's rounder, against round half
+# to even. The check must reject the base's half-up formula.
+ECO_ROUNDER_BENCH = $(ECO_BUILD)/eco/tb/ssb_rounder_tb.sv
+
+eco-rounder-check: $(ECO_BUILD)/eco/patched
+	$(call SIMULATE,$(ECO_BUILD)/eco/rtl/ssb_rounder.v $(ECO_ROUNDER_BENCH),ssb_rounder_tb,$(ECO_BUILD)/eco/rounder.log)
+	tail -2 $(ECO_BUILD)/eco/rounder.log
+
+eco-rounder-check-selftest: $(ECO_BUILD)/eco/patched
+	mkdir -p $(ECO_BUILD)/selftest
+	sed -e 's/product\[8\] & (product\[9\] | sticky)/product[8]/' $(ECO_BUILD)/eco/rtl/ssb_rounder.v \
+	    > $(ECO_BUILD)/selftest/ssb_rounder_half_up.v
+	! cmp -s $(ECO_BUILD)/eco/rtl/ssb_rounder.v $(ECO_BUILD)/selftest/ssb_rounder_half_up.v
+	if $(call SIMULATE,$(ECO_BUILD)/selftest/ssb_rounder_half_up.v $(ECO_ROUNDER_BENCH),ssb_rounder_tb,$(ECO_BUILD)/selftest/rounder.log); then \
+	    echo "the rounder check passed the half-up formula"; exit 1; fi
+	grep -m1 'BENCH FAIL' $(ECO_BUILD)/selftest/rounder.log
+	@echo "the rounder check rejects the half-up formula"
+
+# Synthesis of the patched RTL, with the options and kept modules of the base,
+# and the new order register kept as a module too
 synth-slice-eco1: $(ECO_BUILD)/eco1/synth/ssb_slice.v
 synth-slice-eco: $(ECO_BUILD)/eco/synth/ssb_slice.v
 
 $(ECO_BUILD)/%/synth/ssb_slice.v: $(ECO_BUILD)/%/designs/ssb_slice.json constraints/ssb_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(@D) constraints/ssb_slice.func.sdc \
-	    "LANES=$(LANES)" "$(ECO_MODULES)" "" "$(SYNTH_DONT_USE)" $(ECO_THREADS) $(SLOW_LIBS) -- \
+	    "LANES=$(LANES)" "$(ECO_MODULES) ssb_lane_order" "" "$(SYNTH_DONT_USE)" $(ECO_THREADS) $(SLOW_LIBS) -- \
 	    $$(LC_ALL=C ls -1 $(ECO_BUILD)/$*/rtl/*.v $(ECO_BUILD)/$*/rtl/*.sv 2>/dev/null) \
 	    2>&1 | tee $(@D)/synth.log
 
