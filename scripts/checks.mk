@@ -287,3 +287,44 @@ ir-spread-selftest: $(BUILD)/ssb_top/routed.def scripts/ir_spread.tcl
 	if $(IR_SPREAD_ENV) SLICE_MW=293 WORK=$(IR_SPREAD)_selftest $(IR_SPREAD_RUN) > $(IR_SPREAD)_selftest.log 2>&1; then \
 	    echo "ir-spread passed slices at ten times their power"; exit 1; fi
 	grep -E '^ir_spread .* FAIL' $(IR_SPREAD)_selftest.log
+
+# Bank probes: every run of the bench in the simulator, with probes on the
+# banks and their register files that the sign-off bench may not have. No
+# update may meet a READ or CLEAR, and once a run has settled no register
+# file may be read.
+BANK_PROBES = tb/ssb_bank_probes.sv
+BANK_RUNS = $(BUILD)/bank_probes
+BANK_SELFTEST = $(BANK_RUNS)/selftest
+bench_plusargs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+bench_log = $$(echo $$plusargs | tr -d '+' | tr ' =' '_-').log
+
+.PHONY: bank-probes bank-probes-selftest
+bank-probes: $(SIM_SOURCES) $(BANK_PROBES) design.json
+	mkdir -p $(BANK_RUNS)
+	$(bench_plusargs) | while read -r plusargs; do \
+	    log=$(BANK_RUNS)/$(bench_log); \
+	    if $(call SIMULATE_BENCH,$(SIM_SOURCES) $(BANK_PROBES),ssb_tb,$$log,$$plusargs); then \
+	        echo "$$plusargs: $$(grep '^INFO probes' $$log)"; \
+	    else echo "$$plusargs: failed, see $$log"; exit 1; fi; \
+	done
+
+# The probes must reject a bank whose read enable is held on, and a
+# broadcaster that lets READOUT and CLEAR go before every frame credit is home
+bank-probes-selftest: $(SIM_SOURCES) $(BANK_PROBES)
+	rm -rf $(BANK_SELFTEST) && mkdir -p $(BANK_SELFTEST)
+	sed "s/macro_read = request_update | request_read;/macro_read = 1'b1 | request_read;/" \
+	    rtl/ssb_accumulator_bank.v > $(BANK_SELFTEST)/ssb_accumulator_bank.v
+	grep -q "macro_read = 1'b1" $(BANK_SELFTEST)/ssb_accumulator_bank.v
+	if $(call SIMULATE_BENCH,$(subst rtl/ssb_accumulator_bank.v,$(BANK_SELFTEST)/ssb_accumulator_bank.v,$(SIM_SOURCES)) \
+	    $(BANK_PROBES),ssb_tb,$(BANK_SELFTEST)/read_enable_on.log,+test=last_frame); then \
+	    echo "the probes passed a read enable held on"; exit 1; fi
+	grep -m1 '^BENCH FAIL probes: [0-9]* register file reads' $(BANK_SELFTEST)/read_enable_on.log
+	sed -e "s/KIND_CLEAR:    item_ready = all_home;/KIND_CLEAR:    item_ready = 1'b1;/" \
+	    -e "s/KIND_READOUT:  item_ready = all_home;/KIND_READOUT:  item_ready = 1'b1;/" \
+	    rtl/ssb_broadcaster.v > $(BANK_SELFTEST)/ssb_broadcaster.v
+	test $$(grep -c "item_ready = 1'b1;" $(BANK_SELFTEST)/ssb_broadcaster.v) = 3
+	if $(call SIMULATE_BENCH,$(subst rtl/ssb_broadcaster.v,$(BANK_SELFTEST)/ssb_broadcaster.v,$(SIM_SOURCES)) \
+	    $(BANK_PROBES),ssb_tb,$(BANK_SELFTEST)/no_credit_wait.log,+test=last_frame); then \
+	    echo "the probes passed a READOUT that does not wait for the frame credits"; exit 1; fi
+	grep -m1 '^BENCH FAIL probes: an update met a READ or CLEAR' $(BANK_SELFTEST)/no_credit_wait.log
+	@echo "the bank probes reject both bad inputs"

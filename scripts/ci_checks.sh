@@ -22,11 +22,12 @@ step() {
     fi
 }
 
-# Function: bench on both levels, mutants on the top
+# Function: bench on both levels, mutants on the top, own bench runs
 step top_function signoff run signoff/ssb_top.toml --only lock,design,bench,mutants \
     -D slice_views=build/ssb_top/views/ssb_slice.place --out "$out/top_function"
 step slice_function signoff run signoff/ssb_slice.toml --only lock,design,bench --out "$out/slice_function"
 step four_state make four-state random-start
+step bank_probes make bank-probes bank-probes-selftest
 
 # Slice: synthesis, equivalence with the RTL, layout through global placement
 step slice_synthesis make synth-slice
