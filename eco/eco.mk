@@ -72,6 +72,15 @@ eco-grant-checks-selftest: $(ECO_BUILD)/eco1/patched
 	grep -m1 'its head was refused' $(ECO_BUILD)/selftest/grant_checks.log
 	@echo "the grant checks reject the base arbiter"
 
+# The case generator must refuse to pace a train whose period does not repeat
+.PHONY: eco-pace-selftest
+eco-pace-selftest:
+	mkdir -p $(ECO_BUILD)/selftest
+	if python3 -c 'import model.gen_cases as cases; cases.paced_trains(cases.varying_pace_stream(), [], "arrival")' \
+	    2> $(ECO_BUILD)/selftest/pace.log; then echo "the case generator paced a varying train"; exit 1; fi
+	grep 'period varies' $(ECO_BUILD)/selftest/pace.log
+	@echo "the case generator refuses a varying train"
+
 # Every 23-bit product through the ECO revision's rounder, against round half
 # to even. The check must reject the base's half-up formula.
 ECO_ROUNDER_BENCH = $(ECO_BUILD)/eco/tb/ssb_rounder_tb.sv

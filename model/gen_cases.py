@@ -639,6 +639,27 @@ def case_grant_order(report):
     return stream, None
 
 
+# Slot banks of eight words whose period under the ECO 1 order runs 10, 13
+# and 16 cycles in turn, a train that the pacing checks must refuse
+VARYING_PACE_WORDS = ((0, 0, 3, 1), (0, 2, 3, 3), (1, 0, 3, 2), (0, 3, 0, 1),
+                      (2, 1, 3, 1), (2, 2, 0, 2), (2, 2, 2, 0), (0, 3, 0, 1))
+
+
+def varying_pace_stream():
+    """A train of frames in which slice 0 walks VARYING_PACE_WORDS, one pixel a word."""
+    rng = np.random.default_rng(1212)
+    stream = Stream()
+    lists = [[] for _ in range(PIXELS)]
+    for p, banks in enumerate(VARYING_PACE_WORDS):
+        lists[p] = [on_bank(rng, bank) for bank in banks]
+    counts, words = lists_to_kernel(lists)
+    load_slice(stream, rng, 0, counts, words)
+    stream.clear()
+    for _ in range(GRANT_ORDER_FRAMES):
+        stream.frame(random_frame(rng), spare=spare_bits(rng))
+    return stream
+
+
 def frame_trains(stream):
     """Meta lines 'train FIRST FRAMES WORDS' for every run of back-to-back FRAMEs.
 
