@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, and the
 changed plan was reviewed again. Each review worked concrete cases through the
 plan and kept only faults that it could show with a failing case. Rows R1 to R8
 come from the first review and C1 to C5 from the second. B1 is a change to the
-architecture made while the RTL was built. Every fix is part of the
+architecture made while the RTL was built. E1 to E6 come from the review of the
+plan of the two late changes, in the same way. Every fix is part of the
 specification and the interface specification. The last column names the test
 (a testbench run, ``+test=NAME``), the check (a ``make`` target) or the run record
 that covers the fix, or says that none exists yet. The table does not record
@@ -138,3 +139,67 @@ results.
      - ``make four-state`` (the reset runs in four-state simulation; without
        the change ``+test=core_reset`` fails with ``in_ready`` unknown after
        reset), ``make random-start``, ``+test=both_resets`` (seeds 1 to 3)
+   * - E1
+     - An 8-word frame with slot banks (0,0,3,1) (0,2,3,3) (1,0,3,2) (0,3,0,1)
+       (2,1,3,1) (2,2,0,2) (2,2,2,0) (0,3,0,1), sent as a train, takes 16 cycles
+       every frame under the base order and 10, 13 and 16 cycles in turn under
+       ECO 1 (the model's crossbar with the RTL's timing). The state at a frame
+       start can repeat over several frames, so a pace check that wants equal
+       intervals can fail a correct ECO revision.
+     - medium
+     - The argument that identical frames repeat is dropped. Every paced train
+       of the ECO revision's cases goes through the model's crossbar with the
+       ECO 1 order, the generator stops unless the pacing slice repeats every
+       frame, and the bench checks every interval against that period.
+     - ``+test=pace`` and ``+test=conflicts`` of the ECO revision,
+       ``python3 model/gen_cases.py --revision eco``, ``make eco-pace-selftest``
+   * - E2
+     - All four lanes on one bank fill the queues after about 13 words, but the
+       next frame's buffer is full only about 171 cycles after a frame starts
+       (drain of the frame before, credit path, 30 words on the link). A pace
+       variant sized to fill the queues makes the walker wait for a buffer in
+       every frame, which lets the link clock's phase into the slice.
+     - low
+     - The plan states the condition: the walk of frame n outlasts the drain of
+       frame n-1, the credit path and the transfer. The ECO revision's pace case
+       puts 55 words of slice 2 on bank 0, and the generator checks the
+       condition for every paced train.
+     - ``+test=pace`` of the ECO revision (case ``pace_eco``)
+   * - E3
+     - Nothing proves the netlist synthesized from the patched RTL against that
+       RTL, 85 lane product points rest on random cycles, and an ECO 1 netlist
+       that kept the lowest-lane arbiter passes every run, because results at
+       the ports do not show the grant order.
+     - medium
+     - Each routed ECO netlist is proven directly against the patched RTL as
+       synthesis reads it, every compare point, lane products included. The two
+       grant assertions run on RTL only. The ECO revision's paced trains make
+       the grant order show at the ports, with slice 0 setting the pace, so its
+       netlist runs can see the arbiter.
+     - ``make equiv-slice-eco1``, ``make equiv-slice-eco`` and
+       ``make equiv-slice-eco-selftest``; ``+test=conflicts`` of the ECO
+       revision (cases ``grant_order`` and ``queue_fill_eco``) and
+       ``make eco-grant-checks-selftest``
+   * - E4
+     - ``clkbuf_leaf_116`` has 24 sinks and was given two ``lower_first``
+       flip-flops, so it ends at 26, above the cap of 25.
+     - low
+     - The cap counts the sinks after insertion. Leaf 116 takes one
+       ``lower_first`` flip-flop, and ``clkbuf_leaf_123``, the next nearest
+       ungated leaf (23 sinks), takes the other.
+     - the leaves that the ECO 1 layout run reports (``make eco1-slice``)
+   * - E5
+     - Late changes takes leaves, positions and slack from the routed slice
+       while other sections still said that routing, the clock trees, the drop
+       analysis and the flat timing did not exist.
+     - low
+     - Those sections describe the routed levels.
+     - the run records of the routed slice and top
+   * - E6
+     - A stall share of 1.5% under the ECO 1 order, a pace period of 196 cycles
+       and a change of 4 cycles from repacking came from a model trial that the
+       repository does not keep, with an order that the model did not have.
+     - low
+     - The model has the ECO 1 order (policy ``arrival``) and the RTL's
+       crossbar timing, and the figures come from its report.
+     - ``python3 model/gen_cases.py --revision eco``

@@ -1644,7 +1644,10 @@ issue 2 cycles later) gives the workload 2,946 cycles a frame under the base
 order, against 2,949 in the testbench's workload run, and 2,662 under the order
 of ECO 1 (``python3 model/gen_cases.py --revision eco``). The ECO revision's
 workload run gives the figure of record (see Verification of the changes), and
-the sign-off goal holds it to 3,200.
+the sign-off goal holds it to 3,200. On the patched RTL of ECO 1 (commit
+4e98457) that run gives ``frame_cycles`` 2,664 and ``stall_pct`` 3.90, in the
+sign-off command's bench of ``signoff/ssb_slice_eco1.toml`` and in
+``make eco-bench-sim-eco1`` alike.
 
 The pacing run (``+test=pace``) sends trains of identical frames and checks their
 intervals. A frame inherits the content of the lane pipelines and queues from
@@ -1704,28 +1707,49 @@ lane it waits until the bank's own lane runs dry. Under ECO 1 an entry in any
 lane waits at most 3 cycles at the head, and entries that arrive together still
 go in lane order, so the preference does no harm and is kept. The matching
 packer variant therefore changes only the model it ranks candidates with. The
-model's crossbar gets a policy that orders heads by the cycle they reached the
-head, as ECO 1 does, and the packer is run with it. Its present policy
-``oldest`` orders by queue entry and does not match the RTL. In the trial above,
-packing against the new order changed the worst slice by 4 cycles. A repacked
-kernel changes the input stream of the workload case but not its results.
+model's crossbar has the policy ``arrival``, which orders heads by the cycle
+they reached the head as ECO 1 does, and ``pack_slice`` takes it as its
+``policy``. The older policy ``oldest`` orders by queue entry and does not match
+the RTL. The ECO revision's workload case (``workload_eco``) is packed against
+``arrival``. Under the order of ECO 1 that gains 4 cycles a frame in the
+packer's own model (2,593 to 2,589) and none with the RTL's timing (2,662 with
+either packing), in the report of ``python3 model/gen_cases.py --revision
+eco``. A repacked kernel changes the input stream of the workload case but not
+its results.
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each change is proven against its own changed RTL. The copy of the RTL with the
-patches applied (ECO 1 alone, then ECO 1 and ECO 2) is synthesized with the
-base's script and settings. Registers keep their names, and the arbiter, the
-rounder and the new ``ssb_lane_order`` keep their module borders. The routed,
-patched netlist of the ECO's database is then compared with that reference, with
-``scan_en`` held at 0 as for the base. The ECO script renames no register, so
-the 8,753 registers of the base pair by their names, and every new register
-carries the name that synthesis gives the RTL register. Every compare point
-must be proven. The new ones are small: the order bits and the grant cones
-behind the queue pointers and bank request registers, and for ECO 2 the sticky
-registers, each a function of 16 register bits, and the queue slots that the
-rounders feed. Neither ECO changes the 85 lane product points that the base
-proved only by random cycles, and they stay listed as such.
+Each change is proven against its own changed RTL. The copy of the project with
+the patches applied (ECO 1 alone, then ECO 1 and ECO 2) is synthesized with the
+base's script and settings, which also write the reference (the patched RTL as
+synthesis reads it) and the stage files. Registers keep their names, and the
+arbiter, the rounder and the new ``ssb_lane_order`` keep their module borders.
+The routed, patched netlist of the ECO's database is compared directly with
+that reference (``make equiv-slice-eco1`` and ``make equiv-slice-eco``), with
+``scan_en`` held at 0 and the stage files as hints, as CI does for the base's
+synthesized netlist. The ECO script renames no register, so the 8,753 registers
+of the base pair by their names, and every new register carries the name that
+synthesis gives the RTL register. Only a full proof passes, with every compare
+point proven, the 85 lane product points included. The sign-off command's own
+comparison of the final netlist with the RTL leaves those points on random
+cycles, for the base too, and that note is not taken as their proof.
+``make equiv-slice-eco-selftest`` requires the routed ECO 1 to fail against the
+unchanged RTL.
+
+The assertions ``a_head_wait`` and ``a_longest_first`` run in RTL simulation
+only. They sit in a checker module of the bench (``tb/ssb_grant_checks.sv``),
+bound into every ``ssb_crossbar`` and listed with the RTL files of both design
+descriptions. Synthesis never reads it, and a netlist run takes the netlist in
+place of those files, so the checks and their wait counters are not part of
+any netlist. The netlist runs of the ECO revision's bench see the grant order
+at the ports instead. In the paced trains of its ``+test=conflicts`` slice 0
+sets the pace, at 324 cycles a frame (``grant_order``) and 1,439
+(``queue_fill_eco``) under ECO 1, against 348 and 1,485 under the base order.
+That is far more than the bench's tolerance of a link cycle and a core cycle.
+The same run on the unchanged RTL (``make eco-grant-checks-selftest``) fails
+both trains, with intervals of about 348 and 1,485 core cycles, so a slice 0
+that kept the lowest-lane arbiter fails it as well.
 
 Each ECO database is then signed off with its own configuration, as described
 at the start of this section, and the top is signed off again on the views of
@@ -1738,12 +1762,37 @@ The results at the ports do not show the grant order, so ECO 1 is checked
 inside the slice. Its patch adds two assertions. ``a_head_wait`` fails when a
 head is refused ``LANES`` cycles in a row. ``a_longest_first`` keeps a
 simulation-only wait counter per lane, written from the definition above rather
-than from the order register, and fails when a grant goes to a head other than
-the requesting head with the highest count, lowest lane among equals. Both must
-be seen to fail once on the base arbiter. The run ``+test=conflicts`` puts four
-lanes on one bank, where lowest-lane-first makes lane 3 wait more than 3
-cycles. The testbench's twelve runs then pass on the ECO 1 netlist against the
-base expectations.
+than from the order register, and fails unless each bank grants exactly the
+requesting head with the highest count, lowest lane among equals, and nothing
+when no head requests it. ``make eco-grant-checks-selftest`` runs the
+revision's ``+test=conflicts`` on the unchanged RTL with the checks bound in and
+requires both to fail. They do from the first frames of the conflicts case,
+where every slot of a word goes to one bank and lowest-lane-first makes lanes 1
+to 3 wait 4 cycles and more. The first failure is in slice 0 at 10.77 us, bank
+3 granting lane 0 while lane 1 had waited longer.
+
+The revision's bench differs from the base's in three runs. ``+test=workload``
+takes ``workload_eco``. ``+test=conflicts`` sends ``grant_order`` and
+``queue_fill_eco`` after ``conflicts`` and checks both paced trains.
+``+test=pace`` takes ``pace_eco`` and checks its paced lines besides the steady
+intervals of the base run. ``grant_order`` walks, in slice 0, the word shapes of
+Examples A to D: a tie and a wait while other lanes are granted, three and four
+lanes on one bank, and a lane that has waited longest against a lower-numbered
+newcomer. The other slices walk half as many.
+
+The ECO revision's cases are case folders of their own in ``tests/cases``,
+written by ``python3 model/gen_cases.py --revision eco`` and committed beside
+the base cases, which the generator still writes byte for byte unchanged. The
+bench opens its cases from the project's root, so cases inside the patch would
+not be seen by the sign-off bench of the patched design. This way every run of
+either revision reads only committed files, and the base bench never opens the
+ECO cases. The generator also stops on a train whose period does not repeat,
+which ``make eco-pace-selftest`` requires for the eight-word train above.
+
+The twelve runs of the revision's bench pass on the patched RTL of ECO 1
+(commit 4e98457), in the simulator (``make eco-bench-sim-eco1``) and in the
+sign-off command's bench of ``signoff/ssb_slice_eco1.toml``. Their netlist runs
+belong to the sign-off of the ECO 1 database and have not been run yet.
 
 For ECO 2 every test case already carries the model's half-even results
 (``expect_even.hex``), and the testbench takes them with ``+rounding=even``. In
@@ -1765,11 +1814,9 @@ Open points
   slice's worst path starts at ``fold_cos[6]`` with 30.2 ps in sign-off. We
   expect a few picoseconds from that (estimate), which the repair may meet by
   resizing a fold register.
-* The model's policy for the order of ECO 1, the packer run with it, the ECO
-  variant of the pacing train, the two assertions and the new register names
-  are part of the ECO patches and do not exist yet.
-* Whether the ECO revision's frame time and stall share stay within their
-  limits is known only from the testbench's workload run on the ECO netlist.
+* The workload run gives 2,664 cycles and 3.90% stalls on the patched RTL of
+  ECO 1 (see What stays as it is). The figure of record comes from the
+  sign-off of the ECO netlist, which has not been run yet.
 
 Verification
 ------------
