@@ -1730,7 +1730,9 @@ that reference (``make equiv-slice-eco1`` and ``make equiv-slice-eco``), with
 ``scan_en`` held at 0 and the stage files as hints, as CI does for the base's
 synthesized netlist. The ECO script renames no register, so the 8,753 registers
 of the base pair by their names, and every new register carries the name that
-synthesis gives the RTL register. Only a full proof passes, with every compare
+synthesis gives the RTL register. Synthesis of the patched RTL of ECO 1
+(``make synth-slice-eco1``, commit 4e98457) gives 8,759 registers, the base's
+8,753 and ``u_crossbar.u_lane_order.lower_first[0]`` to ``[5]``. Only a full proof passes, with every compare
 point proven, the 85 lane product points included. The sign-off command's own
 comparison of the final netlist with the RTL leaves those points on random
 cycles, for the base too, and that note is not taken as their proof.
