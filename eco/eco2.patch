@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 89804a3..c726c6e 100644
+index dcebd29..459f69e 100644
 --- a/design.json
 +++ b/design.json
 @@ -65,18 +65,18 @@
@@ -34,7 +34,7 @@ index 89804a3..c726c6e 100644
   },
   "spec": "doc/specification.rst",
 diff --git a/designs/ssb_slice.json b/designs/ssb_slice.json
-index bc7d791..b8b7ef8 100644
+index 8fcc0f8..e4deb75 100644
 --- a/designs/ssb_slice.json
 +++ b/designs/ssb_slice.json
 @@ -54,18 +54,18 @@
@@ -156,6 +156,218 @@ index ae5413f..c46b889 100644
 +    assign rounded = product[22:9] + {13'd0, product[8] & (product[9] | sticky)};
  
  endmodule
+diff --git a/tb/ssb_lane_tb.sv b/tb/ssb_lane_tb.sv
+new file mode 100644
+index 0000000..a69b9e8
+--- /dev/null
++++ b/tb/ssb_lane_tb.sv
+@@ -0,0 +1,206 @@
++// Lane of the ECO revision: sticky bits and half-even products
++module ssb_lane_tb;
++  timeunit 1ns;
++  timeprecision 1ps;
++
++  localparam int MAX_FAILURES = 10;
++  localparam int LATENCY = 4;
++
++  logic core_clk = 1'b0;
++  logic reset = 1'b1;
++  logic entry_valid = 1'b0;
++  logic [15:0] entry = 16'd0;
++  logic [11:0] pixel = 12'd0;
++  logic [15:0] phase_x = 16'd0;
++  wire push;
++  wire [36:0] push_data;
++  wire [1:0] frame_busy;
++
++  ssb_lane dut (
++    .core_clk   (core_clk),
++    .reset      (reset),
++    .slice_id   (3'd0),
++    .entry_valid(entry_valid),
++    .entry      (entry),
++    .pixel      (pixel),
++    .parity     (1'b0),
++    .phase_x    (phase_x),
++    .phase_y    (16'd0),
++    .push       (push),
++    .push_data  (push_data),
++    .frame_busy (frame_busy)
++  );
++
++  always #0.5 core_clk = ~core_clk;
++
++  int failures = 0;
++
++  task automatic fail(input string message);
++    failures++;
++    if (failures <= MAX_FAILURES) begin
++      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
++    end
++  endtask
++
++  // Round half to even from the definition, b = floor(P / 512) and
++  // r = P mod 512, then the 14 bits that the lane keeps
++  function automatic int half_even(input int value);
++    int low;
++    int rest;
++    logic signed [13:0] bits;
++    low = value >= 0 ? value / 512 : -((511 - value) / 512);
++    rest = value - 512 * low;
++    if (rest > 256 || (rest == 256 && low % 2 != 0)) begin
++      low++;
++    end
++    bits = low[13:0];
++    return int'(bits);
++  endfunction
++
++  // Quarter-wave table as the interface specification defines it, rounded
++  // half away from zero
++  int table_value [256];
++
++  initial begin
++    real pi;
++    pi = 3.14159265358979323846;
++    foreach (table_value[i]) begin
++      table_value[i] = int'($floor(1023.0 * $sin(pi / 2.0 * (real'(i) + 0.5) / 256.0) + 0.5));
++    end
++  end
++
++  // Byte pairs
++  // The fold registers are forced, so every pair of low bytes of pixel and
++  // table value reaches the product stage, with the upper bits and the signs
++  // varied. The sticky registers must equal the OR of the low product byte,
++  // both as the lane's own full product gives it and as computed here.
++  logic [12:0] cos_pixel;
++  logic [12:0] sin_pixel;
++  logic [9:0] cos_table;
++  logic [9:0] sin_table;
++
++  task automatic byte_pairs();
++    int cos_product;
++    int sin_product;
++    int rounded_cos;
++    int rounded_sin;
++    for (int pixel_byte = 0; pixel_byte < 256; pixel_byte++) begin
++      for (int table_byte = 0; table_byte < 256; table_byte++) begin
++        @(negedge core_clk);
++        cos_pixel = {5'(pixel_byte * 7 + table_byte), 8'(pixel_byte)};
++        sin_pixel = (table_byte % 3 == 0) ? -cos_pixel : cos_pixel;
++        cos_table = {2'(table_byte + pixel_byte / 3), 8'(table_byte)};
++        sin_table = {2'(table_byte / 5), 8'(table_byte + 1)};
++        @(posedge core_clk);
++        #0.1;
++        cos_product = int'($signed(cos_pixel)) * int'(cos_table);
++        sin_product = int'($signed(sin_pixel)) * int'(sin_table);
++        if (dut.product_cos_sticky !== (dut.cos_product[7:0] != 8'd0)
++            || dut.product_cos_sticky !== ((pixel_byte * table_byte) % 256 != 0)) begin
++          fail($sformatf("cosine sticky %b for pixel byte %0d and table byte %0d, product %0d",
++                         dut.product_cos_sticky, pixel_byte, table_byte, cos_product));
++        end
++        if (dut.product_sin_sticky !== (dut.sin_product[7:0] != 8'd0)
++            || dut.product_sin_sticky !== ((sin_product & 255) != 0)) begin
++          fail($sformatf("sine sticky %b for pixel %0d and table value %0d, product %0d",
++                         dut.product_sin_sticky, $signed(sin_pixel), sin_table, sin_product));
++        end
++        rounded_cos = int'($signed(push_data[13:0]));
++        rounded_sin = int'($signed(push_data[27:14]));
++        if (rounded_cos != half_even(cos_product) || rounded_sin != half_even(sin_product)) begin
++          fail($sformatf("products %0d and %0d round to %0d and %0d, expected %0d and %0d",
++                         cos_product, sin_product, rounded_cos, rounded_sin,
++                         half_even(cos_product), half_even(sin_product)));
++        end
++      end
++    end
++    @(negedge core_clk);
++    release dut.fold_cos_pixel;
++    release dut.fold_sin_pixel;
++    release dut.fold_cos;
++    release dut.fold_sin;
++  endtask
++
++  // Every pixel at every phase
++  // Frequency 1 (qx = 1, qy = 0) with weight 0 makes the phase phase_x, so
++  // phase_x = phase << 6 walks all 1,024 table phases. The expected pair of
++  // each entry waits in a queue until the lane pushes it.
++  int expected_cos [$];
++  int expected_sin [$];
++  int pushes = 0;
++  int halves = 0;
++
++  always @(posedge core_clk) begin
++    if (push && expected_cos.size() > 0) begin
++      pushes++;
++      if (int'($signed(push_data[13:0])) != expected_cos[0]
++          || int'($signed(push_data[27:14])) != expected_sin[0]) begin
++        fail($sformatf("push %0d: got %0d and %0d, expected %0d and %0d", pushes,
++                       $signed(push_data[13:0]), $signed(push_data[27:14]), expected_cos[0], expected_sin[0]));
++      end
++      void'(expected_cos.pop_front());
++      void'(expected_sin.pop_front());
++    end
++  end
++
++  task automatic every_product();
++    int index;
++    int direct;
++    int mirror;
++    int cosine;
++    int sine;
++    for (int value = 0; value < 4096; value++) begin
++      for (int phase = 0; phase < 1024; phase++) begin
++        @(negedge core_clk);
++        entry_valid = 1'b1;
++        entry = {8'd1, 8'd0};
++        pixel = value[11:0];
++        phase_x = 16'(phase << 6);
++        index = phase % 256;
++        direct = table_value[index];
++        mirror = table_value[255 - index];
++        case (phase / 256)
++          0: begin cosine = mirror; sine = direct; end
++          1: begin cosine = -direct; sine = mirror; end
++          2: begin cosine = -mirror; sine = -direct; end
++          default: begin cosine = direct; sine = -mirror; end
++        endcase
++        if ((value * cosine) % 512 == 256 || (value * cosine) % 512 == -256) begin
++          halves++;
++        end
++        expected_cos.push_back(half_even(value * cosine));
++        expected_sin.push_back(half_even(value * sine));
++      end
++    end
++    @(negedge core_clk);
++    entry_valid = 1'b0;
++    repeat (LATENCY + 1) @(negedge core_clk);
++  endtask
++
++  initial begin
++    repeat (3) @(negedge core_clk);
++    reset = 1'b0;
++
++    force dut.fold_cos_pixel = cos_pixel;
++    force dut.fold_sin_pixel = sin_pixel;
++    force dut.fold_cos = cos_table;
++    force dut.fold_sin = sin_table;
++    byte_pairs();
++    $display("INFO 65536 byte pairs through the product stage");
++
++    repeat (LATENCY + 1) @(negedge core_clk);
++    every_product();
++    if (pushes != 4096 * 1024 || expected_cos.size() != 0) begin
++      fail($sformatf("%0d pushes for %0d entries", pushes, 4096 * 1024));
++    end
++    $display("INFO %0d entries of every pixel and phase, %0d cosine products on a half", pushes, halves);
++
++    if (failures > 0) begin
++      $display("BENCH FAIL: %0d failure(s)", failures);
++    end else begin
++      $display("BENCH PASS");
++    end
++    $finish;
++  end
++
++endmodule
 diff --git a/tb/ssb_rounder_tb.sv b/tb/ssb_rounder_tb.sv
 new file mode 100644
 index 0000000..ce879ec
