@@ -99,6 +99,48 @@ eco-rounder-check-selftest: $(ECO_BUILD)/eco/patched
 	grep -m1 'BENCH FAIL' $(ECO_BUILD)/selftest/rounder.log
 	@echo "the rounder check rejects the half-up formula"
 
+# The revision's lane alone: its sticky bits over every pair of low bytes, and
+# every pixel at every table phase rounded half to even. A sticky bit stuck at
+# one rounds every half up, which the check must reject.
+ECO_LANE_SOURCES = $(addprefix $(ECO_BUILD)/eco/rtl/,ssb_quarter_sine.v ssb_rounder.v)
+ECO_LANE_BENCH = $(ECO_BUILD)/eco/tb/ssb_lane_tb.sv
+.PHONY: eco-lane-check eco-lane-check-selftest eco-even-cases eco-even-selftest
+
+eco-lane-check: $(ECO_BUILD)/eco/patched
+	$(call SIMULATE,$(ECO_LANE_SOURCES) $(ECO_BUILD)/eco/rtl/ssb_lane.v $(ECO_LANE_BENCH),ssb_lane_tb,$(ECO_BUILD)/eco/lane.log)
+	tail -3 $(ECO_BUILD)/eco/lane.log
+
+eco-lane-check-selftest: $(ECO_BUILD)/eco/patched
+	mkdir -p $(ECO_BUILD)/selftest
+	sed -e 's/product_cos_sticky <= &cos_pairs;/product_cos_sticky <= 1'"'"'b1;/' $(ECO_BUILD)/eco/rtl/ssb_lane.v \
+	    > $(ECO_BUILD)/selftest/ssb_lane_sticky_one.v
+	! cmp -s $(ECO_BUILD)/eco/rtl/ssb_lane.v $(ECO_BUILD)/selftest/ssb_lane_sticky_one.v
+	if $(call SIMULATE,$(ECO_LANE_SOURCES) $(ECO_BUILD)/selftest/ssb_lane_sticky_one.v $(ECO_LANE_BENCH),ssb_lane_tb,$(ECO_BUILD)/selftest/lane.log); then \
+	    echo "the lane check passed a sticky bit stuck at one"; exit 1; fi
+	grep -m1 'BENCH FAIL' $(ECO_BUILD)/selftest/lane.log
+	@echo "the lane check rejects a sticky bit stuck at one"
+
+# Every case that the bench reads has a half-even result for each base
+# result, and every run of both design descriptions of the revision takes them
+eco-even-cases: $(ECO_BUILD)/eco/design.json $(ECO_BUILD)/eco/designs/ssb_slice.json
+	for case in tests/cases/*/; do \
+	    test "$$(grep -c -v '^//' $$case/expect.hex)" = "$$(grep -c -v '^//' $$case/expect_even.hex 2>/dev/null)" \
+	        || { echo "$$case has no half-even result for every base result"; exit 1; }; \
+	done
+	for design in $^; do \
+	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$design \
+	        | grep -v -e '+rounding=even' | sed "s#^#$$design runs without +rounding=even: #" | grep . && exit 1; \
+	done; echo "every case and run of the revision takes the half-even results"
+
+# The revision's workload run must fail against the base's half-up results
+eco-even-selftest: $(ECO_BUILD)/eco/design.json
+	mkdir -p $(ECO_BUILD)/selftest
+	sources="$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $<)"; \
+	if $(call SIMULATE_BENCH,$(addprefix $(ECO_BUILD)/eco/,$(ECO_SIM_MODELS)) $$sources,ssb_tb,$(ECO_BUILD)/selftest/workload_half_up.log,+test=workload); then \
+	    echo "the revision's workload run passed against the half-up results"; exit 1; fi
+	grep -m1 'BENCH FAIL' $(ECO_BUILD)/selftest/workload_half_up.log
+	@echo "the revision's workload run fails against the half-up results"
+
 # Synthesis of the patched RTL, with the options and kept modules of the base,
 # and the new order register kept as a module too
 synth-slice-eco1: $(ECO_BUILD)/eco1/synth/ssb_slice.v
