@@ -47,9 +47,10 @@ runs/ssb_top_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slice/layout_image.
 	mkdir -p runs && cp $(BUILD)/ssb_top/routed.png $@
 
 # Drop analysis feeds: the bump list of the routed top, written into the
-# sign-off configuration
+# sign-off configurations of both revisions
 signoff-top-sources: $(BUILD)/ssb_top/routed.def
 	python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt signoff/ssb_top.toml
+	python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt signoff/ssb_top_eco.toml
 
 # One whole sign-off runs on the machine at a time, so this waits for any
 # other to end first
