@@ -217,7 +217,10 @@ Each bank is one ``fakeregfile_64x64`` updated read-modify-write. The read port
 samples the address, the read data is registered, and in the next cycle the
 forwarding select and two 32-bit adds finish and the sum is written. An update
 whose read meets the write of an earlier update to the same address takes that
-sum from a forwarding register instead of the macro.
+sum from a forwarding register instead of the macro. The read port is enabled
+only in a cycle in which an update or a READ samples its address. A CLEAR only
+writes, and an idle bank leaves the read port off, because a read costs macro
+power even when nothing uses its data.
 
 .. list-table:: Pipeline stages (latest edge the RTL may use for each)
    :header-rows: 1
@@ -1828,28 +1831,63 @@ result word with the reference model's, bit for bit. Its twelve runs cover the
 sustained workload (which gives the frame figures and the activity for power),
 random gaps on both streams, READOUT and CLEAR right after the last frame, an
 empty and an unloaded slice, each reset alone in mid-traffic and in short
-packets, both resets overlapping at many clock phases, bank conflicts, unknown
-and wrong-length packets, and frame pacing. The pacing run (``+test=pace``) sends
-trains of identical frames and requires steady intervals between accepted FRAME
-headers, so a frame credit that comes back late, or a walker that loses a cycle
-per pixel, fails even where the results stay right.
+packets, both resets overlapping at many clock phases, bank conflicts and full
+lane queues, unknown and wrong-length packets, and frame pacing. The pacing run
+(``+test=pace``) sends trains of identical frames and requires steady intervals
+between accepted FRAME headers, so a frame credit that comes back late, or a
+walker that loses a cycle per pixel, fails even where the results stay right.
 
-At commit 98b8d5d the sign-off command's mutant check caught 30 of 30 mutants
-over all modules and 19 of 20 in control logic. The one survivor holds a bank's
-update request on while a READ or CLEAR is served. That can only matter if an
-update and a READ or CLEAR reach a bank in the same cycle, which the credits
-rule out (configuration waits for every frame credit), and the RTL asserts that
-they never meet. No port-level test can catch it. At the slice's level, with
-the same twelve runs, three of the slice's own draw survive (mutant check of the slice at commit
-4e4a6ce): a stuck read enable of two banks, which only reads the register file
-when nothing uses the data and so changes power alone, and bit 2 of one lane's
-queue credit in the walker, which no run drives into a full queue. Two further
-weaknesses are known. The
-pacing run assumes that identical frames take identical time, so a correct
-change to the arbitration that broke this would trip it (Late changes says why
-the grant order of ECO 1 keeps it). The bench reports the
-frame period but does not itself fail the workload run above 3,200 cycles; the
-limit is held by the sign-off command's goal on that figure.
+The conflicts run (``+test=conflicts``) sends the case ``queue_fill`` after the
+conflicts case. Its frames pile entries onto one bank, so lane queues 1 to 3 of
+every slice fill to all ten entries and the walker waits for their credits. The
+case carries the frame period that the model's crossbar with the RTL's timing
+gives the slice that sets the pace (1,485 cycles, slice 0), and the bench holds
+every paced FRAME interval, and the span of the train, to it within a link cycle
+and a core cycle. A walker that issues into a full queue therefore fails on the
+results, and one that loses or gains credits fails on the pace. The generator
+also checks that the pacing slice never waits for a frame buffer (1,325 cycles
+to spare).
+
+The sign-off command's mutant check of the slice, with the twelve runs of commit
+edf0f94, catches 29 of 30 mutants over all modules and 19 of 20 in control
+logic. Bit 2 of lane 0's queue credit in the walker, inverted, passed the
+conflicts run before ``queue_fill`` was added and fails it now, because slice 0
+then takes 1,493 cycles a frame instead of 1,485 while the results stay right.
+Both survivors hold the read enable of a bank on (banks 0 and 1). Such a read is
+never used, so nothing at the ports shows it. We ran no equivalence proof of it,
+because the checker compares the register file at its pins, where the read
+enable differs. The sign-off command does not let its bench look inside the
+design, so the test for it stands beside that bench. ``make bank-probes`` runs
+the twelve runs in the simulator with probes bound into the banks and their
+register files. Once every word is sent and every result is in, no register file
+may be read from 1,000 core cycles on. A copy of the RTL with the read enable
+held on reads 31,936 times in the 998 checked cycles of ``+test=last_frame`` and
+fails, although the bench alone passes it (``make bank-probes-selftest``).
+
+The top's mutant check at commit edf0f94 catches 30 of 30 over all modules and
+19 of 20 in control logic. The one survivor, as at commit 98b8d5d, holds a
+bank's update request on while a READ or CLEAR is served (bank 3 of slice 2).
+That can only matter if an update and a READ or CLEAR reach a bank in the same
+cycle, which the frame credits rule out, because configuration waits for every
+frame credit. No port-level test can catch it. The RTL's assertion
+``a_service_alone`` shows in every RTL run of the sign-off bench, at both
+levels, that the two never meet, and the bank probes check the same from the
+bench's side. A copy of the broadcaster that lets READOUT and CLEAR go before
+the credits are home fails both, the assertion in the sign-off command's
+simulator as well.
+
+Some weaknesses are known. The probes see only the settled end of each run, so a
+bank that read its register file only in idle cycles between updates would pass
+them, and they run neither in the sign-off command's mutant runs nor on the
+netlists, so the two read enable mutants stay survivors in its report. The
+twelve runs took 44 s together in the slice's sign-off bench run (64 s in the
+top's, on a busy machine), above the 40 s that the command asks for, which slows
+its netlist and mutant checks. The base's pacing run assumes that identical
+frames take identical time, which need not hold when frames follow without a
+drain (Late changes gives a train where it fails), so the ECO revision's paced
+trains carry the model's period instead, as ``queue_fill`` does. The bench
+reports the frame period but does not itself fail the workload run above 3,200
+cycles. That limit is held by the sign-off command's goal on the figure.
 
 The reset runs also run in four-state simulation from power-up, and the
 overlapping-reset run from three random start states (``make four-state``,
