@@ -316,6 +316,7 @@ include flow/ssb_top/backend.mk
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) place-slice place-top
 	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top four-state random-start bank-probes ir-spread hold-report
 	$(MAKE) signoff-slice-eco1
 	$(MAKE) signoff-slice-eco
