@@ -35,7 +35,7 @@ $(ECO_VIEWS)/ssb_slice.fast.lib: $(ECO_SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_S
 gds-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BACKEND_RESULTS)/6_final.gds $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_VIEWS)/ssb_slice.lef
-	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_BACKEND)/logs/asap7/ssb_top/eco $(TOP_BACKEND)/reports/asap7/ssb_top/eco
 	cp $(addprefix $(TOP_BACKEND_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_fill.sdc) $(TOP_ECO_RESULTS)/
 	cp $(TOP_BACKEND_RESULTS)/bumps.txt $(TOP_ECO_RESULTS)/
 	$(ORFS_TOP_BACKEND) FLOW_VARIANT=eco SLICE_LEF=$(abspath $(ECO_VIEWS)/ssb_slice.lef) \
