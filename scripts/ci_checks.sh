@@ -29,6 +29,13 @@ step slice_function signoff run signoff/ssb_slice.toml --only lock,design,bench 
 step four_state make four-state random-start
 step bank_probes make bank-probes bank-probes-selftest
 
+# ECO revision: the patched copy, its bench on both levels, its rounding checks
+step eco_copy make eco-rtl-eco
+step eco_slice_function signoff run signoff/ssb_slice_eco.toml --only lock,design,bench --out "$out/eco_slice_function"
+step eco_top_function signoff run signoff/ssb_top_eco.toml --only lock,design,bench --out "$out/eco_top_function"
+step eco_rounding make eco-rounder-check eco-rounder-check-selftest eco-lane-check eco-lane-check-selftest \
+    eco-even-cases eco-even-selftest
+
 # Slice: synthesis, equivalence with the RTL, layout through global placement
 step slice_synthesis make synth-slice
 step slice_equivalence make equiv-slice
