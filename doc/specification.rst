@@ -1735,9 +1735,13 @@ synthesized netlist. The ECO script renames no register, so the 8,753 registers
 of the base pair by their names, and every new register carries the name that
 synthesis gives the RTL register. Synthesis of the patched RTL of ECO 1
 (``make synth-slice-eco1``, commit 4e98457) gives 8,759 registers, the base's
-8,753 and ``u_crossbar.u_lane_order.lower_first[0]`` to ``[5]``. Only a full proof passes, with every compare
-point proven, the 85 lane product points included. The sign-off command's own
-comparison of the final netlist with the RTL leaves those points on random
+8,753 and ``u_crossbar.u_lane_order.lower_first[0]`` to ``[5]``. With ECO 2 as
+well (``make synth-slice-eco``, commit 049defe) it gives 8,767, the eight more
+being ``g_lane[0].u_lane.product_cos_sticky$_DFF_P_`` and its sine twin in each
+lane. ``product_cos_low[4:0]`` and ``product_sin_low[4:0]`` stay dropped, as in
+the base. Only a full proof passes, with every compare point proven, the 85
+lane product points included. The sign-off command's own comparison of the
+final netlist with the RTL leaves those points on random
 cycles, for the base too, and that note is not taken as their proof.
 ``make equiv-slice-eco-selftest`` requires the routed ECO 1 to fail against the
 unchanged RTL.
@@ -1799,11 +1803,54 @@ The twelve runs of the revision's bench pass on the patched RTL of ECO 1
 sign-off command's bench of ``signoff/ssb_slice_eco1.toml``. Their netlist runs
 belong to the sign-off of the ECO 1 database and have not been run yet.
 
-For ECO 2 every test case already carries the model's half-even results
-(``expect_even.hex``), and the testbench takes them with ``+rounding=even``. In
-the workload case 1,404 of the 2,048 results differ between the two roundings,
-so the ECO revision must fail against the base expectations, which shows that
-the comparison sees the change. The mutant check, the scan shift runs and the
+For ECO 2 every test case carries the model's half-even results
+(``expect_even.hex``) beside the base ones, and the testbench takes them with
+``+rounding=even``. The patch adds that argument to every run of both design
+descriptions, so the sign-off bench of the ECO revision compares every result
+with the half-even one. ``make eco-even-cases`` fails when a case in
+``tests/cases`` lacks a half-even result for one of its base results, or when a
+run of the revision lacks the argument. In the workload case 1,404 of the 2,048
+results differ between the two roundings, and the same 1,404 in
+``workload_eco``, counted over the two result files of each case. The
+revision's workload run passes against the half-even results, and
+``make eco-even-selftest`` requires the same run against the half-up results
+to fail, which shows that the comparison sees the change. It stops at the
+bench's limit of ten failures, the first at frequency 2.
+
+A half is rare at the ports, so the rounding is also checked on its own. ``make
+eco-rounder-check`` drives every 23-bit product through the revision's
+``ssb_rounder``, with ``sticky`` set to the OR of the low byte, and compares the
+result with half to even computed from ``b`` and ``r``. It then drives every
+value of ``P[22:8]`` again under false low bytes, so the rounder must take the
+low byte from ``sticky`` alone, and ends with the rows of the table of halves.
+``make eco-lane-check`` runs one ``ssb_lane``. With its fold registers forced,
+all 65,536 pairs of low bytes of pixel and table value pass the product stage,
+with the upper bits and the signs varied, and both sticky registers must equal
+the OR of the low byte of the product. Then every pixel value meets every one of
+the 1,024 table phases (4,194,304 entries), and every pushed pair must be the
+half-even rounding of its product, with the table computed from its definition
+in the interface specification. 41,472 of those cosine products lie on a half,
+four for each of the 10,368 pairs of pixel value and table index that give a
+half (see Rounding half to even). The self-tests require
+the rounder check to reject the half-up formula
+(``make eco-rounder-check-selftest``) and the lane check to reject a sticky bit
+stuck at one, which rounds every half up (``make eco-lane-check-selftest``).
+
+The twelve runs of the revision's bench pass on the RTL with both patches
+(commit 049defe), in the simulator (``make eco-bench-sim-eco``) and in the
+sign-off command's bench of ``signoff/ssb_slice_eco.toml`` and
+``signoff/ssb_top_eco.toml``. The mutant check of the revision's top at that
+commit caught 30 of 30 mutants over all modules (one more was proven to change
+nothing) and 19 of 20 in control logic, and that of its slice 29 of 30 and 19
+of 20. Three of the drawn mutants lie in the logic of ECO 2, and the bench
+catches all three: the AND of a sine sticky bit inverted and
+``product[9] | sticky`` stuck at 0 in the slice's draw, and the same OR stuck at
+1, which is half-up rounding, in the top's. The survivors are those of the
+base, a bank's read enable (slice) or update request (top) held on, with the
+answers given in Verification. Neither patch touches ``ssb_accumulator_bank``
+or the broadcaster, and we did not run the bank probes on the revision. The
+run record "ECO 2 function checks" adds a probe of each sticky term and the
+bench on the synthesized netlist. The mutant check, the scan shift runs and the
 four-state run are repeated on each revision.
 
 Open points
@@ -1820,8 +1867,10 @@ Open points
   expect a few picoseconds from that (estimate), which the repair may meet by
   resizing a fold register.
 * The workload run gives 2,664 cycles and 3.90% stalls on the patched RTL of
-  ECO 1 (see What stays as it is). The figure of record comes from the
-  sign-off of the ECO netlist, which has not been run yet.
+  ECO 1 (see What stays as it is), and the same with ECO 2 as well (sign-off
+  bench of ``signoff/ssb_slice_eco.toml`` at commit 049defe). The figure of
+  record comes from the sign-off of the ECO netlist, which has not been run
+  yet.
 
 Verification
 ------------
