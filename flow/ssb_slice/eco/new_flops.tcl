@@ -77,6 +77,38 @@ proc leaf_buffers {root_net} {
     return $leaves
 }
 
+# Register clock pins on a net
+proc register_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Nearest leaf with room: at most 25 register clock pins with the new flop,
+# and at most two new flops on one leaf, so that no leaf's slew or latency
+# moves by more than a sink or two
+set ::leaf_sink_cap 25
+set ::leaf_new_cap 2
+set ::leaf_new_flops [dict create]
+proc leaf_with_room {inst leaves} {
+    set ranked [lsort -real -index 1 [lmap leaf $leaves {list $leaf [distance $inst $leaf]}]]
+    foreach entry $ranked {
+        set leaf [lindex $entry 0]
+        set pin [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]
+        set net [[$leaf findITerm $pin] getNet]
+        set placed [expr {[dict exists $::leaf_new_flops [$net getName]] ? [dict get $::leaf_new_flops [$net getName]] : 0}]
+        if {[register_sinks $net] + 1 <= $::leaf_sink_cap && $placed < $::leaf_new_cap} {
+            dict incr ::leaf_new_flops [$net getName]
+            return $leaf
+        }
+    }
+    error "no clock leaf with room for [$inst getName] among [llength $leaves] leaves"
+}
+
 proc nearest {inst candidates} {
     set best ""
     set best_distance 0
@@ -168,7 +200,7 @@ foreach inst $fresh {
             set leaves [list $gate]
         }
     }
-    set leaf [nearest $inst $leaves]
+    set leaf [leaf_with_room $inst $leaves]
     set leaf_pin [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]
     set clock_net [[$leaf findITerm $leaf_pin] getNet]
 
@@ -206,8 +238,8 @@ foreach inst $fresh {
     lappend scan_flops $flop
 
     lappend ::eco_new_flops $name
-    puts [format "new flop %s: clock %s (%s), after %s in the chain, %.1f um from it" $name \
-        [$clock_net getName] [join $root] [$neighbour getName] \
+    puts [format "new flop %s: clock %s (%s, %d register sinks now), after %s in the chain, %.1f um from it" $name \
+        [$clock_net getName] [join $root] [register_sinks $clock_net] [$neighbour getName] \
         [expr {[distance $flop $neighbour] / double([$block getDbUnitsPerMicron])}]]
 }
 puts "new flops: [llength $::eco_new_flops] on clock leaves and scan chains"
