@@ -310,7 +310,7 @@ include scripts/checks.mk
 include flow/ssb_top/backend.mk
 
 # Every level of both revisions from a clean checkout to GDS, the sign-off
-# command on each, and the project's own checks on the routed levels. A
+# command on each, and the project's own checks on the routed levels of both. A
 # slice's run comes before its top's, because the top judges the slice by it.
 .PHONY: signoff
 signoff:
@@ -321,6 +321,7 @@ signoff:
 	$(MAKE) signoff-slice-eco1
 	$(MAKE) signoff-slice-eco
 	$(MAKE) signoff-top-eco
+	$(MAKE) eco-checks
 
 # Hand-off views of the revision: GDS, abstract LEF, Liberty of each corner,
 # netlist, parasitics, constraints of both modes and pin order, for each level

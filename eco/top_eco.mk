@@ -79,3 +79,26 @@ handoff-eco: gds-top-eco views-slice-eco
 	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.fast.lib $(TOP_ECO_VIEW_SESSION) > $(HANDOFF_ECO)/ssb_top/fast.log 2>&1
 	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF_ECO)/ssb_top/pin_order.txt $(PIN_ORDER)
 	ls -l $(HANDOFF_ECO)/*
+
+# The project's own checks on the ECO revision: flat timing, the targets, the
+# scan shift of both levels and the four-state and random-start runs, on the
+# routed ECO slice in the unchanged top, with the revision's RTL and bench.
+# The floorplan check reads the ECO slice's routed layout, which alone holds
+# the new flip-flops on their chains.
+ECO_DESIGN = $(ECO_BUILD)/eco/design.json
+eco_sources = $$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+    print(" ".join(sys.argv[2:] + design["files"] + design["bench"]["files"]))' $(ECO_DESIGN) \
+    $(addprefix $(ECO_BUILD)/eco/,$(ECO_SIM_MODELS)))
+ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks FLAT_TIMING=$(ECO_BUILD)/flat_timing \
+    CHECK_SLICE_STAGE=routed CHECK_TOP_STAGE=routed \
+    CHECK_SLICE_DEF=$(ECO_SLICE_RESULTS)/6_final.def CHECK_SLICE_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef \
+    CHECK_TOP_LEFS="$(filter-out $(SLICE_LEF),$(TOP_LEFS)) $(ECO_VIEWS)/ssb_slice.lef" \
+    CHECK_TOP_SLICE_LIB=$(ECO_VIEWS)/ssb_slice.slow.lib \
+    FLOORPLAN_SLICE='STAGE=placed DEF=$(ECO_SLICE_RESULTS)/6_final.def $(CHECK_FLOORPLAN)' \
+    BENCH_WITH_ASSERTIONS="+test=workload +seed=1 +rounding=even" \
+    SIM_SOURCES="$(eco_sources)"
+
+.PHONY: eco-checks
+eco-checks: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds
+	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top $(ECO_CHECK_VARS)
+	$(MAKE) four-state random-start BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" SIM_PLUSARGS=+rounding=even
