@@ -324,7 +324,9 @@ signoff:
 	$(MAKE) eco-checks
 
 # Hand-off views of the revision: GDS, abstract LEF, Liberty of each corner,
-# netlist, parasitics, constraints of both modes and pin order, for each level
+# netlist, parasitics, constraints of both modes and pin order, for each level.
+# The kit has one set of extraction rules, so each corner's parasitics are
+# the same extraction under the corner's name.
 HANDOFF = $(BUILD)/handoff/base
 PIN_ORDER = openroad -no_init -exit scripts/pin_order.tcl
 TOP_VIEW_SDC = $(HANDOFF)/ssb_top/ssb_top.views.sdc
@@ -339,14 +341,14 @@ handoff-base: gds-slice views-slice-final gds-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ssb_slice $(HANDOFF)/ssb_top
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ssb_slice/ssb_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ssb_slice/ssb_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ssb_slice/ssb_slice.spef
+	for corner in slow typical fast; do cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ssb_slice/ssb_slice.$$corner.spef; done
 	cp $(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.typical.lib \
 	    $(FINAL_VIEWS)/ssb_slice.fast.lib $(HANDOFF)/ssb_slice/
 	cp constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(HANDOFF)/ssb_slice/
 	LEFS="$(SLICE_LEFS)" DEF=$(BUILD)/ssb_slice/routed.def TARGET=$(HANDOFF)/ssb_slice/pin_order.txt $(PIN_ORDER)
 	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(HANDOFF)/ssb_top/ssb_top.gds
 	cp $(TOP_BACKEND_RESULTS)/6_final.v $(HANDOFF)/ssb_top/ssb_top.v
-	cp $(TOP_BACKEND_RESULTS)/6_final.spef $(HANDOFF)/ssb_top/ssb_top.spef
+	for corner in slow typical fast; do cp $(TOP_BACKEND_RESULTS)/6_final.spef $(HANDOFF)/ssb_top/ssb_top.$$corner.spef; done
 	cp constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(HANDOFF)/ssb_top/
 	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(TOP_VIEW_SDC)
 	LIBERTY="$(SLOW_LIBS) $(FINAL_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_slow \

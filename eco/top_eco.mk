@@ -57,7 +57,7 @@ handoff-eco: gds-top-eco views-slice-eco
 	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO)/ssb_slice $(HANDOFF_ECO)/ssb_top
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $(HANDOFF_ECO)/ssb_slice/ssb_slice.gds
 	cp $(ECO_SLICE_RESULTS)/6_final.v $(HANDOFF_ECO)/ssb_slice/ssb_slice.v
-	cp $(ECO_SLICE_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_slice/ssb_slice.spef
+	for corner in slow typical fast; do cp $(ECO_SLICE_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_slice/ssb_slice.$$corner.spef; done
 	cp $(ECO_VIEWS)/ssb_slice.lef $(ECO_VIEWS)/ssb_slice.slow.lib $(ECO_VIEWS)/ssb_slice.typical.lib \
 	    $(ECO_VIEWS)/ssb_slice.fast.lib $(HANDOFF_ECO)/ssb_slice/
 	cp constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(HANDOFF_ECO)/ssb_slice/
@@ -67,7 +67,7 @@ handoff-eco: gds-top-eco views-slice-eco
 	rm $(HANDOFF_ECO)/ssb_slice/ssb_slice.def
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_ECO)/ssb_top/ssb_top.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF_ECO)/ssb_top/ssb_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_top/ssb_top.spef
+	for corner in slow typical fast; do cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_top/ssb_top.$$corner.spef; done
 	cp constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(HANDOFF_ECO)/ssb_top/
 	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc
 	LIBERTY="$(SLOW_LIBS) $(ECO_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_eco_slow \
