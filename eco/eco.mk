@@ -16,7 +16,8 @@ ECO_PATCHES_eco = $(ECO_PATCH_DIR)/eco1.patch $(ECO_PATCH_DIR)/eco2.patch
 # Patched copies of the project
 # The frozen files stay as they are. Each revision is a copy of every tracked
 # file with its patches applied, so a patch may touch the RTL, the model or
-# the bench alike.
+# the bench alike. The sign-off configurations stay out of the copy, whose
+# signoff folder is the revision's sign-off run.
 eco-rtl-eco1: $(ECO_BUILD)/eco1/designs/ssb_slice.json $(ECO_BUILD)/eco1/design.json
 eco-rtl-eco: $(ECO_BUILD)/eco/designs/ssb_slice.json $(ECO_BUILD)/eco/design.json
 .SECONDARY: $(foreach revision,eco1 eco,$(ECO_BUILD)/$(revision)/patched $(ECO_BUILD)/$(revision)/designs/ssb_slice.json \
@@ -24,7 +25,7 @@ eco-rtl-eco: $(ECO_BUILD)/eco/designs/ssb_slice.json $(ECO_BUILD)/eco/design.jso
 
 $(ECO_BUILD)/%/patched: $$(ECO_PATCHES_$$*) $(RTL) designs/ssb_slice.json design.json tb/ssb_tb.sv
 	rm -rf $(@D) && mkdir -p $(@D)
-	git ls-files -z | grep -z -v -E '^(build|runs)/' | xargs -0 cp --parents -t $(@D)
+	git ls-files -z | grep -z -v -E '^(build|runs|signoff)/' | xargs -0 cp --parents -t $(@D)
 	for patch in $(ECO_PATCHES_$*); do \
 	    echo "applying $$patch"; \
 	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
