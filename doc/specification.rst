@@ -957,8 +957,8 @@ is signed off again with them.
 Layout figures in this section (cell counts, positions, clock leaves, chains
 and slack) were read from the routed database of run slice-r3. The slack
 figures come from a timing query of ours on that database at the slow corner,
-with its extracted parasitics. Cell counts for the changes are estimates,
-because no ECO has been run yet.
+with its extracted parasitics. Cell counts for the changes are the plan's
+estimates, and As run at the end of this section gives the runs' figures.
 
 Longest-waiting grant (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1853,24 +1853,49 @@ run record "ECO 2 function checks" adds a probe of each sticky term and the
 bench on the synthesized netlist. The mutant check, the scan shift runs and the
 four-state run are repeated on each revision.
 
-Open points
-~~~~~~~~~~~
+As run
+~~~~~~
 
-* All cell counts and moves above are estimates until the ECO scripts run. If
-  the two changes come out above 300 added cells, the limit stands and neither
-  function is cut, so the logic has to be mapped again more tightly.
-* The grant path has about 160 ps of setup slack through the arbiters at
-  slice-r3, and ECO 1 adds about two gate levels to it (estimate). The rounder
-  paths have at least 125 ps. ECO 2 adds one gate input to each of
-  ``fold_cos[7:0]``, ``fold_sin[7:0]`` and ``fold_cos_pixel[7:0]``, and the
-  slice's worst path starts at ``fold_cos[6]`` with 30.2 ps in sign-off. We
-  expect a few picoseconds from that (estimate), which the repair may meet by
-  resizing a fold register.
-* The workload run gives 2,664 cycles and 3.90% stalls on the patched RTL of
-  ECO 1 (see What stays as it is), and the same with ECO 2 as well (sign-off
-  bench of ``signoff/ssb_slice_eco.toml`` at commit 049defe). The figure of
-  record comes from the sign-off of the ECO netlist, which has not been run
-  yet.
+Both changes ran as scripts on the routed base slice-r5, ECO 1 as run
+slice-eco1 and ECO 2 on its result as slice-eco2 (the run record "The two late
+changes on the routed slice"). The figures replace the estimates above.
+
+.. list-table:: Cells per slice (runs slice-eco1 and slice-eco2)
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - item
+     - ECO 1
+     - ECO 2
+     - limit
+   * - added
+     - 83
+     - 96
+     - 300 together (179)
+   * - removed
+     - 31
+     - 6
+     -
+   * - moved
+     - 0
+     - 0
+     - 1,000 together
+   * - resized in place
+     - 2
+     - 0
+     -
+
+The new flip-flops went on the leaves that the script chose by the cap of
+Clock leaves (a table in the run record), not on the planned ones, which
+counted sinks on slice-r3. Chain 1 took the six order flip-flops (4,383), and
+ECO 2 put four sticky flip-flops in each chain, which ends at 4,380 and 4,387
+flip-flops a slice and 17,520 and 17,548 in the top. The grant path became the
+slice's worst: the ECO script's timing reads +33.2 ps on slice-r5, -7.8 ps
+after the route of ECO 1, +4.0 ps after its repair (two gates swapped to SLVT)
+and +4.7 ps after ECO 2. Both layouts are proven equivalent to their patched
+RTL (``make equiv-slice-eco1``, ``make equiv-slice-eco``). The workload of the
+ECO revision gives 2,664 cycles a frame and 3.90% stalls in its sign-off
+bench. Its sign-off figures are in the README.
 
 Verification
 ------------

@@ -172,5 +172,71 @@ own count where there was no sign-off.
      - 0 (router), drc clean
      - 242,973
      - "Top from placement to GDS"
+   * - slice-r4
+     - slice
+     - commit 4e9e314, hold at its causes
+     - GDS, SIGNOFF PASS
+     - +28.6
+     - 0
+     - +9.7
+     - 2 tracks (global), 0 after routing
+     - 0
+     - 13,845
+     - "Hold repair at its causes"
+   * - top-r4
+     - top
+     - commit 4e9e314, slice-r4 views
+     - sign-off, SIGNOFF FAIL (electrical), OPEN (ir)
+     - +72.8 (sign-off)
+     - 0
+     - +6.2 (sign-off, fast)
+     - 1 track (global), 0 after routing
+     - 0
+     - 242,620
+     - "Hold repair at its causes"
+   * - slice-r5
+     - slice
+     - commit 4e9e314, output port buffers x4
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +10.0
+     - 13 tracks (global), 0 after routing
+     - 0
+     - 13,844
+     - "Hold repair at its causes"
+   * - top-r5
+     - top
+     - commit 4e9e314, slice-r5 views
+     - GDS, sign-off
+     - +107.2 (sign-off)
+     - 0
+     - +9.1 (sign-off, fast)
+     - 1 track (global), 0 after routing
+     - 0
+     - 242,602
+     - "Hold repair at its causes"
+   * - slice-eco1
+     - slice
+     - ECO 1 on slice-r5
+     - ECO layout, equivalence, sign-off
+     - +4.0 (ECO script)
+     - 0
+     - +10.1 (ECO script, fast)
+     - 0 after routing
+     - 0
+     - 
+     - "The two late changes on the routed slice"
+   * - slice-eco2
+     - slice
+     - ECO 2 on slice-eco1
+     - ECO layout, equivalence, sign-off
+     - +4.7 (ECO script)
+     - 0
+     - +10.1 (ECO script, fast)
+     - 0 after routing
+     - 0
+     - 
+     - "The two late changes on the routed slice"
 
 Synthesis counts, which set ``LANES``, are in "Slice synthesis and the lane count".
