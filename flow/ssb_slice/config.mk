@@ -75,6 +75,7 @@ export SSB_SDC_FILE := $(SDC_FILE)
 export SSB_SCAN_BY_LEAF = $(PROJECT_DIR)/flow/scan_by_leaf.tcl
 export SSB_SCAN_CHAINS = 0 1
 export SSB_MEMORY_CLOCK_LEAD = 2
+export SSB_OUTPUT_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SLICE_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SLICE_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -111,6 +111,32 @@ source $::env(SSB_SCAN_BY_LEAF)
 # fractional-drive cells, for synthesis and setup repair.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
+# Output ports as strong as the driver that every slice input assumes
+# In the top each output drives the next slice's input pin across a 4 um
+# channel with no rows, so nothing can be buffered there. Some inputs carry a
+# long wire inside the slice (up to 29 fF), and an output buffer of x2 drove
+# six of them 0.3 ps past their 227 ps limit at the slow corner (top-r4).
+# Buffers below x4 are sized up and held, so later repairs keep them.
+set output_buffer [[ord::get_db] findMaster $::env(SSB_OUTPUT_BUFFER)]
+set sized 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {^BUFx(2|3)_ASAP7} $master]} {
+            $inst swapMaster $output_buffer
+            incr sized
+        }
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+puts "output port buffers sized up to [$output_buffer getName]: $sized"
+
 # Setup and hold repair on the tree
 estimate_parasitics -placement
 repair_timing_helper
