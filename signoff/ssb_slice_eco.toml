@@ -66,8 +66,8 @@ reason = "scan flops are swapped in and chains stitched after the floorplan; the
 [frozen]
 start = "build/ssb_slice/routed.def"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
-except = ["*.u_arbiter.*", "u_crossbar.u_lane_order.*", "_48763_", "_48764_", "_48765_", "_48766_", "_48781_", "_48782_", "_48783_", "rebuffer3172", "rebuffer3173", "rebuffer3174", "rebuffer3175", "*.u_lane.product_cos_sticky*", "*.u_lane.product_sin_sticky*", "*_rounder.*", "_44467_"]
-reason = "*.u_arbiter.*: the arbiters' old gates are removed and their new grant gates placed. u_crossbar.u_lane_order.*: the new order register, whose six flip-flops join leaves of the tree (clock_tree counts them as added). _48763_ to _48783_: the seven gates of the old grant cones outside the arbiters, which the patch removes. rebuffer3172 to rebuffer3175: repair buffers that the base flow put on the old grant nets, removed with them. *.u_lane.product_cos_sticky* and *.u_lane.product_sin_sticky*: the eight sticky flip-flops of ECO 2, which join leaves of the tree. *_rounder.*: the rounders' old carry-in gates are removed and the new ones placed. _44467_: the one gate of the old rounding cones outside the rounders, which the patch removes."
+except = ["*.u_arbiter.*", "u_crossbar.u_lane_order.*", "_48763_", "_48764_", "_48765_", "_48766_", "_48781_", "_48782_", "_48783_", "rebuffer3172", "rebuffer3173", "rebuffer3174", "rebuffer3175", "*.u_lane.product_cos_sticky*", "*.u_lane.product_sin_sticky*", "*_rounder.*"]
+reason = "*.u_arbiter.*: the arbiters' old gates are removed and their new grant gates placed. u_crossbar.u_lane_order.*: the new order register, whose six flip-flops join leaves of the tree (clock_tree counts them as added). _48763_ to _48783_: the seven gates of the old grant cones outside the arbiters, which the patch removes. rebuffer3172 to rebuffer3175: repair buffers that the base flow put on the old grant nets, removed with them. *.u_lane.product_cos_sticky* and *.u_lane.product_sin_sticky*: the eight sticky flip-flops of ECO 2, which join leaves of the tree. *_rounder.*: the rounders' old carry-in gates are removed and the new ones placed."
 
 [[goal]]
 figure = "cells_added"
