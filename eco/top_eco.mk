@@ -81,8 +81,9 @@ handoff-eco: gds-top-eco views-slice-eco
 	ls -l $(HANDOFF_ECO)/*
 
 # The project's own checks on the ECO revision: flat timing, the targets, the
-# scan shift of both levels and the four-state and random-start runs, on the
-# routed ECO slice in the unchanged top, with the revision's RTL and bench.
+# scan shift of both levels, the four-state and random-start runs and the bank
+# probes, on the routed ECO slice in the unchanged top, with the revision's
+# RTL and bench.
 # The floorplan check reads the ECO slice's routed layout, which alone holds
 # the new flip-flops on their chains.
 ECO_DESIGN = $(ECO_BUILD)/eco/design.json
@@ -102,3 +103,4 @@ ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks FLAT_TIMING=$(ECO_BUILD)/flat_timing
 eco-checks: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds
 	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top $(ECO_CHECK_VARS)
 	$(MAKE) four-state random-start BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" SIM_PLUSARGS=+rounding=even
+	$(MAKE) bank-probes BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" BENCH_DESIGN=$(ECO_DESIGN)

@@ -295,11 +295,12 @@ ir-spread-selftest: $(BUILD)/ssb_top/routed.def scripts/ir_spread.tcl
 BANK_PROBES = tb/ssb_bank_probes.sv
 BANK_RUNS = $(BUILD)/bank_probes
 BANK_SELFTEST = $(BANK_RUNS)/selftest
-bench_plusargs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_DESIGN = design.json
+bench_plusargs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN)
 bench_log = $$(echo $$plusargs | tr -d '+' | tr ' =' '_-').log
 
 .PHONY: bank-probes bank-probes-selftest
-bank-probes: $(SIM_SOURCES) $(BANK_PROBES) design.json
+bank-probes: $(SIM_SOURCES) $(BANK_PROBES) $(BENCH_DESIGN)
 	mkdir -p $(BANK_RUNS)
 	$(bench_plusargs) | while read -r plusargs; do \
 	    log=$(BANK_RUNS)/$(bench_log); \
