@@ -186,8 +186,13 @@ results.
      - low
      - The cap counts the sinks after insertion. Leaf 116 takes one
        ``lower_first`` flip-flop, and ``clkbuf_leaf_123``, the next nearest
-       ungated leaf (23 sinks), takes the other.
-     - the leaves that the ECO 1 layout run reports (``make eco1-slice``)
+       ungated leaf (23 sinks), takes the other. The script's first version
+       applied no cap and put five flip-flops on one leaf (27 sinks, on
+       slice-r4). It now takes the nearest leaf with room, at most 25 sinks and
+       two new flip-flops a leaf.
+     - the leaves and sinks that the ECO layout runs report (``make
+       eco1-slice``, ``make eco2-slice``), 25 at most on slice-eco1 and
+       slice-eco2
    * - E5
      - Late changes takes leaves, positions and slack from the routed slice
        while other sections still said that routing, the clock trees, the drop
