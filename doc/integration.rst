@@ -19,12 +19,12 @@ Pins
      - count
    * - west
      - ``link_clk``, ``link_rst_n``, ``in_valid``, ``in_data[63:0]``, ``in_ready``,
-       ``scan_en``, ``scan_in[5:0]``
-     - 75
+       ``scan_en``, ``scan_in[5:0]``, ``scan_out[5]``
+     - 76
    * - east
      - ``core_clk``, ``core_rst_n``, ``out_valid``, ``out_data[63:0]``,
-       ``out_ready``, ``scan_out[5:0]``
-     - 74
+       ``out_ready``, ``scan_out[4:0]``
+     - 73
 
 The pins of each edge form one group on M4 at a 0.384 um pitch, centred on the
 edge, and the pins of a bus are placed in index order. ``link_clk`` and
@@ -100,50 +100,68 @@ are all that the block needs from the chip.
 Power pins
 ----------
 
-The block is fed through its M8 and M9 mesh at bump positions on a 50 um pitch,
-112 for VDD and 84 for VSS, with the VSS array shifted by half a pitch in x and
-y. Each bump position lies on a crossing of an M8 and an M9 strap of its own
-net. Its sign-off takes the supply at those points only. The static drop limit
-of 3% per rail is shared as 2% in the top (bump position to slice pins and top
-cells) and 1% inside each slice. The chip's package and grid up to the bump
-positions are outside this budget.
+The block is fed from supply bumps over its M8 and M9 mesh, on a 50 um pitch
+for each rail, with the VSS array half a pitch off the VDD array in x and y.
+Both rails have four rows of 28 bumps (112 each), the rows starting 12.5 um
+above the core's lower edge. Each bump sits on a crossing of an M8 and an M9
+strap of its own net and is taken as a 16 um pad on the M9 strap. The exact
+positions are in the bump list of each revision (``bumps.txt`` beside the
+top's GDS).
 
-The macros are assumed to draw 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for
-each ``fakeregfile_64x64``, 152 mW for the 112 macros. The logic's power comes
-from the testbench's workload run and is not yet known.
+The workload draws 236.4 mW (top-r3) at the typical corner, 338 mA on each
+rail at 0.7 V, so each bump carries about 3.0 mA. Each slice draws 41.9 mA,
+10.3 mW of its own logic from its sign-off run and 19 mW for its 14 memories,
+and the top's own cells about 2.9 mA. The static drop limit of 3% per rail is
+shared as 2% in the top (bump to slice pins and top cells) and 1% inside each
+slice. The chip's package and grid up to the bumps are outside this budget.
+
+The memories' power is an assumption: 1.5 mW for each ``fakeram_256x64`` and
+1.0 mW for each ``fakeregfile_64x64``, 152 mW for the 112 macros, because their
+models carry no power of their own.
 
 Scan
 ----
 
-The block has six scan chains, each from a ``scan_in`` pin on the west edge to the
-``scan_out`` pin of the same number on the east edge. ``scan_en`` is 1 for shift
-and 0 otherwise, and it also enables every clock gate for shifting.
+The block has six scan chains. ``scan_en`` is 1 for shift and 0 otherwise, and
+it also enables every clock gate for shifting. Every chain enters and leaves on
+the edge next to its flip-flops: chains 0 to 4 from ``scan_in`` on the west edge
+to ``scan_out`` on the east edge, and chain 5, which holds the link side's
+flip-flops in the west column, from west to west.
 
-.. list-table:: Scan chains (stitched at global placement, runs slice-p3 and top-p3)
+.. list-table:: Scan chains (traced in the routed layouts by ``make scan-shift-top``)
    :header-rows: 1
-   :widths: 10 14 40 16
+   :widths: 8 12 30 14 14
 
    * - chain
      - clock
      - contents
-     - flip-flops
-   * - 0, 1
+     - base
+     - ECO revision
+   * - 0, 2
      - ``core_clk``
-     - slices 0 to 3
-     - 17,504 and 17,508
-   * - 2, 3
+     - chain 0 of slices 0 to 3, and of slices 4 to 7
+     - 17,504
+     - 17,520
+   * - 1, 3
      - ``core_clk``
-     - slices 4 to 7
-     - 17,504 and 17,508
+     - chain 1 of the same slices
+     - 17,508
+     - 17,548
    * - 4
      - ``core_clk``
-     - top, core domain
+     - top, core side
+     - 2,589
      - 2,589
    * - 5
      - ``link_clk``
-     - top, link domain
+     - top, link side
+     - 1,082
      - 1,082
 
+A slice's chains hold 4,376 and 4,377 flip-flops in the base and 4,380 and
+4,387 in the ECO revision, which adds 14 flip-flops a slice. Every scan
+flip-flop drives its successor from its inverting output. Chain 4 comes out
+inverted and the others do not, in both revisions.
 Chains 0 to 4 shift on ``core_clk`` and chain 5 on ``link_clk``, both at 100 MHz.
 No chain crosses between the clocks, so the chip's scan controller can drive the
 two clocks independently. The SRAM macros are not in any chain, and their
@@ -153,72 +171,85 @@ test.
 Views
 -----
 
-Two revisions are to be delivered, the base and an ECO revision that carries
-both late changes (the longest-waiting bank grant and round half to even). Each
-is to come with the views below, built by the project's Makefile from a clean
-checkout.
+The block is delivered in two revisions, the base and an ECO revision that
+carries both late changes (the longest-waiting bank grant and round half to
+even). Both have the same outline, pins, pin order, port timing budgets,
+clocks, power grid and bumps, and the same top layout. They differ inside the
+slices only: 199 cells added and none moved in each slice, and 14 more
+flip-flops a slice on the existing scan chains. ``make handoff`` builds the
+views of both under ``build/handoff/base`` and ``build/handoff/eco``:
 
-.. list-table:: Views of each revision
+.. list-table:: Views of each revision and level
    :header-rows: 1
-   :widths: 20 50
+   :widths: 22 50
 
    * - view
      - contents
-   * - GDS
-     - the block with its slices merged
-   * - LEF
-     - the block's outline, pins and obstructions
-   * - Liberty
-     - the block's timing at the slow (SS, 0.63 V, 100 C) and fast corners
-   * - netlist
-     - the routed Verilog netlist of the top and of the slice
-   * - SPEF
-     - parasitics of the top and of the slice
-   * - SDC
-     - constraints for ``func`` and ``shift``
-   * - pin order
-     - the position of every pin
-   * - run records
-     - the runs that built and checked the revision
+   * - ``NAME.gds``
+     - the layout, the top with its slices merged
+   * - ``NAME.lef``
+     - abstract with outline, pins and obstructions of every layer used
+   * - ``NAME.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C), each
+       written in a session with only its own corner loaded, on extracted
+       wires, from constraints without the driving cell of the clock port
+   * - ``NAME.v``
+     - the routed netlist, scan chains stitched
+   * - ``NAME.slow.spef``, ``.typical.spef``, ``.fast.spef``
+     - parasitics of the routed level. The kit gives one set of extraction
+       rules, so the three files hold the same extraction.
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - constraints of the two modes
+   * - ``pin_order.txt``
+     - the edge and position of every pin
+
+What the views assume and leave out:
+
+* The SRAM macros (``fakeram_256x64`` and ``fakeregfile_64x64``) are abstract
+  models with typical timing and no power of their own. Every figure that
+  rests on them (memory paths, power, drop) is an estimate. Their GDS holds
+  no layout, so the merged GDS has them as empty cells.
+* The timing models are of the routed block alone. Paths inside a slice that
+  start or end at its ports are seen with the real clock arrival only in flat
+  timing, which the project runs across both levels (``make flat-timing``).
+* The block's drop budget ends at the bumps. The package, the chip's grid and
+  electromigration (the kit gives no current limits) are not analysed.
+* There is no LVS deck for the kit. Sign-off traces the GDS's metal and vias
+  to the cells' pins and extracts no devices.
 
 Status
 ------
 
-The slice is signed off (``SIGNOFF PASS``, run slice-r3). The top is routed to
-a merged GDS, but it is not signed off: its whole run (top-r3) passes 28
-checks and leaves one open, the static IR drop, which with the slices' power
-counted is 5.0% (VDD) and 6.4% (VSS) against its 2% share
-(``signoff/pending``). Integration must treat the top's figures as open until a
-passing run of the top is recorded.
+The base slice is signed off (``SIGNOFF PASS`` with the release bars, run
+slice-r5), and so is the ECO revision's slice (slice-eco2). The top of
+either revision is not signed off: the sign-off command reads its static drop
+as 4.25% (VDD) and 4.60% (VSS) against the top's 2%, because it takes each
+slice's current at one node per supply strap. Every other check of the base
+top passes (top-r5). The open tools' drop analysis with the slices' current
+spread over their pins reads 1.00% from bump to slice cell against the 3%
+(``make ir-spread``). Integration should treat the top's drop as open until a
+sign-off analysis that spreads the slices' current confirms it.
 
-.. list-table:: What is built
+.. list-table:: Figures of the delivered layouts
    :header-rows: 1
-   :widths: 30 50
+   :widths: 30 25 25
 
-   * - item
-     - state
-   * - RTL of the slice and the top
-     - frozen at commit 4e9e314 (28,223 cells a slice and 6,789 of the top's
-       own after synthesis)
-   * - testbench
-     - all twelve runs pass on RTL and on the netlists of both levels, with
-       ``frame_cycles`` 2,949 and ``stall_pct`` 13.19 from the workload run
-   * - slice layout
-     - routed, GDS, views (abstract LEF and one Liberty a corner); setup
-       +30.2 ps, hold +7.8 ps, IR drop 0.47% (run slice-r3)
-   * - top layout
-     - routed and merged with the slice GDS; setup +122 ps and hold +3.4 ps on
-       the slice's views (run top-r2); IR drop open
-   * - across both levels
-     - flat timing +1.5 ps setup and +3.1 ps hold, every scan chain shifts, the
-       targets the command does not measure are met (runs/own_checks.rst)
+   * - figure
+     - base
+     - ECO revision
+   * - setup at SS, slice / top / flat
+     - +38.0 / +107.2 / +33.2 ps
+     - +19.9 / +107.2 / +4.7 ps
+   * - hold at FF, slice / top / flat
+     - +10.0 / +9.1 / +5.5 ps
+     - +10.0 / +9.1 / +5.5 ps
+   * - power at TT on the workload, slice / top
+     - 82.39 / 236.35 mW
+     - 82.46 / 236.36 mW
+   * - frame time, stalls
+     - 2,949 cycles, 13.19%
+     - 2,664 cycles, 3.90%
 
-Not built yet:
-
-* a top power grid that keeps the drop within 2% with the slices drawing their
-  power,
-* both ECOs, their cell counts and their equivalence proofs.
-
-Every figure that rests on the abstract SRAM models (``fakeram_256x64`` and
-``fakeregfile_64x64``) remains an estimate even after sign-off, because those
-models are not a real memory.
+Setup and hold of the slices and tops come from the sign-off command, flat
+timing from ``make flat-timing`` and ``make eco-checks``. The ECO revision's
+top figures come from its recorded run, whose whole release run had not ended.

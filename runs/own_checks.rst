@@ -1,44 +1,119 @@
 Own checks on the routed levels
 ===============================
 
-The project's own scripts, run on the routed slice (slice-r3) and the routed
-top (top-r2) after both were built from commit 0a552b9's flow.
+The project's own scripts, run on the routed layouts of both revisions: the
+base (slice-r5 in top-r5) and the ECO revision (variant ``eco2`` of the slice,
+in the unchanged top-r5), all built from an empty build folder with the
+committed scripts. ``make signoff`` runs them after the sign-off command,
+the base's as one list of targets and the revision's as ``make eco-checks``.
 
-Flat timing (``make flat-timing``), the top's netlist with all eight slice
-netlists, extracted parasitics for every copy (``read_spef -path``) and the
-clocks propagated through both levels' trees, in ps::
+Flat timing
+-----------
 
+``make flat-timing`` times the top's netlist with the slice netlist in all
+eight copies, extracted parasitics for every copy (``read_spef -path``) and
+the clocks propagated through both levels' trees, in ps:
+
+::
+
+    base (slice-r5, top-r5)
     mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  run
-    func   slow            1.5          0.0         16.1          0.0  clean
-    func   fast          253.3          0.0          3.1          0.0  clean
-    shift  slow          650.6          0.0         16.1          0.0  clean
-    shift  fast          785.6          0.0          3.1          0.0  clean
+    func   slow           33.2          0.0         20.5          0.0  clean
+    func   fast          260.6          0.0          5.5          0.0  clean
+    shift  slow          677.2          0.0         20.5          0.0  clean
+    shift  fast          791.0          0.0          5.5          0.0  clean
 
-Flat setup is 1.5 ps in functional mode at the slow corner, against +30.2 ps
-for the slice alone and +122 ps for the top on the slice's views. The views
-leave out the paths inside a slice that start or end at its ports, and flat
-timing sees them with the real clock arrival of both levels, so this is the
-figure that binds. Hold is 3.1 ps at the fast corner, where the slice alone
-read 7.8 ps.
+    ECO revision (eco2 in top-r5)
+    mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  run
+    func   slow            4.7          0.0         20.5          0.0  clean
+    func   fast          260.6          0.0          5.5          0.0  clean
+    shift  slow          677.2          0.0         20.5          0.0  clean
+    shift  fast          791.0          0.0          5.5          0.0  clean
 
-Targets that the sign-off command does not measure (``make check-targets``)::
+The ECO revision's worst setup path is the new grant path
+from one lane's queue pointer to another's (runs/slice_eco.rst). Hold is
+5.5 ps at the fast corner in both, against 10.0 ps for the slice alone.
 
-    PASS SLVT share: 6.6% (20407 of 309080 cells; slice 2401 of 36798 x 8, top 1199 of 14696), target at most 28%
+Targets that the sign-off command does not measure
+--------------------------------------------------
+
+``make check-targets`` (base)::
+
+    PASS SLVT share: 8.4% (22673 of 268950 cells; slice 2719 of 32310 x 8, top 921 of 10470), target at most 28%
     PASS utilization: 46.1% of 29118 um2, target 46 +- 2
     PASS channels: 10 channels, widest 10.776 um, target above 0 and at most 12.0
     PASS outline: 1420.848 x 200.340 um, aspect 7.09:1, target 6.5 to 7.5
     PASS pin sides: 149 pins on their edges
     PASS kernel-to-bank latency: a_kernel_to_bank holds 9 cycles against the bound of 11, bench test workload passed with assertions
-    PASS clock at the port registers, core_clk slow: 70 registers, insertion 619.8 ps (min 577.4, max 621.3), skew 42.4 ps from the mean, target at most 47.2 ps
-    PASS clock at the port registers, core_clk fast: 70 registers, insertion 424.8 ps (min 405.5, max 428.8), skew 19.3 ps from the mean, target at most 47.2 ps
+    PASS clock at the port registers, core_clk slow: 70 registers, insertion 608.5 ps (min 592.0, max 620.5), skew 16.5 ps from the mean, target at most 47.2 ps
+    PASS clock at the port registers, link_clk slow: 1055 registers, insertion 160.9 ps (min 154.7, max 170.8), skew 9.9 ps from the mean, target at most 200.0 ps
+    PASS clock at the port registers, core_clk fast: 70 registers, insertion 418.8 ps (min 410.6, max 430.8), skew 12.0 ps from the mean, target at most 47.2 ps
+    PASS clock at the port registers, link_clk fast: 1055 registers, insertion 102.6 ps (min 92.6, max 112.5), skew 10.0 ps from the mean, target at most 200.0 ps
 
-Scan shift through every chain (``make scan-shift-slice scan-shift-top``):
-all six chains of the top (17,504 and 17,508 flops through each row of
-slices, 2,589 and 1,082 in the top's own logic) and both chains of the slice
-return a pattern of twice their length with 0 wrong bits. The shift is
-simulated without delays, and it does not catch two neighbouring flops
-swapped in a chain; capture is not tested.
+The ECO revision gives the same lines but for the SLVT share, 8.5% (22,873 of
+270,086 cells, 2,744 of 32,452 in a slice), and its latency run is the
+revision's workload with half-even rounding.
 
-Each script was seen to fail on a bad input built by its self-test target:
-a chain cut in the middle, the top netlist with one slice removed, a slice
-netlist swapped to SLVT, and the RTL with the latency bound lowered to 8.
+Scan shift, four-state and random-start runs
+--------------------------------------------
+
+``make scan-shift-slice scan-shift-top`` traces every chain in the layout and
+shifts a pattern of twice its length through it, with 0 wrong bits in every
+chain of both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - base
+     - ECO revision
+   * - slice 0, 1
+     - 4,376 and 4,377
+     - 4,380 and 4,387
+   * - top 0 and 2, 1 and 3
+     - 17,504 and 17,508
+     - 17,520 and 17,548
+   * - top 4, 5
+     - 2,589 and 1,082
+     - 2,589 and 1,082
+
+The shift is simulated without delays, and it does not catch two
+neighbouring flip-flops swapped in a chain. Capture is not tested.
+
+``make four-state`` (the reset runs from power-up in four states) and ``make
+random-start`` (the overlapping-reset run from three random start states)
+pass on the base RTL and on the ECO revision's RTL with ``+rounding=even``.
+``make bank-probes`` runs the bench's twelve runs with the probes on the
+accumulator banks, and every run ends with no register-file read in the 998
+core cycles after it settles, in both revisions.
+
+Drop with the slices' current spread
+------------------------------------
+
+``make ir-spread`` (top-r5, slice-r5), the stand-in for the sign-off command's
+drop items of the top (runs/top_ir.rst)::
+
+    drop VDD: slice pins 0.36 % at u_slice0 (186.5160, 148.0290), top cells 0.78 % at FILLER_470_26032 (1406.8620, 134.7300)
+    drop VSS: slice pins 0.37 % at u_slice1 (535.1400, 147.6450), top cells 0.67 % at FILLER_207_197 (11.8260, 63.7200)
+    ir_spread VDD pass: top 0.78 % of 2.0, slice pins plus the slice's own 0.64 % = 1.00 % of 3.0
+    ir_spread VSS pass: top 0.67 % of 2.0, slice pins plus the slice's own 0.64 % = 1.00 % of 3.0
+
+Hold buffers by class
+---------------------
+
+``make hold-report`` counts the hold buffers of both routed levels by the pin
+they pad. Its figures before and after the repair at the causes are in
+"Hold repair at its causes".
+
+Self-tests
+----------
+
+Each script was seen to fail on a bad input built by its self-test target: a
+chain cut in the middle (``scan-shift-slice-selftest``,
+``scan-shift-top-selftest``), the top netlist with one slice removed
+(``flat-timing-selftest``), a slice netlist swapped to SLVT and the RTL with
+the latency bound lowered to 8 (``check-targets-selftest``), the slices given
+ten times their power (``ir-spread-selftest``), and a slice without hold
+buffers, a missing DEF and a hold buffer on no net (``hold-report-selftest``).
+These self-tests were run on the slice-r4 and top-r4 layouts in this build
+folder, and not again on slice-r5 and top-r5.

@@ -197,7 +197,7 @@ own count where there was no sign-off.
    * - slice-r5
      - slice
      - commit 4e9e314, output port buffers x4
-     - GDS, sign-off
+     - GDS, SIGNOFF PASS (release bars)
      - +38.0
      - 0
      - +10.0
@@ -208,7 +208,7 @@ own count where there was no sign-off.
    * - top-r5
      - top
      - commit 4e9e314, slice-r5 views
-     - GDS, sign-off
+     - GDS, release run: all but ir pass (ir pending)
      - +107.2 (sign-off)
      - 0
      - +9.1 (sign-off, fast)
@@ -219,7 +219,7 @@ own count where there was no sign-off.
    * - slice-eco1
      - slice
      - ECO 1 on slice-r5
-     - ECO layout, equivalence, sign-off
+     - ECO layout, equivalence, frozen check (no whole sign-off run)
      - +4.0 (ECO script)
      - 0
      - +10.1 (ECO script, fast)
@@ -230,7 +230,7 @@ own count where there was no sign-off.
    * - slice-eco2
      - slice
      - ECO 2 on slice-eco1
-     - ECO layout, equivalence, sign-off
+     - ECO layout, equivalence, SIGNOFF PASS (release bars)
      - +4.7 (ECO script)
      - 0
      - +10.1 (ECO script, fast)

@@ -3,32 +3,65 @@ ssb_slice,bench_frame_cycles,2949
 ssb_slice,bench_frames_from_ns,82057
 ssb_slice,bench_frames_to_ns,104429
 ssb_slice,bench_stall_pct,13.19
-ssb_slice,cell_area_um2,5715.19
+ssb_slice,cell_area_um2,5714.6
 ssb_slice,core_area_um2,29117.7
 ssb_slice,die_area_um2,30045.6
 ssb_slice,excepted_endpoints,0
 ssb_slice,exceptions,2
-ssb_slice,hold_slack_ns,0.009666
+ssb_slice,hold_slack_ns,0.010014
 ssb_slice,period_ns,0.943
-ssb_slice,power_mw,82.4218
-ssb_slice,setup_slack_ns,0.028592
+ssb_slice,power_mw,82.393
+ssb_slice,setup_slack_ns,0.038035
 ssb_slice,synth_cells,28209
 ssb_slice,timed_endpoints,37550
-ssb_slice,wire_length_um,345222
+ssb_slice,wire_length_um,338947
+ssb_slice_eco,bench_frame_cycles,2664
+ssb_slice_eco,bench_frames_from_ns,82057
+ssb_slice_eco,bench_frames_to_ns,102298
+ssb_slice_eco,bench_stall_pct,3.9
+ssb_slice_eco,cell_area_um2,5732.36
+ssb_slice_eco,core_area_um2,29117.7
+ssb_slice_eco,die_area_um2,30045.6
+ssb_slice_eco,excepted_endpoints,0
+ssb_slice_eco,exceptions,2
+ssb_slice_eco,hold_slack_ns,0.010014
+ssb_slice_eco,period_ns,0.943
+ssb_slice_eco,power_mw,82.4586
+ssb_slice_eco,setup_slack_ns,0.019946
+ssb_slice_eco,synth_cells,28152
+ssb_slice_eco,timed_endpoints,37606
+ssb_slice_eco,wire_length_um,339980
 ssb_top,bench_frame_cycles,2949
 ssb_top,bench_frames_from_ns,82057
 ssb_top,bench_frames_to_ns,104429
 ssb_top,bench_stall_pct,13.19
-ssb_top,cell_area_um2,2508.11
+ssb_top,cell_area_um2,2137.25
 ssb_top,core_area_um2,262769
 ssb_top,die_area_um2,284653
 ssb_top,excepted_endpoints,308
 ssb_top,exceptions,10
-ssb_top,hold_slack_ns,0.004193
+ssb_top,hold_slack_ns,0.009125
 ssb_top,max_delays_ns,0.943
 ssb_top,period_ns,0.943
-ssb_top,power_mw,236.38
-ssb_top,setup_slack_ns,0.125016
+ssb_top,power_mw,236.351
+ssb_top,setup_slack_ns,0.107187
 ssb_top,synth_cells,6781
 ssb_top,timed_endpoints,16962
-ssb_top,wire_length_um,89806.3
+ssb_top,wire_length_um,93246.8
+ssb_top_eco,bench_frame_cycles,2664
+ssb_top_eco,bench_frames_from_ns,82057
+ssb_top_eco,bench_frames_to_ns,102298
+ssb_top_eco,bench_stall_pct,3.9
+ssb_top_eco,cell_area_um2,2137.25
+ssb_top_eco,core_area_um2,262769
+ssb_top_eco,die_area_um2,284653
+ssb_top_eco,excepted_endpoints,308
+ssb_top_eco,exceptions,10
+ssb_top_eco,hold_slack_ns,0.009125
+ssb_top_eco,max_delays_ns,0.943
+ssb_top_eco,period_ns,0.943
+ssb_top_eco,power_mw,236.357
+ssb_top_eco,setup_slack_ns,0.107187
+ssb_top_eco,synth_cells,6781
+ssb_top_eco,timed_endpoints,16962
+ssb_top_eco,wire_length_um,93246.8
