@@ -31,6 +31,22 @@ ssb_slice_eco,setup_slack_ns,0.019946
 ssb_slice_eco,synth_cells,28152
 ssb_slice_eco,timed_endpoints,37606
 ssb_slice_eco,wire_length_um,339980
+ssb_slice_eco1,bench_frame_cycles,2664
+ssb_slice_eco1,bench_frames_from_ns,82057
+ssb_slice_eco1,bench_frames_to_ns,102298
+ssb_slice_eco1,bench_stall_pct,3.9
+ssb_slice_eco1,cell_area_um2,5720.87
+ssb_slice_eco1,core_area_um2,29117.7
+ssb_slice_eco1,die_area_um2,30045.6
+ssb_slice_eco1,excepted_endpoints,0
+ssb_slice_eco1,exceptions,2
+ssb_slice_eco1,hold_slack_ns,0.010014
+ssb_slice_eco1,period_ns,0.943
+ssb_slice_eco1,power_mw,82.4402
+ssb_slice_eco1,setup_slack_ns,0.019403
+ssb_slice_eco1,synth_cells,28113
+ssb_slice_eco1,timed_endpoints,37574
+ssb_slice_eco1,wire_length_um,339359
 ssb_top,bench_frame_cycles,2949
 ssb_top,bench_frames_from_ns,82057
 ssb_top,bench_frames_to_ns,104429
