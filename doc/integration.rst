@@ -252,4 +252,4 @@ sign-off analysis that spreads the slices' current confirms it.
 
 Setup and hold of the slices and tops come from the sign-off command, flat
 timing from ``make flat-timing`` and ``make eco-checks``. The ECO revision's
-top figures come from its recorded run, whose whole release run had not ended.
+top passes every check of its release run but the drop, as the base top does.
