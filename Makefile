@@ -133,6 +133,9 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 	cd $(SLICE_RESULTS) && rm -f 6_*
 	$(ORFS_SLICE_LATE) $(abspath $@) 2>&1 | tee $(SLICE_FLOW)/gds.log
 
+# The database, netlist and parasitics come with the GDS
+$(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.v 6_final.spef): $(SLICE_RESULTS)/6_final.gds ;
+
 $(BUILD)/ssb_slice/routed.def: $(SLICE_RESULTS)/6_final.gds flow/ssb_slice/write_def.tcl
 	SOURCE_DB=$(SLICE_RESULTS)/6_final.odb TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 
@@ -197,9 +200,21 @@ $(FINAL_VIEWS)/ssb_slice.fast.lib: $(SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC
 	LIBERTY="$(FAST_LIBS)" VIEW_NAME=ssb_slice_fast TARGET_LIB=$@ $(FINAL_VIEW_SESSION) > $(FINAL_VIEWS)/fast.log 2>&1
 	grep '^view ' $(FINAL_VIEWS)/fast.log
 
-# Whole sign-off of the routed slice
-signoff-slice: gds-slice
-	signoff run signoff/ssb_slice.toml -j $(THREADS) --out $(BUILD)/ssb_slice/signoff 2>&1 | tee $(BUILD)/ssb_slice/signoff.log
+# Whole sign-off of the routed slice. Each sign-off run is a file target on
+# everything that its configuration reads, so that it runs from a clean
+# checkout and again when an input changes. A run's report stays when its
+# verdict fails, for the reader and for the level above, which judges it.
+SIGNOFF_THREADS_SLICE ?= 6
+SLICE_SIGNOFF = $(BUILD)/ssb_slice/signoff/report.json
+SIGNOFF_DESIGN_INPUTS = $(RTL) $(wildcard tb/*.sv tb/*/*.v tests/cases/*/*) signoff/pending
+.PRECIOUS: $(SLICE_SIGNOFF)
+
+signoff-slice: $(SLICE_SIGNOFF)
+$(SLICE_SIGNOFF): signoff/ssb_slice.toml signoff/ssb_slice.limits.toml designs/ssb_slice.json $(SIGNOFF_DESIGN_INPUTS) \
+                  constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(SLICE_SYNTH)/ssb_slice.v \
+                  $(BUILD)/ssb_slice/routed.def $(SLICE_RESULTS)/6_final.gds
+	signoff run signoff/ssb_slice.toml -j $(SIGNOFF_THREADS_SLICE) --out $(@D) 2>&1 | tee $(@D).log
+	test -s $@
 
 # Top layout through global placement, on the slice's views
 TOP_NETLIST ?= $(TOP_SYNTH)/ssb_top.v
@@ -310,23 +325,49 @@ include scripts/checks.mk
 include flow/ssb_top/backend.mk
 
 # Every level of both revisions from a clean checkout to GDS, the sign-off
-# command on each, and the project's own checks on the routed levels of both. A
-# slice's run comes before its top's, because the top judges the slice by it.
-.PHONY: signoff
+# command on each, and the project's own checks on the routed levels of both.
+# The layouts are built first, one flow after another. The sign-off runs and
+# the own checks then run side by side, each with its own thread count: the
+# three slices at once, each top once its slice's run has ended (the top
+# judges the slice by it), and the own checks of both revisions beside them.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LAYOUTS = gds-slice views-slice-final place-slice place-top gds-top eco1-slice eco2-slice \
+                  views-slice-eco gds-top-eco equiv-slice-eco1 equiv-slice-eco eco-rtl-eco
+.PHONY: signoff signoff-layouts own-checks
 signoff:
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) place-slice place-top
-	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top four-state random-start bank-probes ir-spread hold-report
-	$(MAKE) signoff-slice-eco1
-	$(MAKE) signoff-slice-eco
-	$(MAKE) signoff-top-eco
-	$(MAKE) eco-checks
+	$(MAKE) signoff-layouts
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-slice-eco1 signoff-slice-eco \
+	    signoff-top signoff-top-eco signoff-checks-base signoff-checks-eco handoff-check
+
+signoff-layouts: $(SIGNOFF_LAYOUTS)
+
+# The base's own checks on its routed levels; the drop stand-in takes the
+# slice's own drop from its sign-off run
+own-checks: $(SIGNOFF_LAYOUTS) $(SLICE_SIGNOFF)
+	$(MAKE) -j1 flat-timing check-targets scan-shift-slice scan-shift-top four-state random-start bank-probes \
+	    ir-spread hold-report
+
+# Each own check must reject its bad input on the final layouts
+SELFTESTS = check-placed-selftest check-floorplan-selftest check-floorplan-top-selftest scan-shift-slice-selftest \
+            scan-shift-top-selftest flat-timing-selftest check-targets-selftest hold-report-selftest \
+            ir-spread-selftest bank-probes-selftest
+.PHONY: selftests
+selftests: $(SIGNOFF_LAYOUTS) $(SLICE_SIGNOFF)
+	$(MAKE) -j1 $(SELFTESTS)
+
+# In make signoff each revision's own checks and then their self-tests run
+# as one job, beside the sign-off runs
+.PHONY: signoff-checks-base signoff-checks-eco
+signoff-checks-base: own-checks
+	$(MAKE) -j1 selftests
+
+signoff-checks-eco: eco-checks
+	$(MAKE) -j1 eco-selftests
 
 # Hand-off views of the revision: GDS, abstract LEF, Liberty of each corner,
-# netlist, parasitics, constraints of both modes and pin order, for each level.
-# The kit has one set of extraction rules, so each corner's parasitics are
-# the same extraction under the corner's name.
+# netlist, parasitics, stand-alone constraints of both modes and pin order,
+# for each level. The kit has one set of extraction rules, which serves every
+# corner, so each level has one parasitics file.
 HANDOFF = $(BUILD)/handoff/base
 PIN_ORDER = openroad -no_init -exit scripts/pin_order.tcl
 TOP_VIEW_SDC = $(HANDOFF)/ssb_top/ssb_top.views.sdc
@@ -334,22 +375,47 @@ TOP_VIEW_SESSION = SOURCE_DB=$(TOP_BACKEND_RESULTS)/6_final.odb SPEF=$(TOP_BACKE
                    SDC=$(TOP_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CELL_NAME=ssb_top \
                    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
 
-.PHONY: handoff handoff-base
+# Stand-alone constraints of one mode, written from the project's on the
+# routed database, with a header that says what they are
+# $(call standalone_sdc,SLICE VIEWS or empty,DATABASE,PARASITICS,PROJECT SDC,TARGET)
+define standalone_sdc
+	SLOW_LIBERTY="$(SLOW_LIBS) $(if $(1),$(1).slow.lib)" TYPICAL_LIBERTY="$(TYPICAL_LIBS) $(if $(1),$(1).typical.lib)" \
+	    FAST_LIBERTY="$(FAST_LIBS) $(if $(1),$(1).fast.lib)" SOURCE_DB=$(2) SPEF=$(3) SDC=$(4) TARGET=$(5).raw WORK=$(5) \
+	    $(PLACE_ROUTE_RUN) scripts/standalone_sdc.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+	rm -f $(5).project.sdc $(5).written.sdc
+	{ echo "# $(notdir $(5)): stand-alone constraints of the routed level, written by make handoff"; \
+	  echo "# (scripts/standalone_sdc.tcl) from $(4) on the routed database and its"; \
+	  echo "# extracted parasitics, the three corners loaded. Times in ps, capacitances in fF."; \
+	  echo "# Each port delay refers to the clock's arrival at the register clock pin that"; \
+	  echo "# it names (-reference_pin): the register nearest the mean clock arrival of the"; \
+	  echo "# level's registers, from which the specification counts the port budgets."; \
+	  echo "# They read in OpenSTA with nothing else installed."; \
+	  awk '/^#/ { held = held $$0 "\n"; next } \
+	       /^set_(max_delay|min_delay|false_path|multicycle_path)/ { if (held != "") printf "# Reason of the exceptions below, as the project states it:\n%s", held; held = ""; next } \
+	       { held = "" }' $(4); \
+	  grep -v '^#' $(5).raw; } > $(5)
+	rm $(5).raw
+	grep '^standalone_sdc' $(5).log
+endef
+
+.PHONY: handoff handoff-base handoff-check handoff-check-base handoff-check-selftest
 handoff: handoff-base handoff-eco
 
 handoff-base: gds-slice views-slice-final gds-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ssb_slice $(HANDOFF)/ssb_top
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ssb_slice/ssb_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ssb_slice/ssb_slice.v
-	for corner in slow typical fast; do cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ssb_slice/ssb_slice.$$corner.spef; done
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ssb_slice/ssb_slice.spef
 	cp $(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.typical.lib \
 	    $(FINAL_VIEWS)/ssb_slice.fast.lib $(HANDOFF)/ssb_slice/
-	cp constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(HANDOFF)/ssb_slice/
+	$(call standalone_sdc,,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.func.sdc,$(HANDOFF)/ssb_slice/ssb_slice.func.sdc)
+	$(call standalone_sdc,,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.shift.sdc,$(HANDOFF)/ssb_slice/ssb_slice.shift.sdc)
 	LEFS="$(SLICE_LEFS)" DEF=$(BUILD)/ssb_slice/routed.def TARGET=$(HANDOFF)/ssb_slice/pin_order.txt $(PIN_ORDER)
 	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(HANDOFF)/ssb_top/ssb_top.gds
 	cp $(TOP_BACKEND_RESULTS)/6_final.v $(HANDOFF)/ssb_top/ssb_top.v
-	for corner in slow typical fast; do cp $(TOP_BACKEND_RESULTS)/6_final.spef $(HANDOFF)/ssb_top/ssb_top.$$corner.spef; done
-	cp constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(HANDOFF)/ssb_top/
+	cp $(TOP_BACKEND_RESULTS)/6_final.spef $(HANDOFF)/ssb_top/ssb_top.spef
+	$(call standalone_sdc,$(FINAL_VIEWS)/ssb_slice,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_BACKEND_RESULTS)/6_final.spef,constraints/ssb_top.func.sdc,$(HANDOFF)/ssb_top/ssb_top.func.sdc)
+	$(call standalone_sdc,$(FINAL_VIEWS)/ssb_slice,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_BACKEND_RESULTS)/6_final.spef,constraints/ssb_top.shift.sdc,$(HANDOFF)/ssb_top/ssb_top.shift.sdc)
 	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(TOP_VIEW_SDC)
 	LIBERTY="$(SLOW_LIBS) $(FINAL_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_slow \
 	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.slow.lib TARGET_LEF=$(HANDOFF)/ssb_top/ssb_top.lef \
@@ -358,8 +424,51 @@ handoff-base: gds-slice views-slice-final gds-top
 	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.typical.lib $(TOP_VIEW_SESSION) > $(HANDOFF)/ssb_top/typical.log 2>&1
 	LIBERTY="$(FAST_LIBS) $(FINAL_VIEWS)/ssb_slice.fast.lib" VIEW_NAME=ssb_top_fast \
 	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.fast.lib $(TOP_VIEW_SESSION) > $(HANDOFF)/ssb_top/fast.log 2>&1
+	rm $(TOP_VIEW_SDC)
 	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF)/ssb_top/pin_order.txt $(PIN_ORDER)
 	ls -l $(HANDOFF)/*
+
+# The hand-off's constraints in plain OpenSTA: each mode of each routed level
+# at each corner, on the parasitics of that level's sign-off run, must give
+# the run's worst setup and hold slack. The sign-off command picks the
+# register that the port budgets count from anew at each corner, with its own
+# timer; the hand-off names one register for all corners, picked by the
+# flow's timer with the three corners loaded. Paths through ports then differ
+# by a few picoseconds (up to 5.6 ps on the routed top of release 1.0, 2 ps on
+# the slice), while paths between registers and every hold slack agree to
+# 0.01 ps; the bound is 6 ps. The same sessions on the hand-off's own
+# parasitics are logged for the record.
+OPEN_TIMER = sta
+HANDOFF_CHECK_TOLERANCE_NS = 0.006
+# $(call handoff_check,LEVEL FOLDER,NAME,SLICE VIEWS,SIGNOFF FOLDER,OUT)
+handoff_check = DIR=$(1) NAME=$(2) SLICE_VIEWS=$(3) SIGNOFF_DIR=$(4) OUT=$(5) \
+    SLOW_LIBERTY="$(SLOW_LIBS)" TYPICAL_LIBERTY="$(TYPICAL_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
+    TIMER=$(OPEN_TIMER) TOLERANCE_NS=$(HANDOFF_CHECK_TOLERANCE_NS) scripts/handoff_check.sh
+
+handoff-check: handoff-check-base handoff-check-eco
+
+handoff-check-base: handoff-base $(SLICE_SIGNOFF) $(TOP_SIGNOFF) scripts/handoff_check.sh scripts/handoff_timing.tcl \
+                    scripts/compare_slack.py
+	mkdir -p $(HANDOFF)/check
+	$(call handoff_check,$(HANDOFF)/ssb_slice,ssb_slice,,$(dir $(SLICE_SIGNOFF)),$(HANDOFF)/check/ssb_slice) \
+	    | tee $(HANDOFF)/check/ssb_slice.txt
+	$(call handoff_check,$(HANDOFF)/ssb_top,ssb_top,$(HANDOFF)/ssb_slice/ssb_slice,$(dir $(TOP_SIGNOFF)),$(HANDOFF)/check/ssb_top) \
+	    | tee $(HANDOFF)/check/ssb_top.txt
+
+# The check must fail on the slice's functional constraints with the clock
+# period cut from 943 to 900 ps
+handoff-check-selftest: handoff-base $(SLICE_SIGNOFF) scripts/handoff_check.sh
+	rm -rf $(BUILD)/handoff/selftest && mkdir -p $(BUILD)/handoff/selftest
+	cp $(HANDOFF)/ssb_slice/ssb_slice.v $(HANDOFF)/ssb_slice/ssb_slice.spef $(HANDOFF)/ssb_slice/ssb_slice.shift.sdc \
+	    $(BUILD)/handoff/selftest/
+	sed -e 's/-period 943.000000 /-period 900.000000 /' $(HANDOFF)/ssb_slice/ssb_slice.func.sdc \
+	    > $(BUILD)/handoff/selftest/ssb_slice.func.sdc
+	grep -q -e '-period 900.000000 ' $(BUILD)/handoff/selftest/ssb_slice.func.sdc
+	if $(call handoff_check,$(BUILD)/handoff/selftest,ssb_slice,,$(dir $(SLICE_SIGNOFF)),$(BUILD)/handoff/selftest/check) \
+	    > $(BUILD)/handoff/selftest/check.txt 2>&1; then \
+	    echo "the hand-off check passed a clock period of 900 ps"; exit 1; fi
+	grep '^FAIL setup/func/SS' $(BUILD)/handoff/selftest/check.txt
+	@echo "the hand-off check rejects a clock period of 900 ps"
 
 include eco/eco.mk
 include eco/top_eco.mk

@@ -239,9 +239,28 @@ eco-figures-selftest: $(ECO_RESULTS)/eco1/eco_figures.txt
 	grep 'power grid' $(ECO_BUILD)/selftest/figures.log
 	@echo "the figures reject a changed grid"
 
-# Whole sign-off of each revision, one run on the machine at a time
-signoff-slice-eco1: eco1-slice equiv-slice-eco1
-	signoff run signoff/ssb_slice_eco1.toml -j $(ECO_THREADS) --out $(ECO_BUILD)/eco1/signoff 2>&1 | tee $(ECO_BUILD)/eco1/signoff.log
+# Whole sign-off of each revision, as a file target on all that its
+# configuration reads: the patched design, the routed variant and the base's
+# routed layout that the frozen check compares it with
+# ECO 1 alone is judged beside the others; the ECO revision's slice comes
+# before its top, so it takes more of the cores
+SIGNOFF_THREADS_eco1 ?= 3
+SIGNOFF_THREADS_eco ?= 5
+ECO1_SIGNOFF = $(ECO_BUILD)/eco1/signoff/report.json
+ECO_SIGNOFF = $(ECO_BUILD)/eco/signoff/report.json
+ECO_SIGNOFF_VARIANT_eco1 = eco1
+ECO_SIGNOFF_VARIANT_eco = eco2
+ECO_SIGNOFF_CONFIG_eco1 = signoff/ssb_slice_eco1.toml
+ECO_SIGNOFF_CONFIG_eco = signoff/ssb_slice_eco.toml
+.PRECIOUS: $(ECO1_SIGNOFF) $(ECO_SIGNOFF)
 
-signoff-slice-eco: eco2-slice equiv-slice-eco
-	signoff run signoff/ssb_slice_eco.toml -j $(ECO_THREADS) --out $(ECO_BUILD)/eco/signoff 2>&1 | tee $(ECO_BUILD)/eco/signoff.log
+signoff-slice-eco1: $(ECO1_SIGNOFF)
+signoff-slice-eco: $(ECO_SIGNOFF)
+
+$(ECO_BUILD)/%/signoff/report.json: $$(ECO_SIGNOFF_CONFIG_$$*) signoff/ssb_slice.limits.toml signoff/pending \
+                                    $(ECO_BUILD)/%/designs/ssb_slice.json $(ECO_BUILD)/%/synth/ssb_slice.v \
+                                    $(ECO_BUILD)/%/equiv/report.json constraints/ssb_slice.func.sdc \
+                                    constraints/ssb_slice.shift.sdc $(BUILD)/ssb_slice/routed.def \
+                                    $$(addprefix $(ECO_RESULTS)/$$(ECO_SIGNOFF_VARIANT_$$*)/,6_final.gds eco_figures.txt chains.txt)
+	signoff run $(ECO_SIGNOFF_CONFIG_$*) -j $(SIGNOFF_THREADS_$*) --out $(@D) 2>&1 | tee $(@D).log
+	test -s $@

@@ -42,10 +42,20 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BACKEND_RESULTS)/6_final.gds $(ECO_SLICE_R
 	    SLICE_GDS=$(abspath $(ECO_SLICE_RESULTS)/6_final.gds) do-gds 2>&1 | tee $(TOP_ECO_RESULTS)/gds.log
 	test -s $@
 
-# One whole sign-off at a time, as for the base
-signoff-top-eco: gds-top-eco views-slice-eco
-	while pgrep -f 'signoff[ ]run' > /dev/null; do sleep 60; done
-	signoff run signoff/ssb_top_eco.toml -j $(THREADS) --out $(BUILD)/ssb_top/signoff_eco 2>&1 | tee $(BUILD)/ssb_top/signoff_eco.log
+# Sign-off of the ECO revision's top, as for the base: its design description
+# points into the patched copy, and the slice's report is the ECO slice's
+SIGNOFF_THREADS_TOP_ECO ?= 7
+TOP_ECO_SIGNOFF = $(BUILD)/ssb_top/signoff_eco/report.json
+.PRECIOUS: $(TOP_ECO_SIGNOFF)
+
+signoff-top-eco: $(TOP_ECO_SIGNOFF)
+$(TOP_ECO_SIGNOFF): signoff/ssb_top_eco.toml signoff/ssb_top.limits.toml signoff/pending $(ECO_BUILD)/eco/design.json \
+                    constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(TOP_SYNTH)/ssb_top.v \
+                    $(BUILD)/ssb_top/routed.def $(TOP_ECO_RESULTS)/6_final.gds $(ECO_SLICE_RESULTS)/6_final.gds \
+                    $(ECO_VIEWS)/ssb_slice.lef $(foreach corner,slow typical fast,$(ECO_VIEWS)/ssb_slice.$(corner).lib) \
+                    $(ECO_SIGNOFF)
+	signoff run signoff/ssb_top_eco.toml -j $(SIGNOFF_THREADS_TOP_ECO) --out $(@D) 2>&1 | tee $(@D).log
+	test -s $@
 
 # Hand-off views of the ECO revision, as those of the base
 HANDOFF_ECO = $(BUILD)/handoff/eco
@@ -53,22 +63,24 @@ TOP_ECO_VIEW_SESSION = SOURCE_DB=$(TOP_ECO_RESULTS)/6_final.odb SPEF=$(TOP_ECO_R
                        SDC=$(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CELL_NAME=ssb_top \
                        $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
 
-handoff-eco: gds-top-eco views-slice-eco
+handoff-eco: gds-top gds-top-eco views-slice-eco
 	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO)/ssb_slice $(HANDOFF_ECO)/ssb_top
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $(HANDOFF_ECO)/ssb_slice/ssb_slice.gds
 	cp $(ECO_SLICE_RESULTS)/6_final.v $(HANDOFF_ECO)/ssb_slice/ssb_slice.v
-	for corner in slow typical fast; do cp $(ECO_SLICE_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_slice/ssb_slice.$$corner.spef; done
+	cp $(ECO_SLICE_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_slice/ssb_slice.spef
 	cp $(ECO_VIEWS)/ssb_slice.lef $(ECO_VIEWS)/ssb_slice.slow.lib $(ECO_VIEWS)/ssb_slice.typical.lib \
 	    $(ECO_VIEWS)/ssb_slice.fast.lib $(HANDOFF_ECO)/ssb_slice/
-	cp constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(HANDOFF_ECO)/ssb_slice/
+	$(call standalone_sdc,,$(ECO_SLICE_RESULTS)/6_final.odb,$(ECO_SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.func.sdc,$(HANDOFF_ECO)/ssb_slice/ssb_slice.func.sdc)
+	$(call standalone_sdc,,$(ECO_SLICE_RESULTS)/6_final.odb,$(ECO_SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.shift.sdc,$(HANDOFF_ECO)/ssb_slice/ssb_slice.shift.sdc)
 	SOURCE_DB=$(ECO_SLICE_RESULTS)/6_final.odb TARGET_DEF=$(HANDOFF_ECO)/ssb_slice/ssb_slice.def \
 	    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 	LEFS="$(SLICE_LEFS)" DEF=$(HANDOFF_ECO)/ssb_slice/ssb_slice.def TARGET=$(HANDOFF_ECO)/ssb_slice/pin_order.txt $(PIN_ORDER)
 	rm $(HANDOFF_ECO)/ssb_slice/ssb_slice.def
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_ECO)/ssb_top/ssb_top.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF_ECO)/ssb_top/ssb_top.v
-	for corner in slow typical fast; do cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_top/ssb_top.$$corner.spef; done
-	cp constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(HANDOFF_ECO)/ssb_top/
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_top/ssb_top.spef
+	$(call standalone_sdc,$(ECO_VIEWS)/ssb_slice,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,constraints/ssb_top.func.sdc,$(HANDOFF_ECO)/ssb_top/ssb_top.func.sdc)
+	$(call standalone_sdc,$(ECO_VIEWS)/ssb_slice,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,constraints/ssb_top.shift.sdc,$(HANDOFF_ECO)/ssb_top/ssb_top.shift.sdc)
 	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc
 	LIBERTY="$(SLOW_LIBS) $(ECO_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_eco_slow \
 	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.slow.lib TARGET_LEF=$(HANDOFF_ECO)/ssb_top/ssb_top.lef \
@@ -77,8 +89,19 @@ handoff-eco: gds-top-eco views-slice-eco
 	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.typical.lib $(TOP_ECO_VIEW_SESSION) > $(HANDOFF_ECO)/ssb_top/typical.log 2>&1
 	LIBERTY="$(FAST_LIBS) $(ECO_VIEWS)/ssb_slice.fast.lib" VIEW_NAME=ssb_top_eco_fast \
 	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.fast.lib $(TOP_ECO_VIEW_SESSION) > $(HANDOFF_ECO)/ssb_top/fast.log 2>&1
+	rm $(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc
 	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF_ECO)/ssb_top/pin_order.txt $(PIN_ORDER)
 	ls -l $(HANDOFF_ECO)/*
+
+# The ECO revision's hand-off constraints against its sign-off runs, as for the base
+.PHONY: handoff-check-eco
+handoff-check-eco: handoff-eco $(ECO_SIGNOFF) $(TOP_ECO_SIGNOFF) scripts/handoff_check.sh scripts/handoff_timing.tcl \
+                   scripts/compare_slack.py
+	mkdir -p $(HANDOFF_ECO)/check
+	$(call handoff_check,$(HANDOFF_ECO)/ssb_slice,ssb_slice,,$(dir $(ECO_SIGNOFF)),$(HANDOFF_ECO)/check/ssb_slice) \
+	    | tee $(HANDOFF_ECO)/check/ssb_slice.txt
+	$(call handoff_check,$(HANDOFF_ECO)/ssb_top,ssb_top,$(HANDOFF_ECO)/ssb_slice/ssb_slice,$(dir $(TOP_ECO_SIGNOFF)),$(HANDOFF_ECO)/check/ssb_top) \
+	    | tee $(HANDOFF_ECO)/check/ssb_top.txt
 
 # The project's own checks on the ECO revision: flat timing, the targets, the
 # scan shift of both levels, the four-state and random-start runs and the bank
@@ -100,7 +123,17 @@ ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks FLAT_TIMING=$(ECO_BUILD)/flat_timing
     SIM_SOURCES="$(eco_sources)"
 
 .PHONY: eco-checks
-eco-checks: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds
-	$(MAKE) flat-timing check-targets scan-shift-slice scan-shift-top $(ECO_CHECK_VARS)
-	$(MAKE) four-state random-start BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" SIM_PLUSARGS=+rounding=even
-	$(MAKE) bank-probes BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" BENCH_DESIGN=$(ECO_DESIGN)
+eco-checks: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-top place-slice place-top
+	$(MAKE) -j1 flat-timing check-targets scan-shift-slice scan-shift-top $(ECO_CHECK_VARS)
+	$(MAKE) -j1 four-state random-start BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" SIM_PLUSARGS=+rounding=even
+	$(MAKE) -j1 bank-probes BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" BENCH_DESIGN=$(ECO_DESIGN)
+
+# The self-tests of the own checks on the ECO revision's layouts, and of the
+# checks that belong to the revision. check-targets-selftest builds its bad
+# RTL from the base's file path and runs on the base only.
+ECO_SELFTESTS = equiv-slice-eco-selftest eco-figures-selftest eco-grant-checks-selftest eco-pace-selftest \
+                eco-rounder-check-selftest eco-lane-check-selftest eco-even-selftest
+.PHONY: eco-selftests
+eco-selftests: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-top place-slice place-top
+	$(MAKE) -j1 scan-shift-slice-selftest scan-shift-top-selftest flat-timing-selftest $(ECO_CHECK_VARS)
+	$(MAKE) -j1 $(ECO_SELFTESTS)

@@ -27,7 +27,7 @@ ORFS_TOP_BACKEND = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
 .PHONY: route-top gds-top signoff-top signoff-top-sources
 
 route-top: $(TOP_BACKEND_RESULTS)/5_route.odb
-gds-top: $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds runs/ssb_top_route.png
+gds-top: $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds runs/ssb_top_route.png runs/ssb_top_merged.png
 
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_NETLIST) $(TOP_BACKEND_HOOKS) $(TOP_SLICE_VIEWS)
 	rm -rf $(TOP_BACKEND) && mkdir -p $(TOP_BACKEND)
@@ -46,17 +46,33 @@ runs/ssb_top_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slice/layout_image.
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_top/routed.png $@
 
+# The merged GDS as built: the slices' cells and routing, the M8 and M9 mesh
+# and the bumps, the whole strip and its west end
+PYTHON_EXE ?= python3
+runs/ssb_top_merged.png: $(TOP_BACKEND_RESULTS)/6_final.gds $(BUILD)/ssb_top/routed.def scripts/merged_image.py
+	$(PYTHON_EXE) scripts/merged_image.py $< $(BUILD)/ssb_top/routed_bumps.txt $(BUILD)/ssb_top/merged.png 2400
+	mkdir -p runs && cp $(BUILD)/ssb_top/merged.png $@ && cp $(BUILD)/ssb_top/merged_west.png runs/ssb_top_merged_west.png
+
 # Drop analysis feeds: the bump list of the routed top, written into the
 # sign-off configurations of both revisions
 signoff-top-sources: $(BUILD)/ssb_top/routed.def
 	python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt signoff/ssb_top.toml
 	python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt signoff/ssb_top_eco.toml
 
-# One whole sign-off runs on the machine at a time, so this waits for any
-# other to end first
-signoff-top: gds-top
-	while pgrep -f 'signoff[ ]run' > /dev/null; do sleep 60; done
-	signoff run signoff/ssb_top.toml -j $(THREADS) --out $(BUILD)/ssb_top/signoff 2>&1 | tee $(BUILD)/ssb_top/signoff.log
+# Sign-off of the routed top, on the routed slice's views of every corner,
+# its GDS and its sign-off report
+SIGNOFF_THREADS_TOP ?= 7
+TOP_SIGNOFF = $(BUILD)/ssb_top/signoff/report.json
+.PRECIOUS: $(TOP_SIGNOFF)
+
+signoff-top: $(TOP_SIGNOFF)
+$(TOP_SIGNOFF): signoff/ssb_top.toml signoff/ssb_top.limits.toml design.json $(SIGNOFF_DESIGN_INPUTS) \
+                constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(TOP_SYNTH)/ssb_top.v \
+                $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP_SLICE_GDS) \
+                $(FINAL_VIEWS)/ssb_slice.lef $(foreach corner,slow typical fast,$(FINAL_VIEWS)/ssb_slice.$(corner).lib) \
+                $(SLICE_SIGNOFF)
+	signoff run signoff/ssb_top.toml -j $(SIGNOFF_THREADS_TOP) --out $(@D) 2>&1 | tee $(@D).log
+	test -s $@
 
 # Figures of each stage at both corners, for the run records
 TOP_STAGE_REPORTS = $(BUILD)/ssb_top/stages
