@@ -9,8 +9,7 @@ architecture made while the RTL was built. E1 to E6 come from the review of the
 plan of the two late changes, in the same way. Every fix is part of the
 specification and the interface specification. The last column names the test
 (a testbench run, ``+test=NAME``), the check (a ``make`` target) or the run record
-that covers the fix, or says that none exists yet. The table does not record
-results.
+that covers the fix, and for a layout figure the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +84,9 @@ results.
      - minor
      - No spare cells. Placement density near those modules is held lower so that
        ECO cells legalize close by.
-     - none yet. The ECO cell counts come from ECO runs, which have not been
-       run
+     - the ECO runs slice-eco1 and slice-eco2 on slice-r5, which added 179
+       cells and moved none, within the limits of 300 and 1,000 (run record
+       "The two late changes on the routed slice")
    * - C1
      - With the slice taken from the top bits of ``qy``, each slice owns four
        neighbouring rows, and the middle slices need more than their 2,560
@@ -125,9 +125,11 @@ results.
      - ``core_clk`` and ``core_rst_n`` are on the east edge, the output stage sits at
        the east end, and port budgets count from the mean clock arrival at the
        port registers.
-     - ``make check-floorplan-top`` (pin sides); the routed top's sign-off run
-       top-r2 (slack and clocks, port registers within 30 ps of the mean);
-       ``make check-targets`` (42.4 ps of 47.2 at the slow corner)
+     - ``make check-floorplan-top`` (pin sides), the clocks and slack checks
+       of the top-r5 release run, and ``make check-targets`` on top-r5
+       (``core_clk`` port registers 16.5 ps from the mean at the slow corner
+       and 12.0 ps at the fast one, against 47.2). The sign-off run of top-r2
+       had read 30 ps
    * - B1
      - A four-state simulation of the power-up reset leaves ``in_ready`` unknown
        for ever, because no reset gives the FIFO pointers a value.
@@ -184,15 +186,17 @@ results.
      - ``clkbuf_leaf_116`` has 24 sinks and was given two ``lower_first``
        flip-flops, so it ends at 26, above the cap of 25.
      - low
-     - The cap counts the sinks after insertion. Leaf 116 takes one
-       ``lower_first`` flip-flop, and ``clkbuf_leaf_123``, the next nearest
-       ungated leaf (23 sinks), takes the other. The script's first version
+     - The cap counts the sinks after insertion. The plan on slice-r3 gave
+       leaf 116 one ``lower_first`` flip-flop and ``clkbuf_leaf_123``, the next
+       nearest ungated leaf (23 sinks), the other. The script's first version
        applied no cap and put five flip-flops on one leaf (27 sinks, on
        slice-r4). It now takes the nearest leaf with room, at most 25 sinks and
        two new flip-flops a leaf.
      - the leaves and sinks that the ECO layout runs report (``make
-       eco1-slice``, ``make eco2-slice``), 25 at most on slice-eco1 and
-       slice-eco2
+       eco1-slice``, ``make eco2-slice``). In slice-eco1, on slice-r5, the
+       order flip-flops went to leaves 106 (one), 117 (two), 115 (two) and 116
+       (one), and leaf 123 was not used. No leaf has more than 25 sinks in slice-eco1 and
+       slice-eco2 (run record "The two late changes on the routed slice")
    * - E5
      - Late changes takes leaves, positions and slack from the routed slice
        while other sections still said that routing, the clock trees, the drop

@@ -11,11 +11,11 @@ out. The scan itself is never stored.
 
 The engine is one ASAP7 block that runs at 1.06 GHz. It is built as eight
 identical hardened slices of 256 frequencies each under a top level, with 112
-SRAM macros. The plan put it at about 202,000 cells, and the first synthesis
-gives 232,573 (8 x 28,223 in the slices and 6,789 in the top). Input and
-output are 64-bit valid/ready streams. Configuration (kernel lists, scan
-geometry, clear and readout) arrives in band on the input stream, and there is
-no register port.
+SRAM macros. The plan put it at about 202,000 cells. Synthesis in the final
+runs (slice-r5 and top-r5) gives 232,453, that is 8 x 28,209 in the slices and
+6,781 in the top. Input and output are 64-bit valid/ready streams.
+Configuration (kernel lists, scan geometry, clear and readout) arrives in band
+on the input stream, and there is no register port.
 
 Everything seen at the ports, every packet format and the exact arithmetic are
 in the interface specification. This document is the plan behind them, brought
@@ -93,26 +93,28 @@ Levels and units
    * - level
      - contents
      - cells, plan
-     - cells, synthesis (commit 4e9e314)
+     - cells, synthesis (slice-r5, top-r5)
      - macros
    * - ``ssb_top``
      - input FIFO, framer, packet parser, pixel broadcaster, readout collector,
        output stage, reset synchronizers, eight ``ssb_slice``
      - 10,000 own
-     - 6,789 own
+     - 6,781 own
      - none of its own
    * - ``ssb_slice``
      - frame buffers, list counts, kernel walker, lanes, crossbar, accumulator
        banks, chain registers
      - 24,000
-     - 28,223
+     - 28,209
      - 10 ``fakeram_256x64``, 4 ``fakeregfile_64x64``
 
 The slice came out 18% above its plan because its frame buffers, list counts
 and lane queues are flip-flops, and every register is a cell of its own. Of the
-28,223 cells, 8,753 are registers, where the plan had assumed 7,200. The top's
+28,209 cells, 8,753 are registers, where the plan had assumed 7,200. The top's
 own logic has 3,671 registers and 53 clock gates. Nothing was added or cut to
-move either count.
+move either count. The first synthesis of the same RTL (commit 4e9e314) gave
+28,223 cells for the slice, from which its outline was derived, and 6,789 for
+the top.
 
 The slice is hardened once and placed eight times, so the 112 macros are
 8 x 14. The two clocks are ``core_clk`` and ``link_clk``, named as their ports.
@@ -268,11 +270,12 @@ Lanes
 ~~~~~
 
 The lane count is the parameter ``LANES``. Four are planned and five are
-accepted, and the one nearer the 24,000-cell plan is taken. Synthesis gave
-28,223 cells at four lanes (commit 4e9e314) and 33,111 at five (the walker and
-queues before that commit), so ``LANES`` stays at 4. With five lanes the walker
-reads two consecutive words a cycle, which always lie in two different macros,
-and a realignment buffer deals five entries a cycle to the lanes.
+accepted, and the one nearer the 24,000-cell plan is taken. The first
+synthesis gave 28,223 cells at four lanes (commit 4e9e314) and 33,111 at five
+(the walker and queues before that commit), so ``LANES`` stays at 4. The same
+four-lane RTL synthesizes to 28,209 cells in slice-r5. With five lanes the
+walker reads two consecutive words a cycle, which always lie in two different
+macros, and a realignment buffer deals five entries a cycle to the lanes.
 
 Throughput
 ----------
@@ -306,7 +309,7 @@ lowers the conflict stalls. It cannot scale the frame time down by 4/5.
    * - detector peak
      - 3,533
      - 300,000
-   * - workload run (``+test=workload``, commit 6afaa80)
+   * - workload run (``+test=workload``, slice-r5 and top-r5)
      - 2,949
      - 359,000
 
@@ -325,7 +328,8 @@ in core cycles, so the slowest slice sets it. ``stall_pct`` is the share of thos
 cycles in which the fullest slice issued no word, ``(frame_cycles - 2,560) /
 frame_cycles`` in percent. Every cycle without an issue counts as a stall, not
 only a bank conflict. The targets hold them to at most 3,200 and under 20. The
-run at commit 6afaa80 gives ``frame_cycles`` 2,949 and ``stall_pct`` 13.19.
+sign-off bench runs of slice-r5 and top-r5 give ``frame_cycles`` 2,949 and
+``stall_pct`` 13.19, as the first run at commit 6afaa80 did.
 
 In the RTL of commit 4e9e314 an input word reaches the ``bc`` bus 4 to 5 core
 cycles after the link edge that accepted it, depending on the phase of the two
@@ -600,7 +604,7 @@ top-p1 shows why).
    * - kernel pin channel
      - 9.63 um
      - 11.4 um (plan estimate)
-     - 1.8 um short, routing not run
+     - 1.8 um short, routed with no overflow and no DRC marker (slice-r5)
 
 The floorplan check that runs with every landing (``make check-floorplan`` and
 ``make check-floorplan-top``) holds the floorplan and the placed design to these
@@ -647,11 +651,11 @@ The memories of a slice are clocked ahead of its registers. The tree builder
 sees only the registers, and each memory then gets a buffer of its own, fed two
 tree levels above the leaf buffer nearest to it. The macros want 50 ps of hold
 on every input, and the register-to-memory paths have over 140 ps of setup
-slack at SS (slice-r3), so the early clock replaces hold buffers there. In a
-routed slice the median clock arrival at the memories moved from 22 ps after
-the registers to 16 ps before them at SS, and from 17 ps after to 7 ps before
-at FF. Paths out of the memories gain as much, and the read-modify-write path
-of a bank starts and ends on the same memory clock.
+slack at SS (slice-r3), so the early clock replaces hold buffers there. The
+median clock arrival at the memories moved from 22 ps after the registers
+(slice-r3) to 16 ps before them (slice-r4) at SS, and from 17 ps after to 7 ps
+before at FF. Paths out of the memories gain as much, and the read-modify-write
+path of a bank starts and ends on the same memory clock.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -863,15 +867,22 @@ supply pins run on M4 across the macro, and the M5 straps cross them. The top
 adds M7 straps over everything, an M8 and M9 mesh under the supply bumps, and
 M5 and M6 straps where it has cells of its own. M8 and M9 carry power only.
 
-We size the top grid from its current. The workload draws 236.4 mW (top-r3),
-338 mA on each rail at the 0.7 V of the typical corner: 41.9 mA for each slice
-(10.3 mW of logic from its own run and 19 mW of memories) and 2.9 mA for the
-top's own cells. The bumps stand on a 50 um pitch for each rail, VSS half a
-pitch off VDD in both directions. Rows start 12.5 um from the core's bottom
-edge, which gives both rails four rows of 28 bumps (112 each, 3.0 mA a bump).
-The first grid started its rows at 25 um, so VSS, half a pitch further up, got
-only three rows (84 bumps) and read worse than VDD. Each segment from a bump
-into a slice gets a share of the top's 14 mV (2%):
+We size the top grid from its current. The workload drew 236.4 mW in top-r3,
+the run that the grid was sized from (236.35 mW in top-r5). That is 338 mA on
+each rail at the 0.7 V of the typical corner: 41.9 mA for each slice and
+2.9 mA for the top's own cells. The top's sign-off configuration counts a
+slice as 29.3 mW, the 19 mW of its memories and 10.3 mW of logic. The logic
+figure was taken from the slice's run at the time (slice-r3), whose record
+keeps only the total. The slice's own sign-off power (82.39 mW in slice-r5) is
+higher because it also counts the memories' power from their Liberty views, so
+the top's figure is not the sum of the slices' sign-off figures.
+
+The bumps stand on a 50 um pitch for each rail, VSS half a pitch off VDD in
+both directions. Rows start 12.5 um from the core's bottom edge, which gives
+both rails four rows of 28 bumps (112 each, 3.0 mA a bump). The first grid
+started its rows at 25 um, so VSS, half a pitch further up, got only three rows
+(84 bumps) and read worse than VDD. Each segment from a bump into a slice gets
+a share of the top's 14 mV (2%):
 
 .. list-table:: Top grid, per rail (sheet resistance 0.40 ohm on M7 to M9)
    :header-rows: 1
@@ -913,23 +924,25 @@ halved instead, which also doubles the connections onto the slices' pins. The
 mesh stays at 1.6 um, under the width from which the rules ask for two cuts in
 every via. The estimates add to about 7 mV, 1% of the supply, and the open
 tool's drop analysis with each slice's current spread along its pin straps
-(``make ir-spread``) reads 0.79% on VDD and 0.67% on VSS at the top's cells and
-0.36% and 0.37% at the slices' pins (top-r4). With the slice's own 0.64%
-(slice-r4) the worst path from a bump to a cell in a slice drops 1.01% of the 3%.
+(``make ir-spread`` on top-r5) reads 0.78% on VDD and 0.67% on VSS at the top's
+cells and 0.36% and 0.37% at the slices' pins. With the slice's own 0.64%
+(slice-r5) the worst path from a bump to a cell in a slice drops 1.00% of the
+3% on both rails (runs/own_checks.rst).
 
-The sign-off command's drop analysis reads more, 4.26% and 4.60%. It takes each
-slice's current at one node in the middle of each of its pin straps, so 41.9 mA
-enters at 16 nodes in one column at the slice's centre instead of along the
-342 um straps, and the M6 and M7 wires next to that column carry the whole
-slice. Every node over 2% in that analysis lies within 19 um of such a column.
-The item stands open with this reason in the pending list, and ``make
-ir-spread`` stands in for it (runs/top_ir.rst).
+The sign-off command's drop analysis reads more, 4.25% and 4.60% in the
+release run of top-r5. It takes each slice's current at one node in the middle
+of each of its pin straps, so 41.9 mA enters at 16 nodes in one column at the
+slice's centre instead of along the 342 um straps, and the M6 and M7 wires next
+to that column carry the whole slice. On top-r4 every node over 2% in that
+analysis lay within 19 um of such a column. The item stands open with this
+reason in the pending list, and ``make ir-spread`` stands in for it
+(runs/top_ir.rst).
 
 At most 28% of the cells may be SLVT, and LVT is open. We hold each level to the
-cap on its own, which holds the whole block to it as well. At the synthesized
-sizes that allows 7,902 SLVT cells per slice and 1,900 in the top. The share is
-counted over placed standard cells other than fill and tap cells. The slice
-stands at 8.2% after global placement (slice-p3).
+cap on its own, which holds the whole block to it as well. At the sizes of
+the first synthesis that allows 7,902 SLVT cells per slice and 1,900 in the
+top. The share is counted over placed standard cells other than fill and tap
+cells. The slice stands at 8.2% after global placement (slice-p3).
 
 Late changes
 ------------
@@ -1644,12 +1657,12 @@ banks do the same work and only the draining of the queues differs. The model's
 crossbar with the RTL's timing (a word can be granted 8 cycles after its issue
 at the earliest, a lane holds 10 credits, and a pop credits the walker for an
 issue 2 cycles later) gives the workload 2,946 cycles a frame under the base
-order, against 2,949 in the testbench's workload run, and 2,662 under the order
-of ECO 1 (``python3 model/gen_cases.py --revision eco``). The ECO revision's
-workload run gives the figure of record (see Verification of the changes), and
-the sign-off goal holds it to 3,200. On the patched RTL of ECO 1 (commit
-4e98457) that run gives ``frame_cycles`` 2,664 and ``stall_pct`` 3.90, in the
-sign-off command's bench of ``signoff/ssb_slice_eco1.toml`` and in
+order, against 2,949 in the testbench's workload run (slice-r5 and top-r5), and
+2,662 under the order of ECO 1 (``python3 model/gen_cases.py --revision eco``).
+The ECO revision's workload run gives the figure of record (see Verification of
+the changes), and the sign-off goal holds it to 3,200. On the patched RTL of
+ECO 1 (commit 4e98457) that run gives ``frame_cycles`` 2,664 and ``stall_pct``
+3.90, in the sign-off command's bench of ``signoff/ssb_slice_eco1.toml`` and in
 ``make eco-bench-sim-eco1`` alike.
 
 The pacing run (``+test=pace``) sends trains of identical frames and checks their
@@ -1760,9 +1773,9 @@ The same run on the unchanged RTL (``make eco-grant-checks-selftest``) fails
 both trains, with intervals of about 348 and 1,485 core cycles, so a slice 0
 that kept the lowest-lane arbiter fails it as well.
 
-Each ECO database is then signed off with its own configuration, as described
-at the start of this section, and the top is signed off again on the views of
-the ECO revision.
+Each ECO database is then to be signed off with its own configuration, as
+described at the start of this section, and the top again on the views of the
+ECO revision. As run says which of these runs have been made.
 
 Verification of the changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1848,7 +1861,8 @@ catches all three: the AND of a sine sticky bit inverted and
 1, which is half-up rounding, in the top's. The survivors are those of the
 base, a bank's read enable (slice) or update request (top) held on, with the
 answers given in Verification. Neither patch touches ``ssb_accumulator_bank``
-or the broadcaster, and we did not run the bank probes on the revision. The
+or the broadcaster. The bank probes (``make bank-probes``, run by ``make
+eco-checks``) pass all twelve runs on the revision as well. The
 run record "ECO 2 function checks" adds a probe of each sticky term and the
 bench on the synthesized netlist. The mutant check, the scan shift runs and the
 four-state run are repeated on each revision.
@@ -1894,8 +1908,15 @@ slice's worst: the ECO script's timing reads +33.2 ps on slice-r5, -7.8 ps
 after the route of ECO 1, +4.0 ps after its repair (two gates swapped to SLVT)
 and +4.7 ps after ECO 2. Both layouts are proven equivalent to their patched
 RTL (``make equiv-slice-eco1``, ``make equiv-slice-eco``). The workload of the
-ECO revision gives 2,664 cycles a frame and 3.90% stalls in its sign-off
-bench. Its sign-off figures are in the README.
+ECO revision gives 2,664 cycles a frame and 3.90% stalls in the sign-off bench
+of slice-eco2.
+
+The release run of slice-eco2 ends in SIGNOFF PASS, with +19.9 ps of setup
+slack and +10.0 ps of hold slack (runs/ssb_slice_eco_signoff.txt). The top on
+its views (top-r5 with slice-eco2) passes every check but the two drop items,
+which stay pending as at the base (runs/ssb_top_eco_signoff.txt). ECO 1 alone
+has no whole sign-off run in the records yet. Its database passed the sign-off
+command's frozen check and the equivalence proof.
 
 Verification
 ------------
@@ -1953,10 +1974,12 @@ simulator as well.
 Some weaknesses are known. The probes see only the settled end of each run, so a
 bank that read its register file only in idle cycles between updates would pass
 them, and they run neither in the sign-off command's mutant runs nor on the
-netlists, so the two read enable mutants stay survivors in its report. The
-twelve runs took 44 s together in the slice's sign-off bench run (64 s in the
-top's, on a busy machine), above the 40 s that the command asks for, which slows
-its netlist and mutant checks. The base's pacing run assumes that identical
+netlists, so the two read enable mutants stay survivors in its report. In the
+release runs the twelve runs took 43 s together in the bench of slice-r5, 41 s
+in top-r5, 58 s in slice-eco2 and 43 s in top-r5 with slice-eco2. That is
+above the 40 s that the command asks for, which slows its netlist and mutant
+checks. The bench run of commit edf0f94 had taken 44 s for the slice and 64 s
+for the top, on a busy machine. The base's pacing run assumes that identical
 frames take identical time, which need not hold when frames follow without a
 drain (Late changes gives a train where it fails), so the ECO revision's paced
 trains carry the model's period instead, as ``queue_fill`` does. The bench
@@ -2005,7 +2028,7 @@ since then:
      - 1,418.688
      - 185.220
      - 7.66
-     - 262,770
+     - 262,769
 
 The strip's width is four slices (1,378.08 um), three channels of 4.104 um and
 the two end columns; its height is two slices, the 10.776 um central channel

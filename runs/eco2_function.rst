@@ -109,7 +109,8 @@ The survivors are those of the base. In the slice's draw they hold the read
 enable of banks 0 and 1 on, and in the top's the update request of bank 3 of
 slice 2 while a READ or CLEAR is served. The specification gives the answers
 for both (the bank probes and the assertion ``a_service_alone``). Neither
-patch touches the bank, and the bank probes were not run on the revision.
+patch touches the bank, and the bank probes were not run on the revision at
+commit 049defe. They have since run on it and pass (runs/own_checks.rst).
 
 The synthesized revision
 ------------------------

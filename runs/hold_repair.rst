@@ -45,16 +45,17 @@ Memory inputs
 
 The kernel SRAMs and the bank register files ask for 50 ps of hold on every
 input. Their clock pins were hung one tree level deep beside their nearest
-register leaf, and the insertion of that level put them 22 ps after the
-median flip-flop at the slow corner and 17 ps after it at the fast one, so
+register leaf, and the insertion of that level put them 22 ps after the median
+flip-flop at the slow corner and 17 ps after it at the fast one (slice-r3), so
 every path into a macro needed its 50 ps plus that lag. The paths from
 registers into the macros have over 140 ps of setup slack, so each memory's
 clock buffer is now fed two levels further up the tree
 (``SSB_MEMORY_CLOCK_LEAD = 2`` in the slice's settings, ``post_cts.tcl``). The
 memories are then clocked 16 ps before the median flip-flop at the slow corner
-and 7 ps before it at the fast one. Memory-input buffers fell from 1,200 to
-293. What is left is mostly on the register files' data and write address,
-whose paths start at flip-flops on the same leaf as the macro's buffer.
+and 7 ps before it at the fast one (slice-r4). Memory-input buffers fell from
+1,200 to 293. What is left is mostly on the register files' data and write
+address, whose paths start at flip-flops on the same leaf as the macro's
+buffer.
 
 Scan hops
 ---------

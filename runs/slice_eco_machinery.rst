@@ -32,7 +32,7 @@ How a change lands
    * - ``equiv-slice-eco1``, ``equiv-slice-eco``
      - routed variant against its patched RTL
    * - ``signoff-slice-eco1``, ``signoff-slice-eco``
-     - whole sign-off of each revision (not run)
+     - whole sign-off of each revision (not run in this trial)
    * - ``equiv-slice-eco-selftest``, ``eco-figures-selftest``
      - the equivalence and grid checks on bad inputs
 
@@ -109,7 +109,7 @@ for ``ssb_slice_eco.toml``, both against the routed base.
      - 514
      - 760
    * - setup slack, before and after (ps)
-     - +19.9, +4.6 (sign-off after +20.0)
+     - +19.9 (slice-r4 base), +4.6 (sign-off after +20.0)
      - +4.6, +2.6
      - +8.0 after
    * - hold slack, before and after (ps)
@@ -186,9 +186,10 @@ What failed or is open
 * Setup after scratch ECO 1 is +4.6 ps by our figure and +20.0 ps by
   sign-off, whose timer reads the changed paths differently. Our repair
   stops once the changed paths meet, so by our figure most of the base's
-  margin (+19.9 ps) is spent. On the earlier base, hold
-  ended at +7.0 ps in sign-off, inside the 10 ps margin that the base flow
-  keeps, and hold repair reported ends left within the margin.
+  margin (+19.9 ps on slice-r4 by our timer) is spent. On the earlier
+  base, hold ended at +7.0 ps in sign-off, inside the 10 ps margin that
+  the base flow keeps, and hold repair reported ends left within the
+  margin.
 * The frozen exceptions of both sign-off configurations follow this trial.
   Sign-off fails a name that matches no change, so they must be matched
   again to the runs of the real patches.

@@ -1,7 +1,7 @@
 Slice from placement to GDS
 ===========================
 
-The placed slice of slice-p3 (RTL of commit 4e9e314, 28,209 cells from
+The placed slice of slice-p3 (RTL of commit 4e9e314, 28,223 cells from
 synthesis) was taken to GDS with ``make gds-slice`` and signed off with
 ``make signoff-slice``. Global placement is unchanged by these runs: its
 timing report reads exactly as in slice-p3 (-4.3 ps). Three layouts decided
@@ -152,8 +152,10 @@ and LVS took them as black boxes from their LEF pins, and the DRC deck ran
 on 63 of the die's 315 windows. ASAP7 has no antenna rules, so the router's
 antenna repair found nothing to do. The equivalence of the final netlist
 with the RTL rests on random cycles for 85 of 27,728 compare points (lane
-products), and five mutants survived within the bars; both are listed in
-``runs/ssb_slice_signoff.txt``.
+products), and five mutants survived within the bars. The excerpt of slice-r3
+that listed both is no longer kept. ``runs/ssb_slice_signoff.txt`` now holds
+the release run of slice-r5, in which 423 of the 27,728 points rest on random
+cycles and two mutants survive.
 
 Second whole run
 ----------------

@@ -68,9 +68,10 @@ and two column branches that the repair fans out.
 Stages
 ------
 
-Figures in ps, from ``make report-top`` (the run of the final database).
-Setup is at the slow corner, hold at the fast one; placement is timed with
-ideal clocks.
+Figures in ps, from ``make report-top`` on the database of top-r2, which
+top-r3 signed off again. The final database is top-r5 (run record "Hold
+repair at its causes"). Setup is at the slow corner, hold at the fast one,
+and placement is timed with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +109,10 @@ ideal clocks.
 
 Of the 5,183 hold buffers, most sit on scan hops: the SI pin of the scan
 flop needs more hold than the clock-to-output of the flop before it at the
-fast corner. The top has 14,696 logic cells after routing (9,495 of its own
-and repair, 5,183 hold buffers, 18 trunk buffers) against the estimate of
-10,000.
+fast corner. At top-r2 and top-r3 the top has 14,696 logic cells after
+routing (9,495 of its own and repair, 5,183 hold buffers, 18 trunk buffers)
+against the estimate of 10,000. The final layout, top-r5, has 10,470, with
+798 hold buffers.
 
 top-r1: the first sign-off
 --------------------------
@@ -141,10 +143,11 @@ top-r2: the whole run
 ---------------------
 
 The whole run on the database of the stages above ended ``SIGNOFF FAIL``
-with 28 checks passed (``runs/ssb_top_signoff.txt``). Setup slack is
-+125 ps (slow), hold +4.2 ps (fast), port skew 30 ps, and drc found no
-marker outside the rules that stock blocks break (601 of 3,003 windows,
-49 minutes). Two checks failed::
+with 28 checks passed. Its excerpt is no longer kept, because
+``runs/ssb_top_signoff.txt`` now holds the release run of top-r5. Setup
+slack is +125 ps (slow), hold +4.2 ps (fast), port skew 30 ps, and drc
+found no marker outside the rules that stock blocks break (601 of 3,003
+windows, 49 minutes). Two checks failed::
 
     FAIL  levels   fail ssb_slice: no run of its own has judged this GDS
     ERROR record   error run: runs/signoff.csv has no row for ssb_top
@@ -153,9 +156,10 @@ The slice was routed again after its own whole run had passed, so its
 present GDS has no run of its own. The record check wants a kept run.
 
 That run's drop analysis read 1.94% on VDD, but the slices counted as
-drawing nothing. The configuration now gives each slice 29.3 mW (its
-logic as its own run measured it, and the specification's figures for its
-memories), and a run of power and ir alone then read::
+drawing nothing. The configuration now gives each slice 29.3 mW (10.3 mW
+for its logic, taken from the slice's run of that time, slice-r3, whose
+record keeps only the total of 82.5 mW, and the specification's figures for
+its memories), and a run of power and ir alone then read::
 
     fail drop/VDD: 4.995 % (at most 2), 35 mV at u_slice4 (186.516, 52.299)
     fail drop/VSS: 6.3744 % (at most 2), 44.6 mV at u_slice3 (1232.39, 147.645)
