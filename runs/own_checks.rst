@@ -3,9 +3,12 @@ Own checks on the routed levels
 
 The project's own scripts, run on the routed layouts of both revisions: the
 base (slice-r5 in top-r5) and the ECO revision (variant ``eco2`` of the slice,
-in the unchanged top-r5), all built from an empty build folder with the
-committed scripts. ``make signoff`` runs them after the sign-off command,
-the base's as one list of targets and the revision's as ``make eco-checks``.
+in the unchanged top-r5). Every figure here is from the release run of 1.0.1
+(runs/release.rst), one ``make signoff`` in a fresh clone with an empty build
+folder, which runs the base's checks once the base slice's sign-off run has
+ended (the drop stand-in takes the slice's own drop from it) and the
+revision's (``make eco-checks``) beside the sign-off runs, each followed by
+the self-tests of its checks.
 
 Flat timing
 -----------
@@ -102,18 +105,73 @@ Hold buffers by class
 ---------------------
 
 ``make hold-report`` counts the hold buffers of both routed levels by the pin
-they pad. Its figures before and after the repair at the causes are in
-"Hold repair at its causes".
+they pad: 765 in the slice (293 at memory pins, 303 on scan hops, 169
+functional) and 798 at the top (265 scan, 533 functional). Its figures before
+and after the repair at the causes are in "Hold repair at its causes". Its
+script, run by hand on the ECO revision's slice DEF (the same layout, rebuilt
+in the developers' build folder), also counts 765, by the same classes, so
+the two late changes added no hold buffer.
 
 Self-tests
 ----------
 
-Each script was seen to fail on a bad input built by its self-test target: a
-chain cut in the middle (``scan-shift-slice-selftest``,
-``scan-shift-top-selftest``), the top netlist with one slice removed
-(``flat-timing-selftest``), a slice netlist swapped to SLVT and the RTL with
-the latency bound lowered to 8 (``check-targets-selftest``), the slices given
-ten times their power (``ir-spread-selftest``), and a slice without hold
-buffers, a missing DEF and a hold buffer on no net (``hold-report-selftest``).
-These self-tests were run on the slice-r4 and top-r4 layouts in this build
-folder, and not again on slice-r5 and top-r5.
+Each script was seen to fail on a bad input built by its self-test target, on
+the final layouts of both revisions, in the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - self-test
+     - bad input
+     - base
+     - ECO revision
+   * - ``check-placed-selftest``
+     - a turned macro, a constraint that matches nothing
+     - rejected
+     - (placement is the base's)
+   * - ``check-floorplan-selftest``, ``check-floorplan-top-selftest``
+     - a turned macro, an upright south row of slices
+     - rejected
+     - (floorplan is the base's)
+   * - ``scan-shift-slice-selftest``, ``scan-shift-top-selftest``
+     - chain 0 of the slice cut in its middle (4,421 wrong bits of 8,760 in
+       the ECO slice), chain 4 of the top cut (2,670 of 5,178)
+     - rejected
+     - rejected
+   * - ``flat-timing-selftest``
+     - the top netlist without slice 5
+     - rejected
+     - rejected
+   * - ``check-targets-selftest``
+     - a slice netlist of SLVT cells alone (96.4% SLVT), the latency bound
+       lowered to 8
+     - rejected
+     - not run (its bad RTL is made from the base's file)
+   * - ``hold-report-selftest``
+     - a slice without hold buffers, a missing DEF, a hold buffer on no net
+     - rejected
+     - (the base's script)
+   * - ``ir-spread-selftest``
+     - the slices at ten times their power (4.25% and 4.30% of 3%)
+     - rejected
+     - (the top is the base's)
+   * - ``bank-probes-selftest``
+     - a read enable held on, a READOUT that does not wait for the credits
+     - rejected
+     - (the base's RTL)
+   * - ``equiv-slice-eco-selftest``, ``eco-figures-selftest``
+     - routed ECO 1 against the unchanged RTL, a start state with one grid
+       shape more
+     - 
+     - rejected
+   * - ``eco-grant-checks-selftest``, ``eco-pace-selftest``,
+       ``eco-rounder-check-selftest``, ``eco-lane-check-selftest``,
+       ``eco-even-selftest``
+     - the base arbiter, a varying pace, the half-up rounder, a sticky bit
+       stuck at one, the half-up results
+     - 
+     - rejected
+   * - ``handoff-check-selftest``
+     - the slice's functional period cut to 900 ps
+     - rejected (run by hand in the same clone after the release run)
+     - 

@@ -219,24 +219,42 @@ own count where there was no sign-off.
    * - slice-eco1
      - slice
      - ECO 1 on slice-r5
-     - ECO layout, equivalence, frozen check (no whole sign-off run)
-     - +4.0 (ECO script)
+     - ECO layout, equivalence, SIGNOFF PASS (release run of 1.0.1)
+     - +19.4 (sign-off)
      - 0
-     - +10.1 (ECO script, fast)
+     - +10.0 (sign-off, fast)
      - 0 after routing
      - 0
-     - 
-     - "The two late changes on the routed slice"
+     - not measured
+     - "The two late changes on the routed slice", runs/ssb_slice_eco1_signoff.txt
    * - slice-eco2
      - slice
      - ECO 2 on slice-eco1
-     - ECO layout, equivalence, SIGNOFF PASS (release bars)
-     - +4.7 (ECO script)
+     - ECO layout, equivalence, SIGNOFF PASS (release bars, and again in the
+       release run of 1.0.1)
+     - +19.9 (sign-off)
      - 0
-     - +10.1 (ECO script, fast)
+     - +10.0 (sign-off, fast)
      - 0 after routing
      - 0
-     - 
-     - "The two late changes on the routed slice"
+     - not measured
+     - "The two late changes on the routed slice", runs/ssb_slice_eco_signoff.txt
+   * - top-eco
+     - top
+     - top-r5 with slice-eco2 (views and GDS)
+     - GDS merged again, SIGNOFF OPEN (the drop, pending); with the release
+       bars it fails on the drop alone
+     - +107.2 (sign-off)
+     - 0
+     - +9.1 (sign-off, fast)
+     - as top-r5
+     - 0
+     - as top-r5
+     - runs/ssb_top_eco_signoff.txt
+
+The release run of 1.0.1 (runs/release.rst) built slice-r5, top-r5,
+slice-eco1, slice-eco2 and top-eco again from a clean checkout of commit
+ca1b0a2, and every sign-off figure came out as recorded. The excerpts in
+runs/ are that run's.
 
 Synthesis counts, which set ``LANES``, are in "Slice synthesis and the lane count".

@@ -145,6 +145,41 @@ real runs' new flip-flops and removed cells. The trial configurations had
 named the scratch change's cells, and ``rebuffer317[2-5]`` was refused because
 the check matches names by ``*`` alone.
 
+Sign-off of each variant
+------------------------
+
+The release run of 1.0.1 (runs/release.rst) signed off both variants in
+full, each with its own configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - verdict
+     - setup at SS
+     - hold at FF
+     - power at TT
+     - frame time, stalls
+   * - slice-eco1 (ECO 1 alone)
+     - ``SIGNOFF PASS``, 30 checks
+     - +19.4 ps
+     - +10.0 ps
+     - 82.44 mW
+     - 2,664 cycles, 3.9%
+   * - slice-eco2 (the ECO revision)
+     - ``SIGNOFF PASS``, 30 checks
+     - +19.9 ps
+     - +10.0 ps
+     - 82.46 mW
+     - 2,664 cycles, 3.9%
+
+ECO 1's worst setup path is the new grant path from lane 3's queue pointer
+to lane 0's. Its mutant check passed with two survivors, the bank read
+enable stuck at 1 in banks 0 and 1, which the bank probes answer
+(runs/bench_mutants.rst). The excerpts are runs/ssb_slice_eco1_signoff.txt
+and runs/ssb_slice_eco_signoff.txt, and each run's figures equal those in
+runs/signoff.csv, which its record check compared.
+
 The ECO revision's own checks
 -----------------------------
 
