@@ -108,10 +108,13 @@ strap of its own net and is taken as a 16 um pad on the M9 strap. The exact
 positions are in the bump list of each revision (``bumps.txt`` beside the
 top's GDS).
 
-The workload draws 236.4 mW (top-r3) at the typical corner, 338 mA on each
-rail at 0.7 V, so each bump carries about 3.0 mA. Each slice draws 41.9 mA,
-10.3 mW of its own logic from its sign-off run and 19 mW for its 14 memories,
-and the top's own cells about 2.9 mA. The static drop limit of 3% per rail is
+The workload draws 236.35 mW (top-r5) at the typical corner, 338 mA on each
+rail at 0.7 V, so each bump carries about 3.0 mA. The top counts each slice as
+41.9 mA (29.3 mW), 10.3 mW of logic from the slice's run of the time
+(slice-r3) and 19 mW for its 14 memories, and the top's own cells as about
+2.9 mA. The slice's own sign-off reads 82.39 mW (slice-r5), because it takes
+the memories at their Liberty power (72.21 mW); its logic and clock tree draw
+10.18 mW. The static drop limit of 3% per rail is
 shared as 2% in the top (bump to slice pins and top cells) and 1% inside each
 slice. The chip's package and grid up to the bumps are outside this budget.
 
@@ -175,7 +178,8 @@ The block is delivered in two revisions, the base and an ECO revision that
 carries both late changes (the longest-waiting bank grant and round half to
 even). Both have the same outline, pins, pin order, port timing budgets,
 clocks, power grid and bumps, and the same top layout. They differ inside the
-slices only: 199 cells added and none moved in each slice, and 14 more
+slices only: 179 cells added and none moved in each slice (runs slice-eco1
+and slice-eco2 on slice-r5), and 14 more
 flip-flops a slice on the existing scan chains. ``make handoff`` builds the
 views of both under ``build/handoff/base`` and ``build/handoff/eco``:
 
@@ -195,13 +199,32 @@ views of both under ``build/handoff/base`` and ``build/handoff/eco``:
        wires, from constraints without the driving cell of the clock port
    * - ``NAME.v``
      - the routed netlist, scan chains stitched
-   * - ``NAME.slow.spef``, ``.typical.spef``, ``.fast.spef``
-     - parasitics of the routed level. The kit gives one set of extraction
-       rules, so the three files hold the same extraction.
+   * - ``NAME.spef``
+     - parasitics of the routed level, one file for every corner. The kit
+       gives one set of extraction rules, which serves the slow, typical and
+       fast corners alike, so there is no extraction of a corner of its own.
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - constraints of the two modes
+     - stand-alone constraints of the two modes, which read in OpenSTA with
+       nothing else installed (see below)
    * - ``pin_order.txt``
      - the edge and position of every pin
+
+The constraints of the project compute each port budget against the mean
+clock arrival of the level's registers when they are read. The hand-off's
+constraints are written from them on the routed level, with the three corners
+loaded, as plain SDC. Each port delay names its reference register clock pin
+(``-reference_pin``), the register nearest that mean, and the header of each
+file gives the reason of every timing exception. In the shift mode the
+constant on ``scan_en`` is put on the scan flip-flops' select pins, and the
+clock gates' checks on their scan enable are turned off, because OpenSTA
+passes no rising clock edge through the kit's clock gates when their scan
+enable is held at 1. ``make handoff-check`` reads them in OpenSTA alone and
+times every mode of every level at every corner on the parasitics of that
+level's sign-off run. Register-to-register paths and every hold slack agree
+with the sign-off command to 0.01 ps. Paths through ports can differ by a few
+picoseconds, because the sign-off command picks the reference register again
+at each corner, while the hand-off names one register for all three
+(runs/handoff.rst gives every figure).
 
 What the views assume and leave out:
 
@@ -220,23 +243,25 @@ What the views assume and leave out:
 Status
 ------
 
-The base slice is signed off (``SIGNOFF PASS`` with the release bars, run
-slice-r5), and so is the ECO revision's slice (slice-eco2). The top of
+The base slice is signed off (``SIGNOFF PASS``, run slice-r5), and so are
+the ECO revision's slice (slice-eco2) and ECO 1 alone (slice-eco1). The top of
 either revision is not signed off: the sign-off command reads its static drop
 as 4.25% (VDD) and 4.60% (VSS) against the top's 2%, because it takes each
-slice's current at one node per supply strap. Every other check of the base
-top passes (top-r5). The open tools' drop analysis with the slices' current
-spread over their pins reads 1.00% from bump to slice cell against the 3%
-(``make ir-spread``). Integration should treat the top's drop as open until a
-sign-off analysis that spreads the slices' current confirms it.
+slice's current at one node per supply strap. Every other check of both tops
+passes (top-r5, top-eco). The open tools' drop analysis with the slices'
+current spread over their pins reads 1.00% from bump to slice cell against
+the 3% (``make ir-spread`` on top-r5). Integration should treat the top's drop
+as open until a sign-off analysis that spreads the slices' current confirms
+it. All these runs were made again by the release run of 1.0.1, one ``make
+signoff`` from a clean checkout.
 
 .. list-table:: Figures of the delivered layouts
    :header-rows: 1
    :widths: 30 25 25
 
    * - figure
-     - base
-     - ECO revision
+     - base (slice-r5, top-r5)
+     - ECO revision (slice-eco2, top-eco)
    * - setup at SS, slice / top / flat
      - +38.0 / +107.2 / +33.2 ps
      - +19.9 / +107.2 / +4.7 ps
@@ -250,6 +275,7 @@ sign-off analysis that spreads the slices' current confirms it.
      - 2,949 cycles, 13.19%
      - 2,664 cycles, 3.90%
 
-Setup and hold of the slices and tops come from the sign-off command, flat
-timing from ``make flat-timing`` and ``make eco-checks``. The ECO revision's
-top passes every check of its release run but the drop, as the base top does.
+Setup, hold, power and the frame figures of the slices and tops come from
+their sign-off runs, flat timing from ``make flat-timing`` and ``make
+eco-checks``, all in the release run of 1.0.1. The ECO revision's top passes
+every check of its run but the drop, as the base top does.

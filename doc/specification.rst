@@ -874,8 +874,10 @@ each rail at the 0.7 V of the typical corner: 41.9 mA for each slice and
 slice as 29.3 mW, the 19 mW of its memories and 10.3 mW of logic. The logic
 figure was taken from the slice's run at the time (slice-r3), whose record
 keeps only the total. The slice's own sign-off power (82.39 mW in slice-r5) is
-higher because it also counts the memories' power from their Liberty views, so
-the top's figure is not the sum of the slices' sign-off figures.
+higher because it counts the memories at the power of their Liberty views,
+72.21 mW of the total, against 10.18 mW of clock tree, flip-flops and logic
+(the power figures of the slice-r5 run of release 1.0.1). The top's figure is
+therefore not the sum of the slices' sign-off figures.
 
 The bumps stand on a 50 um pitch for each rail, VSS half a pitch off VDD in
 both directions. Rows start 12.5 um from the core's bottom edge, which gives
@@ -1814,7 +1816,8 @@ which ``make eco-pace-selftest`` requires for the eight-word train above.
 The twelve runs of the revision's bench pass on the patched RTL of ECO 1
 (commit 4e98457), in the simulator (``make eco-bench-sim-eco1``) and in the
 sign-off command's bench of ``signoff/ssb_slice_eco1.toml``. Their netlist runs
-belong to the sign-off of the ECO 1 database and have not been run yet.
+belong to the sign-off of the ECO 1 database, which passed in the release run
+of 1.0.1 (slice-eco1, gatesim 24 of 24).
 
 For ECO 2 every test case carries the model's half-even results
 (``expect_even.hex``) beside the base ones, and the testbench takes them with
@@ -1915,8 +1918,9 @@ The release run of slice-eco2 ends in SIGNOFF PASS, with +19.9 ps of setup
 slack and +10.0 ps of hold slack (runs/ssb_slice_eco_signoff.txt). The top on
 its views (top-r5 with slice-eco2) passes every check but the two drop items,
 which stay pending as at the base (runs/ssb_top_eco_signoff.txt). ECO 1 alone
-has no whole sign-off run in the records yet. Its database passed the sign-off
-command's frozen check and the equivalence proof.
+(slice-eco1) ends in SIGNOFF PASS with +19.4 ps of setup slack and +10.0 ps of
+hold slack (runs/ssb_slice_eco1_signoff.txt). The figures of all three are
+from the release run of 1.0.1, one ``make signoff`` from a clean checkout.
 
 Verification
 ------------
