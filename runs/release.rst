@@ -78,6 +78,13 @@ comparison::
     compare_slack: PASS build/eco/eco/signoff//report.json, 12 items compared, 0 failed, tolerance 6 ps
     compare_slack: PASS build/ssb_top/signoff_eco//report.json, 12 items compared, 0 failed, tolerance 6 ps
 
+Two targets that a new user may run alone were also run alone, each in a
+fresh clone of commit 43cbc10 (same scripts as ca1b0a2) with an empty build
+folder: ``make handoff`` ended with exit 0 after 276 s, and ``make
+eco-checks`` after 414 s. The sign-off targets alone were only dry-run
+(``make -n``) in an empty folder, which listed every layout and sign-off run
+that each reads before its own.
+
 What this run did not do:
 
 * It applied no release bars. With ``--release`` the pending drop items of
