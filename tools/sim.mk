@@ -5,8 +5,9 @@ SIM_SOURCES = $(RTL) tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v \
               tb/cells/ICGx1_ASAP7_75t_L.v tb/ssb_tb.sv
 FOUR_STATE_RUNS = core_reset link_reset both_resets
 RANDOM_START_SEEDS = 1 2 3
-# Plus-arguments of every run, such as the rounding of a revision
-SIM_PLUSARGS ?=
+# Plus-arguments of every run, such as the rounding of a revision or the
+# clock period of a speed grade
+SIM_PLUSARGS ?= $(GRADE_PLUSARGS)
 
 .PHONY: four-state random-start
 four-state:
