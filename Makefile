@@ -6,7 +6,25 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD = build
+# Speed grade. Empty for the base at 1.06 GHz; GRADE=fast builds the 1.15 GHz
+# grade of the same RTL in a build folder of its own, with its own
+# constraints, design descriptions and sign-off configurations. The base's
+# names, commands and results are those of an empty GRADE.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+BUILD = build$(if $(GRADE),/$(GRADE))
+SLICE_FUNC_SDC = constraints/ssb_slice$(GRADE_SUFFIX).func.sdc
+SLICE_SHIFT_SDC = constraints/ssb_slice$(GRADE_SUFFIX).shift.sdc
+TOP_FUNC_SDC = constraints/ssb_top$(GRADE_SUFFIX).func.sdc
+TOP_SHIFT_SDC = constraints/ssb_top$(GRADE_SUFFIX).shift.sdc
+SLICE_DESIGN = designs/ssb_slice$(GRADE_SUFFIX).json
+TOP_DESIGN = $(if $(GRADE),designs/ssb_top$(GRADE_SUFFIX).json,design.json)
+SLICE_SIGNOFF_CONFIG = signoff/ssb_slice$(GRADE_SUFFIX).toml
+TOP_SIGNOFF_CONFIG = signoff/ssb_top$(GRADE_SUFFIX).toml
+SLICE_LIMITS = signoff/ssb_slice$(GRADE_SUFFIX).limits.toml
+TOP_LIMITS = signoff/ssb_top$(GRADE_SUFFIX).limits.toml
+# The bench runs at the grade's clock (it takes the base's 943 ps unless told)
+GRADE_PLUSARGS = $(if $(GRADE),+period_ns=0.869)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -54,17 +72,17 @@ SLICE_SYNTH = $(BUILD)/ssb_slice/synth
 TOP_SYNTH = $(BUILD)/ssb_top/synth
 
 synth-slice: $(SLICE_SYNTH)/ssb_slice.v
-$(SLICE_SYNTH)/ssb_slice.v: $(RTL) constraints/ssb_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(SLICE_SYNTH)/ssb_slice.v: $(RTL) $(SLICE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
-	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(SLICE_SYNTH) constraints/ssb_slice.func.sdc \
+	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(SLICE_SYNTH) $(SLICE_FUNC_SDC) \
 	    "LANES=$(LANES)" "$(ECO_MODULES)" "" "$(SYNTH_DONT_USE)" $(THREADS) $(SLOW_LIBS) -- $(RTL) \
 	    2>&1 | tee $(SLICE_SYNTH)/synth.log
 
 # The top keeps each slice as a black box, timed by the slice's slow view
 synth-top: $(TOP_SYNTH)/ssb_top.v
-$(TOP_SYNTH)/ssb_top.v: $(RTL) constraints/ssb_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_LIB_SLOW)
+$(TOP_SYNTH)/ssb_top.v: $(RTL) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_LIB_SLOW)
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
-	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_top $(TOP_SYNTH) constraints/ssb_top.func.sdc \
+	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_top $(TOP_SYNTH) $(TOP_FUNC_SDC) \
 	    "" "" ssb_slice "$(SYNTH_DONT_USE)" $(THREADS) $(SLOW_LIBS) $(SLICE_LIB_SLOW) -- $(RTL) \
 	    2>&1 | tee $(TOP_SYNTH)/synth.log
 
@@ -91,11 +109,11 @@ SLICE_HOOKS = $(addprefix flow/ssb_slice/,config.mk pins.tcl floorplan.tcl tapce
               scan_swap.tcl density.tcl scan_stitch.tcl)
 ORFS_SLICE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ssb_slice/config.mk \
              WORK_HOME=$(CURDIR)/$(SLICE_FLOW) $(FLOW_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" \
-             SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST))
+             SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) $(if $(GRADE),GRADE=$(GRADE))
 
-place-slice: $(BUILD)/ssb_slice/placed.def $(BUILD)/ssb_slice/place_report.txt runs/ssb_slice_place.png
+place-slice: $(BUILD)/ssb_slice/placed.def $(BUILD)/ssb_slice/place_report.txt runs/ssb_slice$(GRADE_SUFFIX)_place.png
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_NETLIST) constraints/ssb_slice.func.sdc $(SLICE_HOOKS)
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_NETLIST) $(SLICE_FUNC_SDC) $(SLICE_HOOKS)
 	rm -rf $(SLICE_FLOW) && mkdir -p $(SLICE_FLOW)
 	$(ORFS_SLICE) $(CURDIR)/$(SLICE_RESULTS)/3_3_place_gp.odb 2>&1 | tee $(SLICE_FLOW)/flow.log
 
@@ -105,11 +123,11 @@ $(BUILD)/ssb_slice/placed.def: $(SLICE_RESULTS)/3_3_place_gp.odb flow/ssb_slice/
 	SOURCE_DB=$< TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 
 $(BUILD)/ssb_slice/place_report.txt: $(SLICE_RESULTS)/3_3_place_gp.odb flow/ssb_slice/report_place.tcl
-	SOURCE_DB=$< LIBERTY="$(SLOW_LIBS)" SDC=constraints/ssb_slice.func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	SOURCE_DB=$< LIBERTY="$(SLOW_LIBS)" SDC=$(SLICE_FUNC_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	    $(PLACE_ROUTE_RUN) flow/ssb_slice/report_place.tcl > $@.log 2>&1
 	grep -v -E '^(read |.*generated-by)' $@.log > $@
 
-runs/ssb_slice_place.png: $(BUILD)/ssb_slice/placed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_slice$(GRADE_SUFFIX)_place.png: $(BUILD)/ssb_slice/placed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(SLICE_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_slice/placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_slice/placed.png $@
@@ -123,7 +141,7 @@ SLICE_SYNTH_RESULTS = $(abspath $(SLICE_RESULTS)/1_2_yosys.v) $(abspath $(SLICE_
 ORFS_SLICE_LATE = $(ORFS_SLICE) $(LAYOUT_TOOL_VARS) $(addprefix -o ,$(SLICE_SYNTH_RESULTS))
 
 route-slice: $(SLICE_RESULTS)/5_route.odb
-gds-slice: $(BUILD)/ssb_slice/routed.def $(SLICE_RESULTS)/6_final.gds runs/ssb_slice_route.png
+gds-slice: $(BUILD)/ssb_slice/routed.def $(SLICE_RESULTS)/6_final.gds runs/ssb_slice$(GRADE_SUFFIX)_route.png
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_ROUTE_HOOKS)
 	cd $(SLICE_RESULTS) && rm -f 3_4_* 3_5_* 3_place.* 4_* 5_* 6_* route.guide
@@ -139,7 +157,7 @@ $(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.v 6_final.spef): $(SLICE_RESUL
 $(BUILD)/ssb_slice/routed.def: $(SLICE_RESULTS)/6_final.gds flow/ssb_slice/write_def.tcl
 	SOURCE_DB=$(SLICE_RESULTS)/6_final.odb TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 
-runs/ssb_slice_route.png: $(BUILD)/ssb_slice/routed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_slice$(GRADE_SUFFIX)_route.png: $(BUILD)/ssb_slice/routed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(SLICE_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_slice/routed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_slice/routed.png $@
@@ -154,7 +172,7 @@ $(SLICE_VIEW_DB): $(SLICE_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(SLICE_VIEWS) && cp $< $@
 
 # The driving cell of the clock port would count into every arc of the model
-$(SLICE_VIEW_SDC): constraints/ssb_slice.func.sdc
+$(SLICE_VIEW_SDC): $(SLICE_FUNC_SDC)
 	mkdir -p $(SLICE_VIEWS) && sed -e '/set_driving_cell/d' $< > $@
 
 $(SLICE_LIB_SLOW) $(SLICE_LEF) &: $(SLICE_VIEW_DB) $(SLICE_VIEW_SDC) flow/ssb_slice/write_views.tcl
@@ -183,7 +201,7 @@ FINAL_VIEW_SESSION = SOURCE_DB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS
 
 views-slice-final: $(FINAL_VIEWS)/ssb_slice.lef $(foreach corner,slow typical fast,$(FINAL_VIEWS)/ssb_slice.$(corner).lib)
 
-$(FINAL_VIEW_SDC): constraints/ssb_slice.func.sdc
+$(FINAL_VIEW_SDC): $(SLICE_FUNC_SDC)
 	mkdir -p $(FINAL_VIEWS) && sed -e '/set_driving_cell/d' $< > $@
 
 $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.lef &: $(SLICE_RESULTS)/6_final.gds $(FINAL_VIEW_SDC) \
@@ -210,10 +228,10 @@ SIGNOFF_DESIGN_INPUTS = $(RTL) $(wildcard tb/*.sv tb/*/*.v tests/cases/*/*) sign
 .PRECIOUS: $(SLICE_SIGNOFF)
 
 signoff-slice: $(SLICE_SIGNOFF)
-$(SLICE_SIGNOFF): signoff/ssb_slice.toml signoff/ssb_slice.limits.toml designs/ssb_slice.json $(SIGNOFF_DESIGN_INPUTS) \
-                  constraints/ssb_slice.func.sdc constraints/ssb_slice.shift.sdc $(SLICE_SYNTH)/ssb_slice.v \
+$(SLICE_SIGNOFF): $(SLICE_SIGNOFF_CONFIG) $(SLICE_LIMITS) $(SLICE_DESIGN) $(SIGNOFF_DESIGN_INPUTS) \
+                  $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) $(SLICE_SYNTH)/ssb_slice.v \
                   $(BUILD)/ssb_slice/routed.def $(SLICE_RESULTS)/6_final.gds
-	signoff run signoff/ssb_slice.toml -j $(SIGNOFF_THREADS_SLICE) --out $(@D) 2>&1 | tee $(@D).log
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS_SLICE) --out $(@D) 2>&1 | tee $(@D).log
 	test -s $@
 
 # Top layout through global placement, on the slice's views
@@ -224,14 +242,15 @@ TOP_HOOKS = $(addprefix flow/ssb_top/,config.mk pins.tcl floorplan.tcl tapcell.t
             scan_stitch.tcl) flow/ssb_slice/scan_swap.tcl
 ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ssb_top/config.mk \
            WORK_HOME=$(CURDIR)/$(TOP_FLOW) $(FLOW_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" \
-           SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+           SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+           $(if $(GRADE),GRADE=$(GRADE))
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_LEF)
 
-place-top: $(BUILD)/ssb_top/placed.def $(BUILD)/ssb_top/place_report.txt runs/ssb_top_place.png
+place-top: $(BUILD)/ssb_top/placed.def $(BUILD)/ssb_top/place_report.txt runs/ssb_top$(GRADE_SUFFIX)_place.png
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) constraints/ssb_top.func.sdc $(TOP_HOOKS) \
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_HOOKS) \
                                  $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 	rm -rf $(TOP_FLOW) && mkdir -p $(TOP_FLOW)
 	$(ORFS_TOP) $(CURDIR)/$(TOP_RESULTS)/3_3_place_gp.odb 2>&1 | tee $(TOP_FLOW)/flow.log
@@ -243,11 +262,11 @@ $(BUILD)/ssb_top/placed.def: $(TOP_RESULTS)/3_3_place_gp.odb flow/ssb_slice/writ
 	cp $(TOP_RESULTS)/bumps.txt $(BUILD)/ssb_top/bumps.txt
 
 $(BUILD)/ssb_top/place_report.txt: $(TOP_RESULTS)/3_3_place_gp.odb flow/ssb_top/report_place.tcl
-	SOURCE_DB=$< LIBERTY="$(SLOW_LIBS) $(SLICE_LIB_SLOW)" SDC=constraints/ssb_top.func.sdc \
+	SOURCE_DB=$< LIBERTY="$(SLOW_LIBS) $(SLICE_LIB_SLOW)" SDC=$(TOP_FUNC_SDC) \
 	    RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(PLACE_ROUTE_RUN) flow/ssb_top/report_place.tcl > $@.log 2>&1
 	grep -v -E '^(read |.*generated-by)' $@.log > $@
 
-runs/ssb_top_place.png: $(BUILD)/ssb_top/placed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_top$(GRADE_SUFFIX)_place.png: $(BUILD)/ssb_top/placed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(TOP_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_top/placed.png RESOLUTION=1.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_top/placed.png $@
@@ -297,7 +316,7 @@ print-%:
 	@echo '$($*)'
 
 check-placed-slice: $(BUILD)/ssb_slice/placed.def
-	LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$< SDC=constraints/ssb_slice.func.sdc \
+	LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$< SDC=$(SLICE_FUNC_SDC) \
 	    openroad -no_init -exit scripts/check_placed.tcl 2>&1 | tee $(BUILD)/ssb_slice/check_placed.log
 	! grep -E 'STA-0[0-9]+.*not found|no valid objects' $(BUILD)/ssb_slice/check_placed.log
 
@@ -305,9 +324,9 @@ check-placed-slice: $(BUILD)/ssb_slice/placed.def
 check-placed-selftest: $(BUILD)/ssb_slice/placed.def
 	mkdir -p $(BUILD)/selftest
 	tests/floorplan/turn_macro.sh $< $(BUILD)/selftest/turned_macro.def
-	{ cat constraints/ssb_slice.func.sdc; echo 'set_input_delay 0 -clock core_clk [get_ports no_such_port]'; } \
+	{ cat $(SLICE_FUNC_SDC); echo 'set_input_delay 0 -clock core_clk [get_ports no_such_port]'; } \
 	    > $(BUILD)/selftest/unmatched.sdc
-	if LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(BUILD)/selftest/turned_macro.def SDC=constraints/ssb_slice.func.sdc \
+	if LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(BUILD)/selftest/turned_macro.def SDC=$(SLICE_FUNC_SDC) \
 	    openroad -no_init -exit scripts/check_placed.tcl > $(BUILD)/selftest/turned.log 2>&1; then \
 	    echo "check-placed passed a turned macro"; exit 1; fi
 	LEFS="$(SLICE_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$< SDC=$(BUILD)/selftest/unmatched.sdc \
@@ -408,15 +427,15 @@ handoff-base: gds-slice views-slice-final gds-top
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ssb_slice/ssb_slice.spef
 	cp $(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.typical.lib \
 	    $(FINAL_VIEWS)/ssb_slice.fast.lib $(HANDOFF)/ssb_slice/
-	$(call standalone_sdc,,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.func.sdc,$(HANDOFF)/ssb_slice/ssb_slice.func.sdc)
-	$(call standalone_sdc,,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.shift.sdc,$(HANDOFF)/ssb_slice/ssb_slice.shift.sdc)
+	$(call standalone_sdc,,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_FUNC_SDC),$(HANDOFF)/ssb_slice/ssb_slice.func.sdc)
+	$(call standalone_sdc,,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_SHIFT_SDC),$(HANDOFF)/ssb_slice/ssb_slice.shift.sdc)
 	LEFS="$(SLICE_LEFS)" DEF=$(BUILD)/ssb_slice/routed.def TARGET=$(HANDOFF)/ssb_slice/pin_order.txt $(PIN_ORDER)
 	cp $(TOP_BACKEND_RESULTS)/6_final.gds $(HANDOFF)/ssb_top/ssb_top.gds
 	cp $(TOP_BACKEND_RESULTS)/6_final.v $(HANDOFF)/ssb_top/ssb_top.v
 	cp $(TOP_BACKEND_RESULTS)/6_final.spef $(HANDOFF)/ssb_top/ssb_top.spef
-	$(call standalone_sdc,$(FINAL_VIEWS)/ssb_slice,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_BACKEND_RESULTS)/6_final.spef,constraints/ssb_top.func.sdc,$(HANDOFF)/ssb_top/ssb_top.func.sdc)
-	$(call standalone_sdc,$(FINAL_VIEWS)/ssb_slice,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_BACKEND_RESULTS)/6_final.spef,constraints/ssb_top.shift.sdc,$(HANDOFF)/ssb_top/ssb_top.shift.sdc)
-	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(TOP_VIEW_SDC)
+	$(call standalone_sdc,$(FINAL_VIEWS)/ssb_slice,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_BACKEND_RESULTS)/6_final.spef,$(TOP_FUNC_SDC),$(HANDOFF)/ssb_top/ssb_top.func.sdc)
+	$(call standalone_sdc,$(FINAL_VIEWS)/ssb_slice,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_BACKEND_RESULTS)/6_final.spef,$(TOP_SHIFT_SDC),$(HANDOFF)/ssb_top/ssb_top.shift.sdc)
+	sed -e '/set_driving_cell/d' $(TOP_FUNC_SDC) > $(TOP_VIEW_SDC)
 	LIBERTY="$(SLOW_LIBS) $(FINAL_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_slow \
 	    TARGET_LIB=$(HANDOFF)/ssb_top/ssb_top.slow.lib TARGET_LEF=$(HANDOFF)/ssb_top/ssb_top.lef \
 	    $(TOP_VIEW_SESSION) > $(HANDOFF)/ssb_top/slow.log 2>&1

@@ -152,7 +152,7 @@ FLAT_INPUTS = check-layouts $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) \
 flat_design = SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_NETLIST=$(1) \
     SLICE_SPEF=$(CHECK_SLICE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) CLOCK_TREE=$(clock_trees) \
     SLICES="$$(awk '$$1 == "-" && $$3 == "ssb_slice" { print $$2 }' $(CHECK_TOP_DEF))"
-flat_timing_run = TIMER="$(TIMER_CHECK)" SLOW_LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
+flat_timing_run = TIMER="$(TIMER_CHECK)" SDC_PREFIX=constraints/ssb_top$(GRADE_SUFFIX) SLOW_LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
     $(call flat_design,$(1)) OUT=$(2) \
     SOURCES="slice: $(CHECK_SLICE_DEF) ($(call parasitics_source,$(CHECK_SLICE_STAGE))); top: $(CHECK_TOP_DEF) ($(call parasitics_source,$(CHECK_TOP_STAGE)))" \
     scripts/flat_timing.sh
@@ -176,7 +176,7 @@ flat-timing-selftest: $(FLAT_INPUTS) scripts/flat_timing.sh scripts/flat_timing.
 # channels, outline and pin sides, the bench runs with its assertions, and the
 # timer measures the clock at the port registers once both trees exist.
 TARGETS = $(CHECKS)/targets
-BENCH_WITH_ASSERTIONS = +test=workload +seed=1
+BENCH_WITH_ASSERTIONS = +test=workload +seed=1 $(GRADE_PLUSARGS)
 # scan_en is held by case analysis in each mode and fans out to every flop
 CONSTANT_PORTS = scan_en
 check_targets_run = SLICE_NETLIST=$(1) TOP_NETLIST=$(TOP_CHECK_NETLIST) \
@@ -191,10 +191,10 @@ check-targets-inputs: check-layouts $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) 
 	STAGE=floorplan DEF=$(BUILD)/ssb_slice/floorplan.def $(CHECK_FLOORPLAN) > $(TARGETS)/slice_floorplan.log 2>&1 || true
 	$(FLOORPLAN_TOP) > $(TARGETS)/top_floorplan.log 2>&1 || true
 	if [ "$(clock_trees)" = 1 ]; then \
-	    { LIBERTY="$(SLOW_LIBS)" SDC=constraints/ssb_top.func.sdc CORNER=slow CONSTANT_PORTS="$(CONSTANT_PORTS)" \
+	    { LIBERTY="$(SLOW_LIBS)" SDC=$(TOP_FUNC_SDC) CORNER=slow CONSTANT_PORTS="$(CONSTANT_PORTS)" \
 	          $(call flat_design,$(TOP_CHECK_NETLIST)) $(TIMER_CHECK) scripts/port_clocks.tcl; echo "EXIT $$?"; } \
 	        > $(TARGETS)/port_clocks_slow.log 2>&1; \
-	    { LIBERTY="$(FAST_LIBS)" SDC=constraints/ssb_top.func.sdc CORNER=fast CONSTANT_PORTS="$(CONSTANT_PORTS)" \
+	    { LIBERTY="$(FAST_LIBS)" SDC=$(TOP_FUNC_SDC) CORNER=fast CONSTANT_PORTS="$(CONSTANT_PORTS)" \
 	          $(call flat_design,$(TOP_CHECK_NETLIST)) $(TIMER_CHECK) scripts/port_clocks.tcl; echo "EXIT $$?"; } \
 	        > $(TARGETS)/port_clocks_fast.log 2>&1; \
 	fi
@@ -272,7 +272,7 @@ hold-report-selftest: scripts/hold_buffers.tcl
 IR_SPREAD = $(BUILD)/ssb_top/ir_spread
 IR_SPREAD_ENV = LEFS="$(filter-out %ssb_slice.lef,$(TOP_FINAL_LEFS))" SLICE_LEF=$(FINAL_VIEWS)/ssb_slice.lef \
                 DEF=$(BUILD)/ssb_top/routed.def BUMPS=$(BUILD)/ssb_top/routed_bumps.txt \
-                SLICE_MW=$$(sed -n 's/^macro_mw.ssb_slice = //p' signoff/ssb_top.toml) TOP_MW=2.0 \
+                SLICE_MW=$$(sed -n 's/^macro_mw.ssb_slice = //p' $(TOP_SIGNOFF_CONFIG)) TOP_MW=2.0 \
                 SLICE_DROP_PCT=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["ir_drop_pct"])' \
                     $(BUILD)/ssb_slice/signoff/report.json)
 IR_SPREAD_RUN = openroad -no_init -threads $(THREADS) -exit scripts/ir_spread.tcl
@@ -295,7 +295,7 @@ ir-spread-selftest: $(BUILD)/ssb_top/routed.def scripts/ir_spread.tcl
 BANK_PROBES = tb/ssb_bank_probes.sv
 BANK_RUNS = $(BUILD)/bank_probes
 BANK_SELFTEST = $(BANK_RUNS)/selftest
-BENCH_DESIGN = design.json
+BENCH_DESIGN = $(TOP_DESIGN)
 bench_plusargs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN)
 bench_log = $$(echo $$plusargs | tr -d '+' | tr ' =' '_-').log
 
@@ -304,7 +304,7 @@ bank-probes: $(SIM_SOURCES) $(BANK_PROBES) $(BENCH_DESIGN)
 	mkdir -p $(BANK_RUNS)
 	$(bench_plusargs) | while read -r plusargs; do \
 	    log=$(BANK_RUNS)/$(bench_log); \
-	    if $(call SIMULATE_BENCH,$(SIM_SOURCES) $(BANK_PROBES),ssb_tb,$$log,$$plusargs); then \
+	    if $(call SIMULATE_BENCH,$(SIM_SOURCES) $(BANK_PROBES),ssb_tb,$$log,$$plusargs $(GRADE_PLUSARGS)); then \
 	        echo "$$plusargs: $$(grep '^INFO probes' $$log)"; \
 	    else echo "$$plusargs: failed, see $$log"; exit 1; fi; \
 	done
@@ -329,3 +329,19 @@ bank-probes-selftest: $(SIM_SOURCES) $(BANK_PROBES)
 	    echo "the probes passed a READOUT that does not wait for the frame credits"; exit 1; fi
 	grep -m1 '^BENCH FAIL probes: an update met a READ or CLEAR' $(BANK_SELFTEST)/no_credit_wait.log
 	@echo "the bank probes reject both bad inputs"
+
+# Setup slack by endpoint class, flat across both levels at the slow corner
+# in the functional mode: every endpoint within ENDPOINT_BOUND_PS of failing
+# (scripts/endpoint_slacks.tcl), sorted into the classes of
+# scripts/endpoint_classes.py
+ENDPOINT_BOUND_PS ?= 100
+ENDPOINT_CLASSES = $(CHECKS)/classes
+.PHONY: endpoint-classes-flat
+endpoint-classes-flat: $(FLAT_INPUTS) scripts/endpoint_slacks.tcl scripts/endpoint_classes.py
+	mkdir -p $(ENDPOINT_CLASSES)
+	LIBERTY="$(SLOW_LIBS)" SDC=$(TOP_FUNC_SDC) MODE=func CORNER=slow SLACK_BOUND_PS=$(ENDPOINT_BOUND_PS) \
+	    $(call flat_design,$(TOP_CHECK_NETLIST)) $(TIMER_CHECK) scripts/endpoint_slacks.tcl \
+	    > $(ENDPOINT_CLASSES)/flat.log 2>&1
+	grep -q '^ENDPOINTS [0-9]' $(ENDPOINT_CLASSES)/flat.log
+	grep '^ENDPOINT ' $(ENDPOINT_CLASSES)/flat.log > $(ENDPOINT_CLASSES)/flat.txt
+	python3 scripts/endpoint_classes.py flat $(ENDPOINT_CLASSES)/flat.txt | tee $(ENDPOINT_CLASSES)/flat_classes.txt

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-for name in TIMER SLOW_LIBERTY FAST_LIBERTY SLICE_NETLIST TOP_NETLIST SLICES SLICE_SPEF TOP_SPEF CLOCK_TREE SOURCES OUT; do
+for name in TIMER SDC_PREFIX SLOW_LIBERTY FAST_LIBERTY SLICE_NETLIST TOP_NETLIST SLICES SLICE_SPEF TOP_SPEF CLOCK_TREE SOURCES OUT; do
     if [ -z "${!name:-}" ]; then
         echo "FAIL setup: $name is not given"
         exit 1
@@ -26,7 +26,7 @@ for mode in func shift; do
     for corner in slow fast; do
         log=$OUT/${mode}_$corner.log
         if [ "$corner" = slow ]; then liberty=$SLOW_LIBERTY; else liberty=$FAST_LIBERTY; fi
-        LIBERTY="$liberty" SDC=constraints/ssb_top.$mode.sdc MODE=$mode CORNER=$corner \
+        LIBERTY="$liberty" SDC=$SDC_PREFIX.$mode.sdc MODE=$mode CORNER=$corner \
             $TIMER scripts/flat_timing.tcl > "$log" 2>&1
         status=$?
         errors=$(grep -c -E '^(\[ERROR|Error|ERROR)' "$log")

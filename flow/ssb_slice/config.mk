@@ -9,7 +9,9 @@ export DESIGN_NICKNAME = ssb_slice
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/ssb_slice/synth/ssb_slice.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/ssb_slice.func.sdc
+# The speed grade (empty for the base) names the constraints
+GRADE ?=
+export SDC_FILE = $(PROJECT_DIR)/constraints/ssb_slice$(if $(GRADE),_$(GRADE)).func.sdc
 
 # Libraries: LVT first, SLVT where timing needs it
 export CORNER = WC

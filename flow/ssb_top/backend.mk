@@ -8,7 +8,7 @@ TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/asap7/ssb_top/base
 TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 TOP_SLICE_VIEWS = $(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.fast.lib
 TOP_BACKEND_HOOKS = $(wildcard flow/ssb_top/*.tcl) flow/scan_by_leaf.tcl flow/ssb_top/config.mk flow/ssb_top/backend.mk \
-                    flow/ssb_slice/scan_swap.tcl tools/layout.mk constraints/ssb_top.func.sdc
+                    flow/ssb_slice/scan_swap.tcl tools/layout.mk $(TOP_FUNC_SDC)
 TOP_FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FINAL_VIEWS)/ssb_slice.lef
@@ -22,12 +22,12 @@ ORFS_TOP_BACKEND = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
                    SLICE_LEF=$(abspath $(FINAL_VIEWS)/ssb_slice.lef) \
                    SLICE_LIB_SLOW=$(abspath $(FINAL_VIEWS)/ssb_slice.slow.lib) \
                    SLICE_LIB_FAST=$(abspath $(FINAL_VIEWS)/ssb_slice.fast.lib) \
-                   SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) SKIP_REPORT_METRICS=1
+                   SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) SKIP_REPORT_METRICS=1 $(if $(GRADE),GRADE=$(GRADE))
 
 .PHONY: route-top gds-top signoff-top signoff-top-sources
 
 route-top: $(TOP_BACKEND_RESULTS)/5_route.odb
-gds-top: $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds runs/ssb_top_route.png runs/ssb_top_merged.png
+gds-top: $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds runs/ssb_top$(GRADE_SUFFIX)_route.png runs/ssb_top$(GRADE_SUFFIX)_merged.png
 
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_NETLIST) $(TOP_BACKEND_HOOKS) $(TOP_SLICE_VIEWS)
 	rm -rf $(TOP_BACKEND) && mkdir -p $(TOP_BACKEND)
@@ -41,7 +41,7 @@ $(BUILD)/ssb_top/routed.def: $(TOP_BACKEND_RESULTS)/6_final.gds flow/ssb_slice/w
 	SOURCE_DB=$(TOP_BACKEND_RESULTS)/6_final.odb TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 	cp $(TOP_BACKEND_RESULTS)/bumps.txt $(BUILD)/ssb_top/routed_bumps.txt
 
-runs/ssb_top_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_top$(GRADE_SUFFIX)_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(TOP_FINAL_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_top/routed.png RESOLUTION=1.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_top/routed.png $@
@@ -49,15 +49,15 @@ runs/ssb_top_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slice/layout_image.
 # The merged GDS as built: the slices' cells and routing, the M8 and M9 mesh
 # and the bumps, the whole strip and its west end
 PYTHON_EXE ?= python3
-runs/ssb_top_merged.png: $(TOP_BACKEND_RESULTS)/6_final.gds $(BUILD)/ssb_top/routed.def scripts/merged_image.py
+runs/ssb_top$(GRADE_SUFFIX)_merged.png: $(TOP_BACKEND_RESULTS)/6_final.gds $(BUILD)/ssb_top/routed.def scripts/merged_image.py
 	$(PYTHON_EXE) scripts/merged_image.py $< $(BUILD)/ssb_top/routed_bumps.txt $(BUILD)/ssb_top/merged.png 2400
-	mkdir -p runs && cp $(BUILD)/ssb_top/merged.png $@ && cp $(BUILD)/ssb_top/merged_west.png runs/ssb_top_merged_west.png
+	mkdir -p runs && cp $(BUILD)/ssb_top/merged.png $@ && cp $(BUILD)/ssb_top/merged_west.png runs/ssb_top$(GRADE_SUFFIX)_merged_west.png
 
 # Drop analysis feeds: the bump list of the routed top, written into the
-# sign-off configurations of both revisions
+# sign-off configurations of both revisions, or into the grade's
+TOP_SOURCE_CONFIGS = $(if $(GRADE),$(TOP_SIGNOFF_CONFIG),signoff/ssb_top.toml signoff/ssb_top_eco.toml)
 signoff-top-sources: $(BUILD)/ssb_top/routed.def
-	python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt signoff/ssb_top.toml
-	python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt signoff/ssb_top_eco.toml
+	$(foreach config,$(TOP_SOURCE_CONFIGS),python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt $(config) &&) true
 
 # Sign-off of the routed top, on the routed slice's views of every corner,
 # its GDS and its sign-off report
@@ -66,12 +66,12 @@ TOP_SIGNOFF = $(BUILD)/ssb_top/signoff/report.json
 .PRECIOUS: $(TOP_SIGNOFF)
 
 signoff-top: $(TOP_SIGNOFF)
-$(TOP_SIGNOFF): signoff/ssb_top.toml signoff/ssb_top.limits.toml design.json $(SIGNOFF_DESIGN_INPUTS) \
-                constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(TOP_SYNTH)/ssb_top.v \
+$(TOP_SIGNOFF): $(TOP_SIGNOFF_CONFIG) $(TOP_LIMITS) $(TOP_DESIGN) $(SIGNOFF_DESIGN_INPUTS) \
+                $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_SYNTH)/ssb_top.v \
                 $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds $(TOP_SLICE_GDS) \
                 $(FINAL_VIEWS)/ssb_slice.lef $(foreach corner,slow typical fast,$(FINAL_VIEWS)/ssb_slice.$(corner).lib) \
                 $(SLICE_SIGNOFF)
-	signoff run signoff/ssb_top.toml -j $(SIGNOFF_THREADS_TOP) --out $(@D) 2>&1 | tee $(@D).log
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS_TOP) --out $(@D) 2>&1 | tee $(@D).log
 	test -s $@
 
 # Figures of each stage at both corners, for the run records
@@ -87,7 +87,7 @@ report-top: $(TOP_BACKEND_RESULTS)/6_final.gds flow/ssb_top/report_stage.tcl
 	$(foreach stage,$(TOP_STAGES),$(foreach corner,slow fast,\
 	    CORNER_NAME=$(corner) LIBERTY="$(TOP_CORNER_LIBS.$(corner))" \
 	    SOURCE_DB=$(TOP_BACKEND_RESULTS)/$(word 1,$(subst :, ,$(stage))).odb TREE=$(word 2,$(subst :, ,$(stage))) \
-	    PARASITICS=$(word 3,$(subst :, ,$(stage))) SDC=constraints/ssb_top.func.sdc RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	    PARASITICS=$(word 3,$(subst :, ,$(stage))) SDC=$(TOP_FUNC_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	    $(PLACE_ROUTE_RUN) flow/ssb_top/report_stage.tcl \
 	    > $(TOP_STAGE_REPORTS)/$(word 1,$(subst :, ,$(stage))).$(corner).log 2>&1 &&)) true
 	grep -H -E '^(wns|tns) max|^worst slack' $(TOP_STAGE_REPORTS)/*.log

@@ -9,7 +9,9 @@ export DESIGN_NICKNAME = ssb_top
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/ssb_top/synth/ssb_top.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/ssb_top.func.sdc
+# The speed grade (empty for the base) names the constraints
+GRADE ?=
+export SDC_FILE = $(PROJECT_DIR)/constraints/ssb_top$(if $(GRADE),_$(GRADE)).func.sdc
 
 # Slice views. The top is built on the trial views of the placed slice until
 # the routed slice gives its own.
