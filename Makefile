@@ -350,8 +350,10 @@ include flow/ssb_top/backend.mk
 # three slices at once, each top once its slice's run has ended (the top
 # judges the slice by it), and the own checks of both revisions beside them.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_LAYOUTS = gds-slice views-slice-final place-slice place-top gds-top eco1-slice eco2-slice \
-                  views-slice-eco gds-top-eco equiv-slice-eco1 equiv-slice-eco eco-rtl-eco
+# A speed grade has no ECO revision: its layouts are the base's levels alone.
+SIGNOFF_LAYOUTS = gds-slice views-slice-final place-slice place-top gds-top \
+                  $(if $(GRADE),,eco1-slice eco2-slice views-slice-eco gds-top-eco equiv-slice-eco1 equiv-slice-eco \
+                  eco-rtl-eco)
 .PHONY: signoff signoff-layouts own-checks
 signoff:
 	$(MAKE) signoff-layouts
@@ -359,6 +361,18 @@ signoff:
 	    signoff-top signoff-top-eco signoff-checks-base signoff-checks-eco handoff-check
 
 signoff-layouts: $(SIGNOFF_LAYOUTS)
+
+# The 1.15 GHz grade from a clean checkout, in build/fast: both levels to GDS
+# with the slice's views, then side by side the sign-off runs of the slice
+# and of the top (which judges the slice by the slice's run), the grade's own
+# checks on its routed levels and their self-tests, and its hand-off with the
+# hand-off check and its self-test. make signoff keeps the scope of release
+# 1.0 and does not build the grade.
+.PHONY: grade grade-layouts
+grade:
+	$(MAKE) GRADE=fast signoff-layouts
+	$(MAKE) GRADE=fast -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-top signoff-checks-base \
+	    handoff-check-base handoff-check-selftest
 
 # The base's own checks on its routed levels; the drop stand-in takes the
 # slice's own drop from its sign-off run
@@ -418,7 +432,12 @@ define standalone_sdc
 endef
 
 .PHONY: handoff handoff-base handoff-check handoff-check-base handoff-check-selftest
-handoff: handoff-base handoff-eco
+# make handoff also builds the hand-off of the 1.15 GHz grade, in build/fast
+.PHONY: handoff-grade
+handoff: handoff-base $(if $(GRADE),,handoff-eco handoff-grade)
+
+handoff-grade:
+	$(MAKE) GRADE=fast handoff-base
 
 handoff-base: gds-slice views-slice-final gds-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ssb_slice $(HANDOFF)/ssb_top
@@ -475,19 +494,21 @@ handoff-check-base: handoff-base $(SLICE_SIGNOFF) $(TOP_SIGNOFF) scripts/handoff
 	    | tee $(HANDOFF)/check/ssb_top.txt
 
 # The check must fail on the slice's functional constraints with the clock
-# period cut from 943 to 900 ps
+# period cut by about 5% (943 to 900 ps, or the grade's 869 to 830 ps)
+CORE_PERIOD_PS = $(if $(GRADE),869,943)
+SELFTEST_PERIOD_PS = $(if $(GRADE),830,900)
 handoff-check-selftest: handoff-base $(SLICE_SIGNOFF) scripts/handoff_check.sh
 	rm -rf $(BUILD)/handoff/selftest && mkdir -p $(BUILD)/handoff/selftest
 	cp $(HANDOFF)/ssb_slice/ssb_slice.v $(HANDOFF)/ssb_slice/ssb_slice.spef $(HANDOFF)/ssb_slice/ssb_slice.shift.sdc \
 	    $(BUILD)/handoff/selftest/
-	sed -e 's/-period 943.000000 /-period 900.000000 /' $(HANDOFF)/ssb_slice/ssb_slice.func.sdc \
+	sed -e 's/-period $(CORE_PERIOD_PS).000000 /-period $(SELFTEST_PERIOD_PS).000000 /' $(HANDOFF)/ssb_slice/ssb_slice.func.sdc \
 	    > $(BUILD)/handoff/selftest/ssb_slice.func.sdc
-	grep -q -e '-period 900.000000 ' $(BUILD)/handoff/selftest/ssb_slice.func.sdc
+	grep -q -e '-period $(SELFTEST_PERIOD_PS).000000 ' $(BUILD)/handoff/selftest/ssb_slice.func.sdc
 	if $(call handoff_check,$(BUILD)/handoff/selftest,ssb_slice,,$(dir $(SLICE_SIGNOFF)),$(BUILD)/handoff/selftest/check) \
 	    > $(BUILD)/handoff/selftest/check.txt 2>&1; then \
-	    echo "the hand-off check passed a clock period of 900 ps"; exit 1; fi
+	    echo "the hand-off check passed a clock period of $(SELFTEST_PERIOD_PS) ps"; exit 1; fi
 	grep '^FAIL setup/func/SS' $(BUILD)/handoff/selftest/check.txt
-	@echo "the hand-off check rejects a clock period of 900 ps"
+	@echo "the hand-off check rejects a clock period of $(SELFTEST_PERIOD_PS) ps"
 
 include eco/eco.mk
 include eco/top_eco.mk

@@ -1922,6 +1922,85 @@ which stay pending as at the base (runs/ssb_top_eco_signoff.txt). ECO 1 alone
 hold slack (runs/ssb_slice_eco1_signoff.txt). The figures of all three are
 from the release run of 1.0.1, one ``make signoff`` from a clean checkout.
 
+Speed grade 1.15 GHz
+--------------------
+
+The faster grade runs ``core_clk`` at 1.15 GHz (869 ps) at the same slow
+corner (SS, 0.63 V, 100 C), with the RTL of commit 4e9e314 unchanged. All else
+stays as above: the uncertainties (28 ps setup, 8 ps hold), the derates, hold
+at FF, ``link_clk`` at 250 MHz, scan shift at 100 MHz, the outline, pins,
+channels and layers, the drop limits (1% a slice, 2% at the top), the SLVT
+cap of 28%, and the frame time in cycles (at most 3,200, stalls under a
+fifth). The model, the bench and their results are the base's, so the grade
+is reached in implementation alone. The ECO revision stays at 1.06 GHz.
+
+The grade has constraints of its own for each mode and level
+(``constraints/*_fast.*.sdc``), design descriptions that give the bench its
+period (``designs/*_fast.json``) and sign-off configurations that include
+its limits (``signoff/*_fast.toml``). ``make GRADE=fast`` builds it in
+``build/fast`` with the base's flow, and ``make grade`` builds and signs it
+off from a clean checkout.
+
+Port budgets at 869 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The result stream keeps its external delays (425 ps out, 470 ps in), so its
+inside budgets shrink by the 74 ps that the period loses.
+
+.. list-table:: Top port budgets, 1.15 GHz grade
+   :header-rows: 1
+   :widths: 18 34 16 32
+
+   * - ports
+     - arithmetic
+     - inside
+     - path
+   * - ``out_ready``
+     - 869 - 470 - 28
+     - 371 ps
+     - one mux level into the output stage
+   * - ``out_valid``, ``out_data``
+     - 869 - 425 - 28
+     - 416 ps
+     - output stage flip-flop to pin
+   * - ``in_valid``, ``in_data``, ``in_ready``
+     - 4,000 - 1,800 - 28
+     - 2,172 ps
+     - pin to framer and FIFO, ready register to pin
+   * - ``core_rst_n``, ``scan_en``, core scan pins
+     - 30% of 869
+     - 261 ps outside
+     - reset synchronizer, scan chains
+
+The slice hops are split evenly as at 943 ps, for the same reason: the wire of
+a hop may lie on either side.
+
+.. list-table:: Slice port budgets, 1.15 GHz grade
+   :header-rows: 1
+   :widths: 30 30 16
+
+   * - part of the hop
+     - arithmetic
+     - ps
+   * - usable cycle
+     - 869 - 28
+     - 841
+   * - register to output pin, in the sending slice
+     - 869 - 28 - 434 (output delay)
+     - 407
+   * - input pin to register, in the receiving slice
+     - 869 - 28 - 435 (input delay)
+     - 406
+   * - 4.104 um channel between the pins
+     - 841 - 407 - 406
+     - 28
+
+Every slice input of the grade carries an input delay of 435 ps and every
+output an output delay of 434 ps; ``slice_id`` gets 87 ps, a tenth of the
+period. At about 320 ps for the side that holds the wire (the estimate at
+943 ps), some 86 ps of the 406 ps are left. The paths between the two clocks
+keep their bound of one core period, now 0.869 ns, in both modes.
+
 Verification
 ------------
 
