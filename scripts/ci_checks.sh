@@ -21,15 +21,19 @@ step() {
     fi
 }
 
-# Function: bench and mutants on the top
+# Function: bench and mutants on the top; the bench of the 1.15 GHz grade
 top_lane() {
     step top_function signoff run signoff/ssb_top.toml --only lock,design,bench,mutants -j 5 \
         -D slice_views=build/ssb_top/views/ssb_slice.place --out "$out/top_function"
+    step grade_top_function signoff run signoff/ssb_top_fast.toml --only lock,design,bench -j 3 \
+        -D slice_views=build/ssb_top/views/ssb_slice.place --out "$out/grade_top_function"
 }
 
-# Function: bench on the slice, own bench runs
+# Function: bench on the slice at both grades, own bench runs
 slice_lane() {
     step slice_function signoff run signoff/ssb_slice.toml --only lock,design,bench -j 3 --out "$out/slice_function"
+    step grade_slice_function signoff run signoff/ssb_slice_fast.toml --only lock,design,bench -j 3 \
+        --out "$out/grade_slice_function"
     step four_state make four-state random-start
     step bank_probes make bank-probes bank-probes-selftest
 }
@@ -68,7 +72,7 @@ eco_lane &
 layout_lane &
 wait
 
-steps=(top_function slice_function four_state bank_probes eco_copy eco_slice_function eco_top_function eco_rounding
+steps=(top_function grade_top_function slice_function grade_slice_function four_state bank_probes eco_copy eco_slice_function eco_top_function eco_rounding
        slice_synthesis slice_equivalence slice_placement slice_placed_check slice_placed_check_rejects
        slice_floorplan slice_floorplan_rejects slice_early top_placement top_floorplan top_floorplan_rejects top_early)
 passed=0

@@ -1,0 +1,282 @@
+Speed grade 1.15 GHz
+====================
+
+The grade runs the base's RTL (commit 4e9e314) with ``core_clk`` at 869 ps
+instead of 943 ps, all else as the specification's section "Speed grade
+1.15 GHz" has it. This record follows the grade from the timing of the
+released layouts at 869 ps to its sign-off. Slack is setup slack at the slow
+corner (SS, 0.63 V, 100 C) in the functional mode, in ps, with the
+constraints' derates and uncertainty.
+
+Where the 74 ps come from (run grade-0)
+---------------------------------------
+
+Before any change, the released layouts of release 1.0.1, slice-r5 and top-r5
+(rebuilt by ``make signoff-layouts``; their DEF files are byte for byte those
+of the release run), were timed with the grade's constraints:
+
+* the slice by the sign-off command, ``signoff run signoff/ssb_slice_fast.toml
+  --only slack,electrical,clocks -D build=build``, and the top likewise with
+  ``signoff/ssb_top_fast.toml`` on the slice's released views;
+* the whole block flat across both levels by our own timer (``make
+  endpoint-classes-flat`` with the grade's top constraints, on the flow's
+  extracted parasitics), every endpoint within 100 ps of failing.
+
+``scripts/endpoint_classes.py`` sorts each setup endpoint into a class by its
+name and its startpoint: the lanes' product registers (the multipliers), the
+rest of the lanes, a bank's read-add-write path from its register file back
+into it and its forward registers, the walker and the lane queues, the
+crossbar's arbitration, the kernel memories' control registers, memory pins
+other than a bank's own loop, the frame store and list counts, and the slice
+ports (the hops). At the top the slice is a hardened block, so every path to
+or from a slice pin is a hop; the top's own paths include the crossings there.
+
+.. list-table:: Slice-r5 at 869 ps, sign-off timing (grade-0)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - failing
+     - worst slack
+     - TNS
+   * - lane multipliers
+     - 576
+     - 28
+     - -36.0
+     - -441.7
+   * - slice hops (ports, budgets 435/434 ps)
+     - 359
+     - 7
+     - -23.2
+     - -112.6
+   * - walker and lane queues
+     - 3,544
+     - 16
+     - -18.3
+     - -201.3
+   * - bank add and forward loop
+     - 1,435
+     - 7
+     - -17.6
+     - -52.6
+   * - lanes, other
+     - 1,072
+     - 0
+     - +8.2
+     - 0
+   * - kernel memory control
+     - 854
+     - 0
+     - +39.1
+     - 0
+   * - frame store and list counts
+     - 10,020
+     - 0
+     - +55.6
+     - 0
+   * - crossbar arbitration
+     - 8
+     - 0
+     - +108.8
+     - 0
+   * - slice, other
+     - 167
+     - 0
+     - +155.7
+     - 0
+   * - memory inputs (kernel memories)
+     - 740
+     - 0
+     - +385.2
+     - 0
+   * - all
+     - 18,775
+     - 58
+     - -36.0
+     - -808.1
+
+Hold (+10.0 ps at FF), the electrical limits and the clock checks pass as at
+943 ps. The worst path is the one release 1.0.1 named: from ``fold_cos`` to
+``product_cos_high`` through twelve LVT full adders of the product's final
+carry chain, which synthesis at 943 ps had left as a ripple.
+
+.. list-table:: Top-r5 at 869 ps on the slice's released views, sign-off timing (grade-0)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - failing
+     - worst slack
+   * - top ports
+     - 1,142
+     - 0
+     - +33.2
+   * - slice hops (paths to and from slice pins)
+     - 3,128
+     - 0
+     - +44.5
+   * - top's own paths, crossings included
+     - 4,211
+     - 0
+     - +56.4
+
+The top's own paths all meet 869 ps. Its one failing item is the slice view's
+minimum period, -40.9 ps: the view carries the slice's worst internal path,
+that is the lane multiplier above.
+
+.. list-table:: Slice-r5 in top-r5, flat at 869 ps, flow parasitics (grade-0)
+   :header-rows: 1
+
+   * - class
+     - endpoints within 100 ps
+     - failing
+     - worst slack
+     - TNS
+   * - lane multipliers
+     - 568
+     - 264
+     - -40.8
+     - -4,842.5
+   * - bank add and forward loop
+     - 1,749
+     - 284
+     - -39.1
+     - -4,046.4
+   * - walker and lane queues
+     - 4,528
+     - 248
+     - -29.3
+     - -3,880.7
+   * - lanes, other
+     - 412
+     - 0
+     - +0.3
+     - 0
+   * - top ports
+     - 3
+     - 0
+     - +22.5
+     - 0
+   * - slice hops (slice to top)
+     - 182
+     - 0
+     - +29.6
+     - 0
+   * - kernel memory control
+     - 48
+     - 0
+     - +32.8
+     - 0
+   * - frame store and list counts
+     - 16
+     - 0
+     - +44.5
+     - 0
+   * - top's own paths
+     - 38
+     - 0
+     - +44.8
+     - 0
+   * - crossbar arbitration
+     - 8
+     - 0
+     - +99.8
+     - 0
+   * - all
+     - 7,552
+     - 796
+     - -40.8
+     - -12,769.6
+
+Flat, each failing slice endpoint counts in all eight copies. No hop from one
+slice to the next and no crossing lies within 100 ps of failing: the slices'
+port budgets (443 ps a side at 943 ps) are far wider than the wire of a real
+hop, so the -23.2 ps of the slice's own ports at the grade's budgets is a
+budget figure, not a path of the block. Flat, on the flow's extraction and
+with the top's tree, the classes read worse than in the slice's sign-off run:
+the multipliers by 4.8 ps, the walker and queues by 11.0 ps and the bank's
+loop by 21.5 ps.
+
+The cause behind every failing class is the same: the slice was synthesized
+for 943 ps, and synthesis builds each path only as fast as its clock asks,
+with a 5% allowance for the layout. The lanes' multipliers end in a ripple
+adder, and the bank's read-add-write path and the walker and queue paths were
+built and sized to their 943 ps slack. Timing repair after placement sizes
+and buffers cells, but it does not turn a ripple into a faster adder.
+
+Plan, class by class
+--------------------
+
+* Lane multipliers and the bank's add: synthesize the slice for 869 ps, with
+  the 5% layout allowance of the base, so that synthesis chooses the final
+  adders' structure and the SLVT cells for these cones itself. No RTL change
+  (the RTL is frozen) and no floorplan or clock change.
+* Walker and lane queues: their paths are a few gates deeper than the period
+  allows; synthesis at 869 ps and the flow's repair against the grade's
+  constraints size them.
+* Slice hops: the grade's budgets (435/434 ps) leave 406 ps a side; the port
+  registers' output buffers of slice-r5 stay. Flat timing checks the real
+  hops.
+* Top: no change to the top's layout scripts; the top takes the grade's slice
+  views. Its own paths meet 869 ps already (+33.2 ps).
+* Held in reserve, were the first grade run to miss: SLVT on the critical
+  cones only, placement of the lanes against the kernel memories that feed
+  them, and useful skew on the product registers, whose next stage (the
+  rounder) has slack.
+
+First grade run (fast-r1)
+-------------------------
+
+One change from the base: the grade's constraints (869 ps, port budgets
+435/434 ps) drive synthesis, every layout step and the repairs, in
+``build/fast`` (``make GRADE=fast``). The flow's settings, the floorplan, the
+clock tree's settings and the RTL are the base's. Synthesis at 869 ps gave
+27,881 cells (28,209 at 943 ps), with 9.4% SLVT against 8.3%: it built the
+lanes' products with a shorter carry chain, part of it on SLVT majority
+cells, where the base left twelve LVT full adders. The slice then met 869 ps
+after the tree (the flow's own slack +4.7 ps before routing) and after
+routing, with no further change.
+
+.. list-table:: Grade slice at 869 ps, sign-off timing by class
+   :header-rows: 1
+
+   * - class
+     - slice-r5 (grade-0)
+     - fast-r1
+   * - lane multipliers
+     - -36.0
+     - +24.3
+   * - slice hops (ports)
+     - -23.2
+     - +40.4
+   * - lanes, other
+     - +8.2
+     - +40.8
+   * - bank add and forward loop
+     - -17.6
+     - +46.2
+   * - walker and lane queues
+     - -18.3
+     - +82.2
+   * - kernel memory control
+     - +39.1
+     - +91.2
+   * - frame store and list counts
+     - +55.6
+     - +136.5
+   * - crossbar arbitration
+     - +108.8
+     - +151.5
+   * - failing endpoints, TNS
+     - 58, -808.1
+     - 0, 0
+
+Flat across both levels on the flow's parasitics (``make GRADE=fast
+flat-timing``, fast-r1 slice in the fast-r1 top), the classes within 100 ps
+of failing are the bank's loop (+5.3 ps, the worst), the multipliers
+(+17.7 ps), the top's ports (+32.7 ps), the rest of the lanes (+34.2 ps),
+slice-to-top hops (+61.9 ps), the walker and queues (+67.8 ps), the kernel
+memories' control (+85.2 ps) and one of the top's own paths (+99.0 ps). As at
+943 ps, the flow's extraction reads the bank's read-add-write path much
+worse than the sign-off run (here by 41 ps): the sign-off run's figure
+judges the slice.
