@@ -47,6 +47,22 @@ ssb_slice_eco1,setup_slack_ns,0.019403
 ssb_slice_eco1,synth_cells,28113
 ssb_slice_eco1,timed_endpoints,37574
 ssb_slice_eco1,wire_length_um,339359
+ssb_slice_fast,bench_frame_cycles,2946
+ssb_slice_fast,bench_frames_from_ns,82057
+ssb_slice_fast,bench_frames_to_ns,102679
+ssb_slice_fast,bench_stall_pct,13.1
+ssb_slice_fast,cell_area_um2,5716.89
+ssb_slice_fast,core_area_um2,29117.7
+ssb_slice_fast,die_area_um2,30045.6
+ssb_slice_fast,excepted_endpoints,0
+ssb_slice_fast,exceptions,2
+ssb_slice_fast,hold_slack_ns,0.009344
+ssb_slice_fast,period_ns,0.869
+ssb_slice_fast,power_mw,87.7679
+ssb_slice_fast,setup_slack_ns,0.024254
+ssb_slice_fast,synth_cells,27881
+ssb_slice_fast,timed_endpoints,37550
+ssb_slice_fast,wire_length_um,338521
 ssb_top,bench_frame_cycles,2949
 ssb_top,bench_frames_from_ns,82057
 ssb_top,bench_frames_to_ns,104429
