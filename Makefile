@@ -374,6 +374,22 @@ grade:
 	$(MAKE) GRADE=fast -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-top signoff-checks-base \
 	    handoff-check-base handoff-check-selftest
 
+# The release bars on the grade: each level's sign-off run again with
+# --release, where nothing may be open, on the layouts and runs that make
+# grade leaves, one level after the other, each in a folder of its own. The
+# top still judges the slice by the slice's run of make grade.
+.PHONY: grade-release release-runs
+grade-release:
+	$(MAKE) GRADE=fast release-runs
+
+RELEASE_RUNS = $(BUILD)/release
+release-runs: $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
+	mkdir -p $(RELEASE_RUNS)
+	signoff run $(SLICE_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS_SLICE) --out $(RELEASE_RUNS)/ssb_slice 2>&1 \
+	    | tee $(RELEASE_RUNS)/ssb_slice.log
+	signoff run $(TOP_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS_TOP) --out $(RELEASE_RUNS)/ssb_top 2>&1 \
+	    | tee $(RELEASE_RUNS)/ssb_top.log
+
 # The base's own checks on its routed levels; the drop stand-in takes the
 # slice's own drop from its sign-off run
 own-checks: $(SIGNOFF_LAYOUTS) $(SLICE_SIGNOFF)

@@ -268,11 +268,13 @@ hold-report-selftest: scripts/hold_buffers.tcl
 # plus the slice's own drop from its sign-off run; the stand-in for the
 # sign-off command's drop check at the top (see signoff/pending). Each slice
 # draws what the top's sign-off configuration gives it (macro_mw), the top's
-# own cells the rest of the sign-off run's power (236.4 - 8 x 29.3 mW).
+# own cells the rest of the sign-off run's power (236.4 - 8 x 29.3 mW; in the
+# 1.15 GHz grade, 2.1 mW, the grade top's own cells in its sign-off run).
+TOP_OWN_MW = $(if $(GRADE),2.1,2.0)
 IR_SPREAD = $(BUILD)/ssb_top/ir_spread
 IR_SPREAD_ENV = LEFS="$(filter-out %ssb_slice.lef,$(TOP_FINAL_LEFS))" SLICE_LEF=$(FINAL_VIEWS)/ssb_slice.lef \
                 DEF=$(BUILD)/ssb_top/routed.def BUMPS=$(BUILD)/ssb_top/routed_bumps.txt \
-                SLICE_MW=$$(sed -n 's/^macro_mw.ssb_slice = //p' $(TOP_SIGNOFF_CONFIG)) TOP_MW=2.0 \
+                SLICE_MW=$$(sed -n 's/^macro_mw.ssb_slice = //p' $(TOP_SIGNOFF_CONFIG)) TOP_MW=$(TOP_OWN_MW) \
                 SLICE_DROP_PCT=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["ir_drop_pct"])' \
                     $(BUILD)/ssb_slice/signoff/report.json)
 IR_SPREAD_RUN = openroad -no_init -threads $(THREADS) -exit scripts/ir_spread.tcl
