@@ -97,3 +97,20 @@ ssb_top_eco,setup_slack_ns,0.107187
 ssb_top_eco,synth_cells,6781
 ssb_top_eco,timed_endpoints,16962
 ssb_top_eco,wire_length_um,93246.8
+ssb_top_fast,bench_frame_cycles,2946
+ssb_top_fast,bench_frames_from_ns,82057
+ssb_top_fast,bench_frames_to_ns,102679
+ssb_top_fast,bench_stall_pct,13.1
+ssb_top_fast,cell_area_um2,2137.66
+ssb_top_fast,core_area_um2,262769
+ssb_top_fast,die_area_um2,284653
+ssb_top_fast,excepted_endpoints,308
+ssb_top_fast,exceptions,10
+ssb_top_fast,hold_slack_ns,0.006491
+ssb_top_fast,max_delays_ns,0.869
+ssb_top_fast,period_ns,0.869
+ssb_top_fast,power_mw,243.733
+ssb_top_fast,setup_slack_ns,0.041721
+ssb_top_fast,synth_cells,6792
+ssb_top_fast,timed_endpoints,16962
+ssb_top_fast,wire_length_um,91642.8
