@@ -424,6 +424,26 @@ TOP_VIEW_SESSION = SOURCE_DB=$(TOP_BACKEND_RESULTS)/6_final.odb SPEF=$(TOP_BACKE
                    SDC=$(TOP_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CELL_NAME=ssb_top \
                    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
 
+# The grade's hand-off names, for each clock, the register nearest the
+# mean arrival at every corner, with each corner's arrivals from a session of
+# its own (scripts/clock_arrivals.tcl, scripts/reference_pins.py). With the
+# three corners loaded together the latencies mix: on the grade's slice the
+# register so chosen sat 13.5 ps from the slow corner's mean, and the
+# hand-off check failed by 13.4 ps. The base's hand-off keeps the pick of
+# release 1.0.1.
+HANDOFF_REFERENCE_BY_CORNER ?= $(if $(GRADE),1)
+# $(call reference_by_corner,SLICE VIEWS or empty,DATABASE,PARASITICS,PROJECT SDC,TARGET)
+define reference_by_corner
+	for pair in SS:SLOW:slow TT:TYPICAL:typical FF:FAST:fast; do \
+	    corner=$${pair%%:*}; rest=$${pair#*:}; kind=$${rest%%:*}; view=$${rest#*:}; \
+	    case $$kind in SLOW) libs="$(SLOW_LIBS)";; TYPICAL) libs="$(TYPICAL_LIBS)";; FAST) libs="$(FAST_LIBS)";; esac; \
+	    if [ -n "$(1)" ]; then libs="$$libs $(1).$$view.lib"; fi; \
+	    LIBERTY="$$libs" SOURCE_DB=$(2) SPEF=$(3) SDC=$(4) $(PLACE_ROUTE_RUN) scripts/clock_arrivals.tcl \
+	        > $(5).arrivals.$$corner 2>&1 || { tail -5 $(5).arrivals.$$corner; exit 1; }; \
+	done
+	python3 scripts/reference_pins.py $(5).raw $(5).arrivals.SS $(5).arrivals.TT $(5).arrivals.FF | tee -a $(5).log
+endef
+
 # Stand-alone constraints of one mode, written from the project's on the
 # routed database, with a header that says what they are
 # $(call standalone_sdc,SLICE VIEWS or empty,DATABASE,PARASITICS,PROJECT SDC,TARGET)
@@ -431,6 +451,7 @@ define standalone_sdc
 	SLOW_LIBERTY="$(SLOW_LIBS) $(if $(1),$(1).slow.lib)" TYPICAL_LIBERTY="$(TYPICAL_LIBS) $(if $(1),$(1).typical.lib)" \
 	    FAST_LIBERTY="$(FAST_LIBS) $(if $(1),$(1).fast.lib)" SOURCE_DB=$(2) SPEF=$(3) SDC=$(4) TARGET=$(5).raw WORK=$(5) \
 	    $(PLACE_ROUTE_RUN) scripts/standalone_sdc.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
+	$(if $(HANDOFF_REFERENCE_BY_CORNER),$(call reference_by_corner,$(1),$(2),$(3),$(4),$(5)))
 	rm -f $(5).project.sdc $(5).written.sdc
 	{ echo "# $(notdir $(5)): stand-alone constraints of the routed level, written by make handoff"; \
 	  echo "# (scripts/standalone_sdc.tcl) from $(4) on the routed database and its"; \
