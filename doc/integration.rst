@@ -240,6 +240,40 @@ What the views assume and leave out:
 * There is no LVS deck for the kit. Sign-off traces the GDS's metal and vias
   to the cells' pins and extracts no devices.
 
+1.15 GHz grade
+--------------
+
+A faster grade of the base runs ``core_clk`` at 1.15 GHz (869 ps), with the
+same RTL, outline, pins, pin order, power grid and bumps, and a layout of its
+own built from the same scripts (``make GRADE=fast``, in ``build/fast``).
+``make handoff`` builds its views under ``build/fast/handoff/base``, the same
+files as for the base. The ECO revision exists at 1.06 GHz only.
+
+Its external delays are the base's in time: 470 ps on ``out_ready``, 425 ps
+on ``out_valid`` and ``out_data``, 1.8 ns on the input stream, and 30% of the
+clock on the resets and scan ports, which is 261 ps of ``core_clk``. The
+result stream's budgets inside the block therefore shrink to 371 ps and
+416 ps. The crossings keep their bound of one core period, 869 ps.
+
+The grade's slices draw more: each slice's logic and tree 11.2 mW at 869 ps
+(10.2 mW at 943 ps), so the top counts each slice as 30.2 mW (43.1 mA) and
+the workload draws 243.73 mW at the typical corner (run fast-r1), 348 mA on
+each rail.
+
+The grade's slice is signed off (``SIGNOFF PASS``, run fast-r1). Its top
+passes every check of its sign-off run but the static drop (4.39% VDD, 4.74%
+VSS, for the same reason as the base top), and the open tools' analysis with
+the slices' current spread reads 1.10% (``make GRADE=fast ir-spread``). Flat
+timing across both levels passes at 869 ps with +5.3 ps of setup at SS and
++4.0 ps of hold at FF, thinner than the base's +33.2 and +5.5 ps
+(runs/grade.rst).
+
+The grade's stand-alone constraints name, for each clock, the register
+nearest the mean clock arrival at every corner, with each corner's arrivals
+taken in a session of its own; the base's are chosen with the three corners
+loaded together. Against the grade's sign-off runs they agree within 2.04 ps
+at the slice and 0.82 ps at the top (runs/handoff.rst).
+
 Status
 ------
 

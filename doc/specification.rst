@@ -2001,6 +2001,20 @@ period. At about 320 ps for the side that holds the wire (the estimate at
 943 ps), some 86 ps of the 406 ps are left. The paths between the two clocks
 keep their bound of one core period, now 0.869 ns, in both modes.
 
+As run
+~~~~~~
+
+The released slice, timed at 869 ps, missed by 36.0 ps on the lanes'
+products, and by 23.2, 18.3 and 17.6 ps on its ports, the walker and queues
+and the bank's read-add-write path (run grade-0). Synthesis for 869 ps, with
+every other setting of the base, closed the grade at the first run (fast-r1):
+the slice signs off with +24.3 ps of setup at SS and +9.3 ps of hold at FF,
+27,881 cells after synthesis, 10.8% SLVT and 87.77 mW, and the top's own paths
+keep +41.7 ps. Flat timing across both levels reads +5.3 ps of setup and
++4.0 ps of hold. The top's static drop stays open in sign-off for the tool's
+reason given under Power, and the spread-current analysis reads 1.10%.
+runs/grade.rst has every figure by class, before and after.
+
 Verification
 ------------
 

@@ -280,3 +280,136 @@ memories' control (+85.2 ps) and one of the top's own paths (+99.0 ps). As at
 943 ps, the flow's extraction reads the bank's read-add-write path much
 worse than the sign-off run (here by 41 ps): the sign-off run's figure
 judges the slice.
+
+The grade's top (fast-r1) takes the grade slice's routed views and GDS and is
+built by the base's top scripts with the grade's constraints. Its sign-off
+timing at 869 ps: top ports +41.7 ps, paths to and from slice pins +59.8 ps,
+the top's own paths, crossings included, +82.1 ps (top-r5 at 869 ps: +33.2,
++44.5 and +56.4). The slice views' minimum period now passes.
+
+Before and after
+----------------
+
+Base figures are those of slice-r5 and top-r5 (release 1.0.1); the slack
+columns time them at 869 ps (grade-0). Grade figures are fast-r1's.
+
+.. list-table:: Released layouts at 869 ps against the grade
+   :header-rows: 1
+
+   * - figure
+     - slice-r5, top-r5 (base)
+     - fast-r1 (grade)
+     - run
+   * - slice setup at 869 ps, worst class
+     - -36.0 (lane multipliers), 58 endpoints failing
+     - +24.3 (lane multipliers), none failing
+     - sign-off timing (grade-0, fast-r1)
+   * - slice setup, other failing classes
+     - hops -23.2, walker and queues -18.3, bank loop -17.6
+     - hops +40.4, walker and queues +82.2, bank loop +46.2
+     - as above
+   * - top setup at 869 ps
+     - +33.2 (slice view's minimum period -40.9)
+     - +41.7
+     - as above
+   * - flat setup at 869 ps, flow parasitics
+     - -40.8, 796 endpoints failing
+     - +5.3 (bank loop), none failing
+     - ``make endpoint-classes-flat``, ``make GRADE=fast flat-timing``
+   * - hold at FF, slice / top / flat
+     - +10.0 / +9.1 / +5.5 (at 943 ps; hold does not depend on the period)
+     - +9.3 / +6.5 / +4.0
+     - sign-off runs, ``make flat-timing``
+   * - SLVT share, slice / top / all levels
+     - 8.4% / 8.8% / 8.4%
+     - 10.8% / 10.7% / 10.8%
+     - ``make check-targets``
+   * - cells, slice synthesized / routed
+     - 28,209 / 32,310
+     - 27,881 / 31,965
+     - sign-off runs
+   * - cells, top synthesized / routed
+     - 6,781 / 10,470
+     - 6,792 / 10,506
+     - sign-off runs
+   * - cell area, slice / top (um2)
+     - 5,714.6 / 2,137.3
+     - 5,716.9 / 2,137.7
+     - sign-off runs
+   * - power at TT on the workload, slice / top
+     - 82.39 / 236.35 mW at 943 ps
+     - 87.77 / 243.73 mW at 869 ps
+     - sign-off runs
+   * - slice logic and tree power (without the memories)
+     - 10.18 mW
+     - 11.19 mW
+     - sign-off power of each slice run, by instance
+   * - hold buffers, slice (memory, scan, functional)
+     - 765 (293, 303, 169)
+     - 697 (303, 274, 120)
+     - ``make hold-report``
+   * - hold buffers, top (scan, functional)
+     - 798 (265, 533)
+     - 729 (329, 400)
+     - ``make hold-report``
+   * - drop, slice / top in sign-off / top spread
+     - 0.64% / 4.25% and 4.60% / 1.00%
+     - 0.72% / 4.39% and 4.74% / 1.10%
+     - sign-off runs, ``make ir-spread``
+   * - port registers' clock skew at SS
+     - 16.5 ps of 47.2
+     - 38.4 ps of 43.5
+     - ``make check-targets``
+
+Hold repair stayed at its causes: the memory inputs take the early memory
+clock as in the base, and the scan hops are ordered by clock leaf. No padding
+margin was added; the flow's hold margin is the base's 10 ps.
+
+The port registers' skew at the top rose from 16.5 to 38.4 ps at SS (target
+5% of the period, 43.5 ps): the top's tree, rebuilt for the grade's slice
+views, clocks one port register 38 ps ahead of the mean (570.0 ps against
+608.4). It passes with 5.1 ps to spare. The sign-off command's own figure is
+33.2 ps (port_skew_ns of the top's run, within its bound).
+
+Own checks on fast-r1 (``make GRADE=fast``): flat timing passes in both modes
+at both corners (func: setup +5.3 ps at SS, hold +4.0 ps at FF; shift: +634.1
+and +4.0 ps); the targets pass (SLVT, utilization, channels, outline, pin
+sides, the kernel-to-bank bound with the bench at 869 ps, and the port
+registers' clock); the scan shift of every chain passes at both levels; the
+four-state and random-start runs and every bank probe run pass at 869 ps;
+the self-test of every own check rejects its bad input on the grade's
+layouts.
+
+Sign-off (fast-r1)
+------------------
+
+* ``ssb_slice_fast``: ``SIGNOFF PASS``, 28 checks, setup +24.3 ps, hold
+  +9.3 ps, 87.77 mW, drop 0.72%, frame time 2,946 cycles and 13.10% stalls
+  with the bench at 869 ps. It was run with ``--record`` to write its row in
+  runs/signoff.csv; an earlier run of the same layout without the row passed
+  every other check.
+* ``ssb_top_fast``: 28 checks pass and only the static drop fails (4.39% VDD,
+  4.74% VSS against 2%), setup +41.7 ps, hold +6.5 ps, 243.73 mW. Its current
+  map takes each slice's current at its strap centres, as at the base top
+  (64 M6 segments end at x 186.516 for VDD and at x 1232.388 for VSS, each set
+  carrying 86.3 mA), so the item is pending with a 'tool:' reason and ``make
+  GRADE=fast ir-spread`` stands in at 1.10%.
+
+Misses: none of the grade's own. The top's drop stays open in sign-off for
+the tool's reason above, as in release 1.0.1.
+
+Hand-off and release
+--------------------
+
+The grade's hand-off (``make handoff``, ``make grade``) has the base's files
+under ``build/fast/handoff/base``. Its check against the sign-off runs first
+failed on the slice: with the three corners loaded together, the reference
+register that the stand-alone constraints name sat 13.5 ps from the slow
+corner's mean, and the slice's scan-mode setup at SS read 13.42 ps from the
+sign-off run (bound 6 ps). Choosing the register from one session a corner
+(commit 5c5c3df) brought every item within 2.04 ps at the slice and 0.82 ps
+at the top (runs/handoff.rst).
+
+The release run of 1.1 (runs/release.rst) built fast-r1 again from a clean
+checkout with the same DEF files and sign-off figures; with the release bars
+the slice passes and the top fails on the pending drop alone.

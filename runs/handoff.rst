@@ -168,3 +168,53 @@ ECO revision, top (top-eco)
     PASS setup/shift/TT: hand-off constraints 750.25 ps, sign-off 750.25 ps, difference -0.00 ps
     PASS hold/shift/TT: hand-off constraints 15.95 ps, sign-off 15.95 ps, difference +0.00 ps
     compare_slack: PASS build/ssb_top/signoff_eco//report.json, 12 items compared, 0 failed, tolerance 6 ps
+
+The 1.15 GHz grade
+------------------
+
+``make grade`` (and ``make handoff``) writes the grade's hand-off under
+``build/fast/handoff/base``, the same files as for the base, and checks it in
+the same way against the grade's sign-off runs. In the release run of 1.1 at
+commit a2c5acf the slice's check failed: scan-mode setup at SS read 13.42 ps
+from the sign-off run, over the 6 ps bound, because the one reference
+register chosen with the three corners loaded sat 13.5 ps from the slow
+corner's mean. From commit 5c5c3df the grade's hand-off chooses each clock's
+reference register from the arrivals of one session a corner, the register
+nearest the mean at its worst corner (0.05 ps for the slice's ``core_clk``,
+0.46 ps and 0.12 ps for the top's ``core_clk`` and ``link_clk``, on the
+flow's parasitics). The check then passed at both levels (make grade at
+5c5c3df, release run of 1.1):
+
+::
+
+    PASS setup/func/FF: hand-off constraints 226.73 ps, sign-off 226.82 ps, difference -0.09 ps
+    PASS hold/func/FF: hand-off constraints 9.34 ps, sign-off 9.34 ps, difference +0.00 ps
+    PASS setup/func/SS: hand-off constraints 24.25 ps, sign-off 24.25 ps, difference +0.00 ps
+    PASS hold/func/SS: hand-off constraints 22.81 ps, sign-off 24.84 ps, difference -2.04 ps
+    PASS setup/func/TT: hand-off constraints 182.67 ps, sign-off 182.60 ps, difference +0.07 ps
+    PASS hold/func/TT: hand-off constraints 15.86 ps, sign-off 15.92 ps, difference -0.06 ps
+    PASS setup/shift/FF: hand-off constraints 4792.73 ps, sign-off 4792.80 ps, difference -0.07 ps
+    PASS hold/shift/FF: hand-off constraints 9.34 ps, sign-off 9.34 ps, difference +0.00 ps
+    PASS setup/shift/SS: hand-off constraints 4666.08 ps, sign-off 4668.10 ps, difference -2.02 ps
+    PASS hold/shift/SS: hand-off constraints 22.81 ps, sign-off 24.84 ps, difference -2.04 ps
+    PASS setup/shift/TT: hand-off constraints 4748.67 ps, sign-off 4748.60 ps, difference +0.07 ps
+    PASS hold/shift/TT: hand-off constraints 15.86 ps, sign-off 15.92 ps, difference -0.06 ps
+    compare_slack: PASS build/fast/ssb_slice/signoff//report.json, 12 items compared, 0 failed, tolerance 6 ps
+
+    PASS setup/func/FF: hand-off constraints 181.56 ps, sign-off 181.14 ps, difference +0.42 ps
+    PASS hold/func/FF: hand-off constraints 6.28 ps, sign-off 6.49 ps, difference -0.21 ps
+    PASS setup/func/SS: hand-off constraints 42.54 ps, sign-off 41.72 ps, difference +0.82 ps
+    PASS hold/func/SS: hand-off constraints 25.48 ps, sign-off 25.48 ps, difference +0.00 ps
+    PASS setup/func/TT: hand-off constraints 133.68 ps, sign-off 132.86 ps, difference +0.82 ps
+    PASS hold/func/TT: hand-off constraints 15.45 ps, sign-off 15.45 ps, difference +0.00 ps
+    PASS setup/shift/FF: hand-off constraints 745.69 ps, sign-off 745.69 ps, difference -0.00 ps
+    PASS hold/shift/FF: hand-off constraints 6.28 ps, sign-off 6.49 ps, difference -0.21 ps
+    PASS setup/shift/SS: hand-off constraints 638.81 ps, sign-off 638.81 ps, difference -0.00 ps
+    PASS hold/shift/SS: hand-off constraints 25.48 ps, sign-off 25.48 ps, difference +0.00 ps
+    PASS setup/shift/TT: hand-off constraints 707.89 ps, sign-off 707.89 ps, difference +0.00 ps
+    PASS hold/shift/TT: hand-off constraints 15.45 ps, sign-off 15.45 ps, difference +0.00 ps
+    compare_slack: PASS build/fast/ssb_top/signoff//report.json, 12 items compared, 0 failed, tolerance 6 ps
+
+The check's self-test, with the slice's functional period cut from 869 to
+830 ps, fails as it must (setup at SS -14.75 ps against the run's +24.25 ps).
+The base's hand-off keeps the pick of release 1.0.1 and its figures above.

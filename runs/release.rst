@@ -1,3 +1,82 @@
+Release 1.1 from a clean checkout
+=================================
+
+Release 1.1 adds the 1.15 GHz grade. We cloned commit a2c5acf into a new
+folder, linked ``build/`` to a new empty folder and ran ``make grade`` once on
+the 15 cores of one machine. The lock of the specification was not beside
+the clone when the run began, so the slice's sign-off run of ``make grade``
+reports its lock check as not applicable; it was put there before the top's
+run started, and every later run compared the lock (``LOCK PASS``).
+
+``make grade`` built the grade's layouts, one flow after another (synthesis
+of both levels at 869 ps, the slice, its views, the early and the routed
+top), in about 5 minutes, and every DEF came out byte for byte as in
+fast-r1. The machine also ran the release-bar runs below and, near the end,
+a CI run beside it. Then side by side: the slice's sign-off run
+(6 threads, 1,312 s), the top's after it (7 threads), the grade's own checks
+and their self-tests, and the hand-off with its check and the check's
+self-test. It ended after 4,387 s with exit 2, because the hand-off check of
+the slice failed: its stand-alone constraints timed the slice's scan-mode
+setup at SS 13.42 ps from the sign-off run (bound 6 ps). Every sign-off run
+and own check of that run had passed, and the top's hand-off check passed
+(0.70 ps at most).
+
+The cause: the hand-off names one reference register for all corners, chosen
+in a session with the three corners loaded, where the corners' latencies mix.
+The register so chosen, ``u_kernel_memory.divide_address[0]``, sits 13.5 ps
+from the slow corner's mean when each corner is timed alone, while another
+register lies within 0.05 ps of the mean at each corner. Commit 5c5c3df
+chooses the grade's reference registers from one session a corner
+(``scripts/clock_arrivals.tcl``, ``scripts/reference_pins.py``); the base's
+hand-off keeps the pick of release 1.0.1. In the same clone, updated to
+5c5c3df, ``make grade`` ran again: make found the layouts and both sign-off
+runs up to date (no input of theirs had changed), ran the own checks, their
+self-tests, the hand-off and its check again, and ended with exit 0 after
+409 s.
+
+.. list-table:: Runs of the release of 1.1
+   :header-rows: 1
+
+   * - run
+     - result
+   * - sign-off of the grade's slice (make grade)
+     - ``SIGNOFF PASS``, 28 checks passed, lock not applicable (see above)
+   * - sign-off of the grade's top (make grade)
+     - ``SIGNOFF OPEN``, 29 checks passed, the static drop open as pending
+   * - the grade's slice with the release bars (``signoff run
+       signoff/ssb_slice_fast.toml --release -j 6``)
+     - ``SIGNOFF PASS``, 29 checks passed (runs/ssb_slice_fast_signoff.txt)
+   * - the grade's top with the release bars (``signoff run
+       signoff/ssb_top_fast.toml --release -j 7``)
+     - ``SIGNOFF FAIL``: 29 checks passed, only the drop fails (4.39% VDD,
+       4.74% VSS against 2%), which the release bars allow no pending row for
+       (runs/ssb_top_fast_signoff.txt)
+   * - own checks of the grade (make grade at 5c5c3df)
+     - all pass: flat timing func +5.3 ps setup at SS and +4.0 ps hold at FF,
+       shift +634.1 and +4.0 ps; targets; scan shift of every chain at both
+       levels; four-state and random-start runs; bank probes; drop with the
+       slices' current spread 1.10%; hold report (slice 697, top 729 buffers)
+   * - self-tests of the own checks on the grade's layouts
+     - each rejects its bad input
+   * - hand-off of the grade and its check (make grade at 5c5c3df)
+     - all 12 items of each level within the bound; slice within 2.04 ps of
+       the sign-off run, top within 0.82 ps; the check's self-test rejects
+       the slice's constraints with the period cut to 830 ps (setup at SS
+       -14.75 ps against +24.25 ps)
+
+The two runs with the release bars are the commands of ``make
+grade-release``, started by hand in the same clone so that the slice's ran
+beside the top's run of ``make grade`` and the top's beside the hand-off
+and own checks; each reads the layouts and the slice's run of ``make
+grade``. The top's run with the release bars took 2,834 s. Its current map
+again takes each slice's current at its strap centres (64 M6 segments end
+at x 186.516 for VDD and at x 1232.388 for VSS, 86.3 mA each set), so the
+pending rows of ``ssb_top_fast`` keep their 'tool:' reason.
+
+Every sign-off figure equals the fast-r1 row of runs/signoff.csv (the record
+check of each run passed). The figures of runs/grade.rst are fast-r1's and
+were made again by this run.
+
 Release 1.0.1 from a clean checkout
 ===================================
 

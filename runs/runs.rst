@@ -252,6 +252,51 @@ own count where there was no sign-off.
      - as top-r5
      - runs/ssb_top_eco_signoff.txt
 
+   * - grade-0
+     - slice
+     - slice-r5 timed at 869 ps (1.15 GHz grade)
+     - timing only, sign-off's slack, electrical and clock checks
+     - -36.0 (sign-off)
+     - -808.1
+     - +10.0 (sign-off, fast)
+     - as slice-r5
+     - as slice-r5
+     - as slice-r5
+     - "Speed grade 1.15 GHz"
+   * - grade-0
+     - top
+     - top-r5 timed at 869 ps on slice-r5's views
+     - timing only; fails on the slice view's minimum period
+     - +33.2 (sign-off)
+     - 0
+     - +9.1 (sign-off, fast)
+     - as top-r5
+     - as top-r5
+     - as top-r5
+     - "Speed grade 1.15 GHz"
+   * - fast-r1
+     - slice
+     - commit 4e9e314 at 869 ps, synthesized for 869 ps
+     - GDS, SIGNOFF PASS
+     - +24.3 (sign-off)
+     - 0
+     - +9.3 (sign-off, fast)
+     - 0 after routing
+     - 0
+     - 13,846
+     - "Speed grade 1.15 GHz"
+   * - fast-r1
+     - top
+     - commit 4e9e314 at 869 ps, fast-r1 slice views
+     - GDS merged, 28 checks pass, the drop fails (pending, 'tool:')
+     - +41.7 (sign-off)
+     - 0
+     - +6.5 (sign-off, fast)
+     - 0 after routing
+     - 0
+     - 242,602
+     - "Speed grade 1.15 GHz"
+
 The release run of 1.0.1 (runs/release.rst) built slice-r5, top-r5,
 slice-eco1, slice-eco2 and top-eco again from a clean checkout of commit
 ca1b0a2, and every sign-off figure came out as recorded. The excerpts in
