@@ -231,9 +231,11 @@ One change from the base: the grade's constraints (869 ps, port budgets
 435/434 ps) drive synthesis, every layout step and the repairs, in
 ``build/fast`` (``make GRADE=fast``). The flow's settings, the floorplan, the
 clock tree's settings and the RTL are the base's. Synthesis at 869 ps gave
-27,881 cells (28,209 at 943 ps), with 9.4% SLVT against 8.3%: it built the
-lanes' products with a shorter carry chain, part of it on SLVT majority
-cells, where the base left twelve LVT full adders. The slice then met 869 ps
+27,881 cells (28,209 at 943 ps), with 9.4% SLVT against 8.3%. The products'
+carry chain is still a chain of full adders, but synthesis broke the run of
+LVT full adders with SLVT majority cells where the base had twelve LVT full
+adders in a row; the worst path is still a product (``fold_cos`` to
+``product_cos_low``, +24.3 ps at sign-off). The slice then met 869 ps
 after the tree (the flow's own slack +4.7 ps before routing) and after
 routing, with no further change.
 
