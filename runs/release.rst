@@ -77,6 +77,22 @@ Every sign-off figure equals the fast-r1 row of runs/signoff.csv (the record
 check of each run passed). The figures of runs/grade.rst are fast-r1's and
 were made again by this run.
 
+Release 1.0.1's figures after the grade
+---------------------------------------
+
+To check that the grade moved nothing of the base, ``make signoff`` ran once
+more in a fresh clone of commit ffb58e9 (the grade's scripts in place) with
+an empty build folder, beside nothing else. It ended with exit 0 after
+5,533 s. The routed DEF files of the base slice, the base top and the ECO
+slice are byte for byte those of the release run of 1.0.1, and every verdict
+and figure is as there: ``ssb_slice``, ``ssb_slice_eco1`` and
+``ssb_slice_eco`` ``SIGNOFF PASS`` (29, 30 and 30 checks), ``ssb_top`` and
+``ssb_top_eco`` ``SIGNOFF OPEN`` with the drop alone open (29 checks); slice
+setup +38.0 ps and hold +10.0 ps, top +107.2 ps and +9.1 ps, 82.39 and
+236.35 mW; flat timing +33.2 ps setup and +5.5 ps hold; ``make ir-spread``
+1.00%; all four hand-off checks within the bound. Each run's record check
+passed against runs/signoff.csv.
+
 Release 1.0.1 from a clean checkout
 ===================================
 
