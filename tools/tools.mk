@@ -9,6 +9,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 # Place and route: the flow scripts and the layout scripts run on laypnr
 PLACE_ROUTE ?= /usr/local/bin/laypnr
 PLACE_ROUTE_RUN = $(PLACE_ROUTE) -threads $(THREADS) -exit
+# The timer's plain reading (each arc alone, as the sign-off run times)
+PLAIN_ARCS_SCRIPT = tools/timer_plain_arcs.tcl
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(THREADS)
 
 # Equivalence: eqcheck refuses a path through a link and inputs in its own
