@@ -128,6 +128,12 @@ eco-checks: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-t
 	$(MAKE) -j1 four-state random-start BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" SIM_PLUSARGS=+rounding=even
 	$(MAKE) -j1 bank-probes BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" BENCH_DESIGN=$(ECO_DESIGN)
 
+# Setup slack by endpoint class, flat, on the ECO revision (ENDPOINT_READING
+# as for endpoint-classes-flat)
+.PHONY: eco-endpoint-classes-flat
+eco-endpoint-classes-flat: views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-top
+	$(MAKE) -j1 endpoint-classes-flat $(ECO_CHECK_VARS)
+
 # The self-tests of the own checks on the ECO revision's layouts, and of the
 # checks that belong to the revision. check-targets-selftest builds its bad
 # RTL from the base's file path and runs on the base only.

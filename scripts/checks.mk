@@ -152,7 +152,7 @@ FLAT_INPUTS = check-layouts $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) \
 flat_design = SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_NETLIST=$(1) \
     SLICE_SPEF=$(CHECK_SLICE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) CLOCK_TREE=$(clock_trees) \
     SLICES="$$(awk '$$1 == "-" && $$3 == "ssb_slice" { print $$2 }' $(CHECK_TOP_DEF))"
-flat_timing_run = TIMER="$(TIMER_CHECK)" SDC_PREFIX=constraints/ssb_top$(GRADE_SUFFIX) SLOW_LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
+flat_timing_run = TIMER="$(TIMER_CHECK)" PLAIN_ARCS_SCRIPT=$(PLAIN_ARCS_SCRIPT) SDC_PREFIX=constraints/ssb_top$(GRADE_SUFFIX) SLOW_LIBERTY="$(SLOW_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \
     $(call flat_design,$(1)) OUT=$(2) \
     SOURCES="slice: $(CHECK_SLICE_DEF) ($(call parasitics_source,$(CHECK_SLICE_STAGE))); top: $(CHECK_TOP_DEF) ($(call parasitics_source,$(CHECK_TOP_STAGE)))" \
     scripts/flat_timing.sh
@@ -336,14 +336,83 @@ bank-probes-selftest: $(SIM_SOURCES) $(BANK_PROBES)
 # in the functional mode: every endpoint within ENDPOINT_BOUND_PS of failing
 # (scripts/endpoint_slacks.tcl), sorted into the classes of
 # scripts/endpoint_classes.py
+# ENDPOINT_READING is flow (the timer as the flow's repair reads gates) or
+# plain (each arc alone, as the sign-off run times), as in flat timing.
 ENDPOINT_BOUND_PS ?= 100
+ENDPOINT_READING ?= flow
 ENDPOINT_CLASSES = $(CHECKS)/classes
+ENDPOINT_PREFIX = $(ENDPOINT_CLASSES)/flat$(if $(filter plain,$(ENDPOINT_READING)),_plain)
 .PHONY: endpoint-classes-flat
 endpoint-classes-flat: $(FLAT_INPUTS) scripts/endpoint_slacks.tcl scripts/endpoint_classes.py
 	mkdir -p $(ENDPOINT_CLASSES)
+	case "$(ENDPOINT_READING)" in flow|plain) ;; *) echo "ENDPOINT_READING is flow or plain"; exit 1;; esac
 	LIBERTY="$(SLOW_LIBS)" SDC=$(TOP_FUNC_SDC) MODE=func CORNER=slow SLACK_BOUND_PS=$(ENDPOINT_BOUND_PS) \
+	    TIMER_SETUP=$(if $(filter plain,$(ENDPOINT_READING)),$(PLAIN_ARCS_SCRIPT)) \
 	    $(call flat_design,$(TOP_CHECK_NETLIST)) $(TIMER_CHECK) scripts/endpoint_slacks.tcl \
-	    > $(ENDPOINT_CLASSES)/flat.log 2>&1
-	grep -q '^ENDPOINTS [0-9]' $(ENDPOINT_CLASSES)/flat.log
-	grep '^ENDPOINT ' $(ENDPOINT_CLASSES)/flat.log > $(ENDPOINT_CLASSES)/flat.txt
-	python3 scripts/endpoint_classes.py flat $(ENDPOINT_CLASSES)/flat.txt | tee $(ENDPOINT_CLASSES)/flat_classes.txt
+	    > $(ENDPOINT_PREFIX).log 2>&1
+	$(if $(filter plain,$(ENDPOINT_READING)),grep -q -x 'TIMER SETUP $(PLAIN_ARCS_SCRIPT)' $(ENDPOINT_PREFIX).log)
+	grep -q '^ENDPOINTS [0-9]' $(ENDPOINT_PREFIX).log
+	grep '^ENDPOINT ' $(ENDPOINT_PREFIX).log > $(ENDPOINT_PREFIX).txt
+	python3 scripts/endpoint_classes.py flat $(ENDPOINT_PREFIX).txt | tee $(ENDPOINT_PREFIX)_classes.txt
+
+# What an extraction counts: small layouts of a 40 um wire alone, beside
+# another, over a row of flip-flops and across a register file
+# (scripts/extraction_probe.py), extracted as the flow's final report does
+# and by OpenROAD's extraction, the one that the sign-off run's parasitics
+# script calls, both with the kit's rules. The table sets each wire's
+# capacitance beside the rules' figure for a lone wire.
+EXTRACTION_PROBE = $(BUILD)/extraction_probe
+PROBE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+probe_extract = LEFS="$(PROBE_LEFS)" LIBERTY=$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib DEF=$(1).def RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+    RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(1).$(2).spef
+.PHONY: extraction-probe extraction-compare
+extraction-probe: scripts/extraction_probe.py scripts/extraction_probe.tcl
+	rm -rf $(EXTRACTION_PROBE)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/extraction_probe.py write $(EXTRACTION_PROBE)
+	for def in $(EXTRACTION_PROBE)/*.def; do \
+	    case=$${def%.def}; \
+	    $(call probe_extract,$$case,flow) $(PLACE_ROUTE) -threads 1 -exit scripts/extraction_probe.tcl \
+	        > $$case.flow.log 2>&1 || { tail -5 $$case.flow.log; exit 1; }; \
+	    $(call probe_extract,$$case,openroad) openroad -no_init -threads 1 -exit scripts/extraction_probe.tcl \
+	        > $$case.openroad.log 2>&1 || { tail -5 $$case.openroad.log; exit 1; }; \
+	done
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/extraction_probe.py read $(EXTRACTION_PROBE) flow openroad \
+	    | tee $(EXTRACTION_PROBE)/summary.txt
+
+# The flow's parasitics of the routed slice against those of its sign-off
+# run, net by net (scripts/spef_compare.py), with the nets of the worst
+# bank-loop path of the grade named in EXTRACTION_NETS
+EXTRACTION_NETS ?=
+extraction-compare: scripts/spef_compare.py
+	test -s $(CHECK_SLICE_SPEF) && test -s $(SIGNOFF_SLICE_SPEF)
+	mkdir -p $(CHECKS)
+	python3 scripts/spef_compare.py $(CHECK_SLICE_SPEF) $(SIGNOFF_SLICE_SPEF) \
+	    $(EXTRACTION_NETS) | tee $(CHECKS)/extraction_compare.txt
+
+# The routed slice alone at the slow corner in three readings and on both
+# parasitics files: the flow's timer as the flow's repair reads gates, the
+# same timer with each arc alone (PLAIN_ARCS_SCRIPT), and OpenSTA as the
+# hand-off check runs it; on the flow's extraction and on the sign-off run's.
+# Each prints the worst setup slack and the worst path of the bank loop.
+SLICE_READINGS = $(CHECKS)/slice_readings
+DCALC_ARC ?=
+readings_inputs = LIBERTY="$(SLOW_LIBS)" NETLIST=$(SLICE_CHECK_NETLIST) SDC=$(SLICE_FUNC_SDC) DCALC_ARC="$(DCALC_ARC)"
+.PHONY: slice-readings
+SIGNOFF_SLICE_SPEF ?= $(dir $(SLICE_SIGNOFF))parasitics/SS.spef
+slice-readings: $(SLICE_CHECK_NETLIST) scripts/slice_readings.tcl
+	test -s $(CHECK_SLICE_SPEF) && test -s $(SIGNOFF_SLICE_SPEF)
+	rm -rf $(SLICE_READINGS) && mkdir -p $(SLICE_READINGS)
+	for parasitics in flow:$(CHECK_SLICE_SPEF) signoff:$(SIGNOFF_SLICE_SPEF); do \
+	    extraction=$${parasitics%%:*}; spef=$${parasitics#*:}; \
+	    $(readings_inputs) SPEF=$$spef LABEL=flow-timer/$$extraction LEFS="$(SLICE_LEFS)" \
+	        $(TIMER_CHECK) scripts/slice_readings.tcl > $(SLICE_READINGS)/flow_$$extraction.log 2>&1; \
+	    $(readings_inputs) SPEF=$$spef LABEL=flow-timer-plain/$$extraction LEFS="$(SLICE_LEFS)" \
+	        TIMER_SETUP=$(PLAIN_ARCS_SCRIPT) $(TIMER_CHECK) scripts/slice_readings.tcl \
+	        > $(SLICE_READINGS)/plain_$$extraction.log 2>&1; \
+	    $(readings_inputs) SPEF=$$spef LABEL=opensta/$$extraction $(OPEN_TIMER) -no_init -exit scripts/slice_readings.tcl \
+	        > $(SLICE_READINGS)/opensta_$$extraction.log 2>&1; \
+	done
+	for log in $(SLICE_READINGS)/*.log; do \
+	    test $$(grep -c '^READING ' $$log) = 1 || { echo "no reading in $$log"; tail -3 $$log; exit 1; }; done
+	grep -h '^READING ' $(SLICE_READINGS)/*.log | tee $(SLICE_READINGS)/summary.txt

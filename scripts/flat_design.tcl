@@ -86,3 +86,14 @@ if {$unannotated} {
     puts "ERROR: $unannotated loaded nets without parasitics"
     exit 1
 }
+
+# A reading of the timer other than its default (scripts/flat_timing.sh):
+# the commands of TIMER_SETUP, sourced once the design is read
+if {[info exists ::env(TIMER_SETUP)] && $::env(TIMER_SETUP) ne ""} {
+    if {![file readable $::env(TIMER_SETUP)]} {
+        puts "ERROR: missing $::env(TIMER_SETUP)"
+        exit 1
+    }
+    source $::env(TIMER_SETUP)
+    puts "TIMER SETUP $::env(TIMER_SETUP)"
+}
