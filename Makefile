@@ -424,14 +424,12 @@ TOP_VIEW_SESSION = SOURCE_DB=$(TOP_BACKEND_RESULTS)/6_final.odb SPEF=$(TOP_BACKE
                    SDC=$(TOP_VIEW_SDC) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl CELL_NAME=ssb_top \
                    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_views.tcl
 
-# The grade's hand-off names, for each clock, the register nearest the
-# mean arrival at every corner, with each corner's arrivals from a session of
-# its own (scripts/clock_arrivals.tcl, scripts/reference_pins.py). With the
-# three corners loaded together the latencies mix: on the grade's slice the
-# register so chosen sat 13.5 ps from the slow corner's mean, and the
-# hand-off check failed by 13.4 ps. The base's hand-off keeps the pick of
-# release 1.0.1.
-HANDOFF_REFERENCE_BY_CORNER ?= $(if $(GRADE),1)
+# Every hand-off (each revision and grade) names, for each clock, the register
+# nearest the mean arrival at every corner, with each corner's arrivals from
+# a session of its own (scripts/clock_arrivals.tcl, scripts/reference_pins.py).
+# With the three corners loaded together the latencies mix: on the grade's
+# slice the register so chosen sat 13.5 ps from the slow corner's mean, and
+# the hand-off check failed by 13.4 ps.
 # $(call reference_by_corner,SLICE VIEWS or empty,DATABASE,PARASITICS,PROJECT SDC,TARGET)
 define reference_by_corner
 	for pair in SS:SLOW:slow TT:TYPICAL:typical FF:FAST:fast; do \
@@ -444,6 +442,16 @@ define reference_by_corner
 	python3 scripts/reference_pins.py $(5).raw $(5).arrivals.SS $(5).arrivals.TT $(5).arrivals.FF | tee -a $(5).log
 endef
 
+# The shift-mode files explain their scan-enable constants in the header
+shift_header = echo "\#"; \
+    echo "\# Shift mode. Scan shifting holds scan_en at 1. With that constant on the port,"; \
+    echo "\# OpenSTA passes no rising clock edge through the kit's clock gates (their"; \
+    echo "\# conditional arcs), and every gated register would go untimed. The constant is"; \
+    echo "\# therefore set on the scan flip-flops' SE pins, where it selects the scan path,"; \
+    echo "\# and the clock gates' CLK-to-SE checks are disabled: with SE at 1 a gate passes"; \
+    echo "\# the clock whatever its enable, as the last lines of this file state. Both"; \
+    echo "\# stand for scan_en = 1 and time what sign-off's shift mode times.";
+
 # Stand-alone constraints of one mode, written from the project's on the
 # routed database, with a header that says what they are
 # $(call standalone_sdc,SLICE VIEWS or empty,DATABASE,PARASITICS,PROJECT SDC,TARGET)
@@ -451,15 +459,17 @@ define standalone_sdc
 	SLOW_LIBERTY="$(SLOW_LIBS) $(if $(1),$(1).slow.lib)" TYPICAL_LIBERTY="$(TYPICAL_LIBS) $(if $(1),$(1).typical.lib)" \
 	    FAST_LIBERTY="$(FAST_LIBS) $(if $(1),$(1).fast.lib)" SOURCE_DB=$(2) SPEF=$(3) SDC=$(4) TARGET=$(5).raw WORK=$(5) \
 	    $(PLACE_ROUTE_RUN) scripts/standalone_sdc.tcl > $(5).log 2>&1 || { tail -5 $(5).log; exit 1; }
-	$(if $(HANDOFF_REFERENCE_BY_CORNER),$(call reference_by_corner,$(1),$(2),$(3),$(4),$(5)))
+	$(call reference_by_corner,$(1),$(2),$(3),$(4),$(5))
 	rm -f $(5).project.sdc $(5).written.sdc
 	{ echo "# $(notdir $(5)): stand-alone constraints of the routed level, written by make handoff"; \
 	  echo "# (scripts/standalone_sdc.tcl) from $(4) on the routed database and its"; \
-	  echo "# extracted parasitics, the three corners loaded. Times in ps, capacitances in fF."; \
+	  echo "# extracted parasitics. Times in ps, capacitances in fF."; \
 	  echo "# Each port delay refers to the clock's arrival at the register clock pin that"; \
 	  echo "# it names (-reference_pin): the register nearest the mean clock arrival of the"; \
-	  echo "# level's registers, from which the specification counts the port budgets."; \
+	  echo "# level's registers at every corner, each corner timed in a session of its own;"; \
+	  echo "# the specification counts the port budgets from that mean."; \
 	  echo "# They read in OpenSTA with nothing else installed."; \
+	  $(if $(findstring .shift.sdc,$(5)),$(shift_header)) \
 	  awk '/^#/ { held = held $$0 "\n"; next } \
 	       /^set_(max_delay|min_delay|false_path|multicycle_path)/ { if (held != "") printf "# Reason of the exceptions below, as the project states it:\n%s", held; held = ""; next } \
 	       { held = "" }' $(4); \
@@ -507,14 +517,15 @@ handoff-base: gds-slice views-slice-final gds-top
 # at each corner, on the parasitics of that level's sign-off run, must give
 # the run's worst setup and hold slack. The sign-off command picks the
 # register that the port budgets count from anew at each corner, with its own
-# timer; the hand-off names one register for all corners, picked by the
-# flow's timer with the three corners loaded. Paths through ports then differ
-# by a few picoseconds (up to 5.6 ps on the routed top of release 1.0, 2 ps on
-# the slice), while paths between registers and every hold slack agree to
-# 0.01 ps; the bound is 6 ps. The same sessions on the hand-off's own
-# parasitics are logged for the record.
+# timer; the hand-off names, for each clock, the register nearest the mean
+# arrival at every corner, each corner timed alone (at most 0.12 ps from
+# it). Paths between registers then agree to 0.01 ps, and paths through
+# ports within 2.04 ps (the grade slice's port hold at SS in release 1.1;
+# 1.56 ps on the base and ECO slices, 0.93 ps on their tops, runs/handoff.rst).
+# The bound is 3 ps. The same sessions on the hand-off's own parasitics are
+# logged for the record.
 OPEN_TIMER = sta
-HANDOFF_CHECK_TOLERANCE_NS = 0.006
+HANDOFF_CHECK_TOLERANCE_NS = 0.003
 # $(call handoff_check,LEVEL FOLDER,NAME,SLICE VIEWS,SIGNOFF FOLDER,OUT)
 handoff_check = DIR=$(1) NAME=$(2) SLICE_VIEWS=$(3) SIGNOFF_DIR=$(4) OUT=$(5) \
     SLOW_LIBERTY="$(SLOW_LIBS)" TYPICAL_LIBERTY="$(TYPICAL_LIBS)" FAST_LIBERTY="$(FAST_LIBS)" \

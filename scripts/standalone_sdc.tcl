@@ -4,7 +4,10 @@
 # they are read on the routed database and its extracted parasitics, with the
 # slow, typical and fast corners loaded together, and written back as plain
 # SDC in which every port delay names its reference register clock pin
-# (-reference_pin). The result reads in OpenSTA with nothing else installed.
+# (-reference_pin). The make rule then names, in place of that pin, the
+# register nearest the mean arrival at every corner, each corner timed in a
+# session of its own (scripts/clock_arrivals.tcl, scripts/reference_pins.py).
+# The result reads in OpenSTA with nothing else installed.
 #
 # Scan shift holds scan_en at 1. OpenSTA then passes no rising clock edge
 # through the kit's integrated clock gates (their conditional arcs), which
