@@ -135,11 +135,12 @@ eco-endpoint-classes-flat: views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-
 	$(MAKE) -j1 endpoint-classes-flat $(ECO_CHECK_VARS)
 
 # The self-tests of the own checks on the ECO revision's layouts, and of the
-# checks that belong to the revision. check-targets-selftest builds its bad
-# RTL from the base's file path and runs on the base only.
+# checks that belong to the revision. check-targets-selftest makes its bad
+# RTL from the revision's patched slice RTL.
 ECO_SELFTESTS = equiv-slice-eco-selftest eco-figures-selftest eco-grant-checks-selftest eco-pace-selftest \
                 eco-rounder-check-selftest eco-lane-check-selftest eco-even-selftest
 .PHONY: eco-selftests
 eco-selftests: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-top place-slice place-top
-	$(MAKE) -j1 scan-shift-slice-selftest scan-shift-top-selftest flat-timing-selftest $(ECO_CHECK_VARS)
+	$(MAKE) -j1 scan-shift-slice-selftest scan-shift-top-selftest flat-timing-selftest check-targets-selftest \
+	    $(ECO_CHECK_VARS) SLICE_RTL=$(ECO_BUILD)/eco/rtl/ssb_slice.v
 	$(MAKE) -j1 $(ECO_SELFTESTS)

@@ -205,14 +205,21 @@ check-targets: check-targets-inputs
 	$(call check_targets_run,$(SLICE_CHECK_NETLIST),$(TARGETS)/bench.log)
 
 # The targets must reject a slice of SLVT cells alone and a latency bound of 8
-# in the slice's assertion
+# in the slice's assertion. SLICE_RTL names the revision's slice RTL among
+# the bench's sources (the ECO revision passes its patched copy); the bad
+# copy takes its place in the list, which must have held it.
+SLICE_RTL ?= rtl/ssb_slice.v
 check-targets-selftest: check-targets-inputs
 	mkdir -p $(CHECKS)/selftest
 	sed -E 's/^( [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' $(SLICE_CHECK_NETLIST) > $(CHECKS)/selftest/ssb_slice_slvt.v
-	sed 's/KERNEL_TO_BANK <= 11/KERNEL_TO_BANK <= 8/' rtl/ssb_slice.v > $(CHECKS)/selftest/ssb_slice.v
+	sed 's/KERNEL_TO_BANK <= 11/KERNEL_TO_BANK <= 8/' $(SLICE_RTL) > $(CHECKS)/selftest/ssb_slice.v
 	grep -q 'KERNEL_TO_BANK <= 8' $(CHECKS)/selftest/ssb_slice.v
-	{ $(call ASSERTION_SIMULATE,ssb_tb,$(subst rtl/ssb_slice.v,$(CHECKS)/selftest/ssb_slice.v,$(SIM_SOURCES)) \
-	    $(BENCH_WITH_ASSERTIONS)); echo "EXIT $$?"; } > $(CHECKS)/selftest/bench_bound_8.log 2>&1
+	sources="$(SIM_SOURCES)"; bad=""; found=0; \
+	for file in $$sources; do \
+	    if [ "$$file" = "$(SLICE_RTL)" ]; then file=$(CHECKS)/selftest/ssb_slice.v; found=1; fi; bad="$$bad $$file"; \
+	done; \
+	if [ $$found -ne 1 ]; then echo "check-targets-selftest: $(SLICE_RTL) is not among the bench's sources"; exit 1; fi; \
+	{ $(call ASSERTION_SIMULATE,ssb_tb,$$bad $(BENCH_WITH_ASSERTIONS)); echo "EXIT $$?"; } > $(CHECKS)/selftest/bench_bound_8.log 2>&1
 	if ALLOW_MISS=1 $(call check_targets_run,$(CHECKS)/selftest/ssb_slice_slvt.v,$(CHECKS)/selftest/bench_bound_8.log) \
 	    > $(CHECKS)/selftest/check_targets.log 2>&1; then \
 	    echo "check-targets passed both bad inputs"; exit 1; fi
