@@ -22,3 +22,5 @@ fixes.
 .. include:: integration.rst
 
 .. include:: design_review.rst
+
+.. include:: building.rst

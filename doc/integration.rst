@@ -200,9 +200,10 @@ views of both under ``build/handoff/base`` and ``build/handoff/eco``:
    * - ``NAME.v``
      - the routed netlist, scan chains stitched
    * - ``NAME.spef``
-     - parasitics of the routed level, one file for every corner. The kit
-       gives one set of extraction rules, which serves the slow, typical and
-       fast corners alike, so there is no extraction of a corner of its own.
+     - parasitics of the routed level, one file for every corner, from the
+       flow's extraction (see below). The kit gives one set of extraction
+       rules, which serves the slow, typical and fast corners alike, so there
+       is no extraction of a corner of its own.
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - stand-alone constraints of the two modes, which read in OpenSTA with
        nothing else installed (see below)
@@ -211,20 +212,31 @@ views of both under ``build/handoff/base`` and ``build/handoff/eco``:
 
 The constraints of the project compute each port budget against the mean
 clock arrival of the level's registers when they are read. The hand-off's
-constraints are written from them on the routed level, with the three corners
-loaded, as plain SDC. Each port delay names its reference register clock pin
-(``-reference_pin``), the register nearest that mean, and the header of each
-file gives the reason of every timing exception. In the shift mode the
-constant on ``scan_en`` is put on the scan flip-flops' select pins, and the
-clock gates' checks on their scan enable are turned off, because OpenSTA
-passes no rising clock edge through the kit's clock gates when their scan
-enable is held at 1. ``make handoff-check`` reads them in OpenSTA alone and
-times every mode of every level at every corner on the parasitics of that
-level's sign-off run. Register-to-register paths and every hold slack agree
-with the sign-off command to 0.01 ps. Paths through ports can differ by a few
-picoseconds, because the sign-off command picks the reference register again
-at each corner, while the hand-off names one register for all three
-(runs/handoff.rst gives every figure).
+constraints are written from them on the routed level as plain SDC. Each port
+delay names its reference register clock pin (``-reference_pin``): for each
+clock, the register nearest that mean at every corner, with each corner timed
+in a session of its own (within 0.12 ps of the mean). Every revision and
+grade uses this one method. The header of each file gives the reason of every
+timing exception, and in the shift-mode files why the constant of
+``scan_en`` sits where it does: it is put on the scan flip-flops' select
+pins, and the clock gates' checks on their scan enable are turned off,
+because OpenSTA passes no rising clock edge through the kit's clock gates
+when their scan enable is held at 1. ``make handoff-check`` reads them in
+OpenSTA alone and times every mode of every level at every corner on the
+parasitics of that level's sign-off run. Register-to-register paths agree
+with the sign-off command to 0.01 ps, and paths through ports within about
+2 ps, because the sign-off command picks its reference register anew at each
+corner; the check's bound is 3 ps (runs/handoff.rst gives every figure).
+
+The hand-off's parasitics are the flow's extraction, not the sign-off run's.
+The flow's extraction counts the standard cells' own metal under a wire,
+which the sign-off run's extraction does not see, so it reads 8% more
+capacitance over a slice (17% on the median net away from the macros). On the
+hand-off's parasitics the slices alone read less setup slack at SS than in
+their sign-off runs: the base slice +33.5 against +38.0 ps, the ECO
+revision's +6.5 against +20.0 ps and the grade's +17.7 against +24.3 ps
+(OpenSTA, runs/extraction.rst). Integration that times with them sees the
+more cautious figure; the sign-off runs' figures are the ones signed off.
 
 What the views assume and leave out:
 
@@ -268,11 +280,9 @@ timing across both levels passes at 869 ps with +5.3 ps of setup at SS and
 +4.0 ps of hold at FF, thinner than the base's +33.2 and +5.5 ps
 (runs/grade.rst).
 
-The grade's stand-alone constraints name, for each clock, the register
-nearest the mean clock arrival at every corner, with each corner's arrivals
-taken in a session of its own; the base's are chosen with the three corners
-loaded together. Against the grade's sign-off runs they agree within 2.04 ps
-at the slice and 0.82 ps at the top (runs/handoff.rst).
+The grade's stand-alone constraints are made as the base's. Against the
+grade's sign-off runs they agree within 2.04 ps at the slice and 0.82 ps at
+the top (runs/handoff.rst).
 
 Status
 ------

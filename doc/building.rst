@@ -1,0 +1,80 @@
+Building and testing
+====================
+
+Every result of the project is rebuilt from committed files by ``make``. The
+layouts and reports go to ``build/``, which is never committed. The tools
+that the targets call are listed in the README; the team's own tools are
+named, with their versions and the steps that each runs, only in
+``tools/README.rst``.
+
+The test command
+----------------
+
+``make ci`` is the test command that CI runs on a clean checkout. It runs the
+sign-off command's lock, design, bench and mutant checks, synthesizes the
+slice and proves the netlist equal to the RTL, places the slice and the top
+through global placement, holds both to the floorplan and scan targets, runs
+the bench's reset runs in four-state simulation and from random starts, runs
+every bench run with the probes on the accumulator banks, runs the early
+sign-off on each level, runs the ECO revision's bench on both levels with its
+rounding checks, and the 1.15 GHz grade's bench at 869 ps on both levels. Its
+22 steps run in four lanes side by side (``scripts/ci_checks.sh``).
+
+Sign-off of the base and ECO revisions
+--------------------------------------
+
+``make signoff`` builds every level of both revisions from a clean checkout
+and signs them off. It first builds the layouts, one flow after another
+(``make signoff-layouts``). Then the sign-off runs of the base slice and top,
+of ECO 1 alone, and of the ECO revision's slice and top run side by side with
+the project's own checks of both revisions, their self-tests on the final
+layouts and the hand-off check, each with a fixed thread count, and each top
+once its slice's run has ended.
+
+``make synth-slice``, ``make place-slice``, ``make gds-slice``, ``make
+views-slice-final`` and ``make gds-top`` build the base's stages one by one,
+and ``make eco1-slice``, ``make eco2-slice`` and ``make gds-top-eco`` those
+of the ECO revision, whose patches are in ``eco/``. Each sign-off target
+(``make signoff-slice``, ``signoff-top``, ``signoff-slice-eco1``,
+``signoff-slice-eco``, ``signoff-top-eco``) builds what its configuration
+reads. ``python3 model/gen_cases.py`` regenerates the test cases in
+``tests/cases`` (with ``--revision eco``, those of the ECO revision).
+
+The 1.15 GHz grade
+------------------
+
+``make grade`` builds the 1.15 GHz grade from a clean checkout in
+``build/fast`` and signs it off: both levels to GDS, then side by side the
+slice's and the top's sign-off runs (``signoff/ssb_slice_fast.toml``,
+``signoff/ssb_top_fast.toml``), the grade's own checks with their self-tests,
+and its hand-off with the hand-off check. ``make grade-release`` then runs
+both levels again with the release bars. Any target with ``GRADE=fast`` on
+its command line builds the grade's stage instead of the base's (``make
+GRADE=fast gds-slice``, for example). ``make signoff`` leaves the grade out.
+
+Own checks
+----------
+
+The own checks of a revision are flat timing across both levels in both
+modes (in the flow timer's reading and in the plain reading that times each
+arc alone, as the sign-off run does; runs/extraction.rst), the targets that
+the sign-off command does not measure (``make check-targets``), the scan shift
+of every chain, the four-state and random-start runs, the bank probes, the
+drop with the slices' current spread (``make ir-spread``) and the hold report.
+Each has a self-test that must fail on a bad input; ``make selftests``,
+``make eco-selftests`` and the grade's ``make grade`` run them on every
+revision and grade. runs/own_checks.rst gives their figures.
+
+``make extraction-probe``, ``make extraction-compare`` and ``make
+slice-readings`` measure what the flow's extraction and timer read against
+the sign-off run's (runs/extraction.rst). ``make endpoint-classes-flat``
+sorts flat setup slack by endpoint class, and ``make
+eco-endpoint-classes-flat`` does so for the ECO revision.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of both revisions and of the grade under
+``build/handoff`` and ``build/fast/handoff`` (integration notes, section
+Views), and ``make handoff-check`` times their stand-alone constraints in
+OpenSTA against the sign-off runs (runs/handoff.rst).
