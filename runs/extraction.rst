@@ -122,6 +122,70 @@ the metal inside the cells. It is listed as a finding with a 'tool:' reason
 flow's extraction is kept: it counts the metal that is there. Flat timing on
 it is the stand-in, and must pass.
 
+On the nets of one path the pattern shows by layer. The ECO revision's worst
+path (the lane queue's read pointer through the ECO's grant logic, 17 nets)
+reads 57.9 fF of wire in the flow's extraction and 53.7 fF in the sign-off
+run's (+7.9%). Nets that run mostly on M2 and M3, over the cells, differ
+most, and nets that run mostly on M4 to M6 least; resistance is 0.8 to 3.0%
+higher in the sign-off run's file on every net, cuts included. Each net's
+capacitance is from ``scripts/spef_compare.py`` (``make extraction-compare
+EXTRACTION_NETS=...``), its routed length by layer and its vias by cut from
+``scripts/net_layers.py`` on the slice's routed DEF.
+
+.. list-table:: Nets of the ECO revision's worst path (slice-eco2), wire only
+   :header-rows: 1
+
+   * - net
+     - flow / sign-off C (fF)
+     - difference
+     - routed length (um) and vias
+   * - ``_12580_``
+     - 0.044 / 0.030
+     - +46.7%
+     - M2 0.04, M3 0.13; 2 V1, 2 V2
+   * - ``_12822_``
+     - 0.569 / 0.447
+     - +27.3%
+     - M2 0.72, M3 0.84, M4 0.94; 3 V1, 3 V2, 2 V3
+   * - ``_14463_``
+     - 0.303 / 0.245
+     - +23.7%
+     - M2 0.77, M3 0.85; 5 V1, 4 V2
+   * - ``_12584_``
+     - 3.698 / 3.044
+     - +21.5%
+     - M2 8.35, M3 2.32, M4 13.03; 4 V1, 7 V2, 4 V3
+   * - ``eco_net5214``
+     - 0.871 / 0.745
+     - +16.9%
+     - M2 3.06, M3 2.12; 7 V1, 8 V2
+   * - ``_12557_``
+     - 0.833 / 0.737
+     - +13.0%
+     - M2 2.70, M3 1.66; 9 V1, 9 V2
+   * - ``eco_net5212``
+     - 9.196 / 8.227
+     - +11.8%
+     - M2 3.47, M3 12.69, M4 13.31, M5 16.60, M6 8.88; 139 vias
+   * - ``net1975``
+     - 9.887 / 8.996
+     - +9.9%
+     - M2 3.93, M3 15.63, M4 28.62, M5 12.38; 86 vias
+   * - ``_12563_``
+     - 4.107 / 3.759
+     - +9.3%
+     - M2 2.99, M3 0.72, M4 19.48; 4 V1, 8 V2, 6 V3
+   * - ``net1976``
+     - 9.263 / 9.001
+     - +2.9%
+     - M2 4.14, M3 11.38, M4 16.62, M5 7.86, M6 14.88; 89 vias
+   * - ``_14462_``
+     - 15.317 / 15.010
+     - +2.0%
+     - M2 9.50, M3 1.28, M4 32.29, M5 6.91, M6 40.61; 27 vias
+
+The six nets not shown lie between +7.2% and +17.9%.
+
 Where the slack differs
 -----------------------
 

@@ -279,9 +279,14 @@ of failing are the bank's loop (+5.3 ps, the worst), the multipliers
 (+17.7 ps), the top's ports (+32.7 ps), the rest of the lanes (+34.2 ps),
 slice-to-top hops (+61.9 ps), the walker and queues (+67.8 ps), the kernel
 memories' control (+85.2 ps) and one of the top's own paths (+99.0 ps). As at
-943 ps, the flow's extraction reads the bank's read-add-write path much
-worse than the sign-off run (here by 41 ps): the sign-off run's figure
-judges the slice.
+943 ps, the flow reads the bank's read-add-write path much worse than the
+sign-off run (here by 41 ps). The causes are recorded in
+runs/extraction.rst: 38.6 ps of it is the flow's timer, which adds delay
+where a full adder's inputs come from one signal, and 2.3 ps the flow's
+extraction, which counts the cells' own metal under the wires; the flat
+context adds nothing. In the plain reading, which flat timing now also runs,
+the loop reads +43.9 ps flat and the grade's worst flat path is the
+multipliers' at +17.7 ps.
 
 The grade's top (fast-r1) takes the grade slice's routed views and GDS and is
 built by the base's top scripts with the grade's constraints. Its sign-off
