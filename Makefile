@@ -358,7 +358,7 @@ SIGNOFF_LAYOUTS = gds-slice views-slice-final place-slice place-top gds-top \
 signoff:
 	$(MAKE) signoff-layouts
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-slice-eco1 signoff-slice-eco \
-	    signoff-top signoff-top-eco signoff-checks-base signoff-checks-eco handoff-check
+	    signoff-top signoff-top-eco signoff-checks-base signoff-checks-eco handoff-check handoff-check-selftests
 
 signoff-layouts: $(SIGNOFF_LAYOUTS)
 
@@ -478,7 +478,7 @@ define standalone_sdc
 	grep '^standalone_sdc' $(5).log
 endef
 
-.PHONY: handoff handoff-base handoff-check handoff-check-base handoff-check-selftest
+.PHONY: handoff handoff-base handoff-check handoff-check-base handoff-check-selftest handoff-check-selftests
 # make handoff also builds the hand-off of the 1.15 GHz grade, in build/fast
 .PHONY: handoff-grade
 handoff: handoff-base $(if $(GRADE),,handoff-eco handoff-grade)
@@ -532,6 +532,7 @@ handoff_check = DIR=$(1) NAME=$(2) SLICE_VIEWS=$(3) SIGNOFF_DIR=$(4) OUT=$(5) \
     TIMER=$(OPEN_TIMER) TOLERANCE_NS=$(HANDOFF_CHECK_TOLERANCE_NS) scripts/handoff_check.sh
 
 handoff-check: handoff-check-base handoff-check-eco
+handoff-check-selftests: handoff-check-selftest handoff-check-selftest-eco
 
 handoff-check-base: handoff-base $(SLICE_SIGNOFF) $(TOP_SIGNOFF) scripts/handoff_check.sh scripts/handoff_timing.tcl \
                     scripts/compare_slack.py
@@ -542,21 +543,25 @@ handoff-check-base: handoff-base $(SLICE_SIGNOFF) $(TOP_SIGNOFF) scripts/handoff
 	    | tee $(HANDOFF)/check/ssb_top.txt
 
 # The check must fail on the slice's functional constraints with the clock
-# period cut by about 5% (943 to 900 ps, or the grade's 869 to 830 ps)
+# period cut by about 5% (943 to 900 ps, or the grade's 869 to 830 ps), on the
+# hand-off of every revision and grade
 CORE_PERIOD_PS = $(if $(GRADE),869,943)
 SELFTEST_PERIOD_PS = $(if $(GRADE),830,900)
-handoff-check-selftest: handoff-base $(SLICE_SIGNOFF) scripts/handoff_check.sh
-	rm -rf $(BUILD)/handoff/selftest && mkdir -p $(BUILD)/handoff/selftest
-	cp $(HANDOFF)/ssb_slice/ssb_slice.v $(HANDOFF)/ssb_slice/ssb_slice.spef $(HANDOFF)/ssb_slice/ssb_slice.shift.sdc \
-	    $(BUILD)/handoff/selftest/
-	sed -e 's/-period $(CORE_PERIOD_PS).000000 /-period $(SELFTEST_PERIOD_PS).000000 /' $(HANDOFF)/ssb_slice/ssb_slice.func.sdc \
-	    > $(BUILD)/handoff/selftest/ssb_slice.func.sdc
-	grep -q -e '-period $(SELFTEST_PERIOD_PS).000000 ' $(BUILD)/handoff/selftest/ssb_slice.func.sdc
-	if $(call handoff_check,$(BUILD)/handoff/selftest,ssb_slice,,$(dir $(SLICE_SIGNOFF)),$(BUILD)/handoff/selftest/check) \
-	    > $(BUILD)/handoff/selftest/check.txt 2>&1; then \
+# $(call handoff_check_selftest,HAND-OFF FOLDER,SIGNOFF FOLDER,WORK FOLDER)
+define handoff_check_selftest
+	rm -rf $(3) && mkdir -p $(3)
+	cp $(1)/ssb_slice/ssb_slice.v $(1)/ssb_slice/ssb_slice.spef $(1)/ssb_slice/ssb_slice.shift.sdc $(3)/
+	sed -e 's/-period $(CORE_PERIOD_PS).000000 /-period $(SELFTEST_PERIOD_PS).000000 /' $(1)/ssb_slice/ssb_slice.func.sdc \
+	    > $(3)/ssb_slice.func.sdc
+	grep -q -e '-period $(SELFTEST_PERIOD_PS).000000 ' $(3)/ssb_slice.func.sdc
+	if $(call handoff_check,$(3),ssb_slice,,$(2),$(3)/check) > $(3)/check.txt 2>&1; then \
 	    echo "the hand-off check passed a clock period of $(SELFTEST_PERIOD_PS) ps"; exit 1; fi
-	grep '^FAIL setup/func/SS' $(BUILD)/handoff/selftest/check.txt
+	grep '^FAIL setup/func/SS' $(3)/check.txt
 	@echo "the hand-off check rejects a clock period of $(SELFTEST_PERIOD_PS) ps"
+endef
+
+handoff-check-selftest: handoff-base $(SLICE_SIGNOFF) scripts/handoff_check.sh
+	$(call handoff_check_selftest,$(HANDOFF),$(dir $(SLICE_SIGNOFF)),$(BUILD)/handoff/selftest)
 
 include eco/eco.mk
 include eco/top_eco.mk

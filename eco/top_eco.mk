@@ -93,8 +93,12 @@ handoff-eco: gds-top gds-top-eco views-slice-eco
 	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HANDOFF_ECO)/ssb_top/pin_order.txt $(PIN_ORDER)
 	ls -l $(HANDOFF_ECO)/*
 
-# The ECO revision's hand-off constraints against its sign-off runs, as for the base
-.PHONY: handoff-check-eco
+# The ECO revision's hand-off constraints against its sign-off runs, as for the
+# base, and the check's self-test on them
+.PHONY: handoff-check-eco handoff-check-selftest-eco
+handoff-check-selftest-eco: handoff-eco $(ECO_SIGNOFF) scripts/handoff_check.sh
+	$(call handoff_check_selftest,$(HANDOFF_ECO),$(dir $(ECO_SIGNOFF)),$(BUILD)/handoff/selftest_eco)
+
 handoff-check-eco: handoff-eco $(ECO_SIGNOFF) $(TOP_ECO_SIGNOFF) scripts/handoff_check.sh scripts/handoff_timing.tcl \
                    scripts/compare_slack.py
 	mkdir -p $(HANDOFF_ECO)/check
@@ -135,12 +139,14 @@ eco-endpoint-classes-flat: views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-
 	$(MAKE) -j1 endpoint-classes-flat $(ECO_CHECK_VARS)
 
 # The self-tests of the own checks on the ECO revision's layouts, and of the
-# checks that belong to the revision. check-targets-selftest makes its bad
-# RTL from the revision's patched slice RTL.
+# checks that belong to the revision. check-targets-selftest and
+# bank-probes-selftest make their bad RTL from the revision's patched copy.
 ECO_SELFTESTS = equiv-slice-eco-selftest eco-figures-selftest eco-grant-checks-selftest eco-pace-selftest \
                 eco-rounder-check-selftest eco-lane-check-selftest eco-even-selftest
 .PHONY: eco-selftests
 eco-selftests: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-top place-slice place-top
 	$(MAKE) -j1 scan-shift-slice-selftest scan-shift-top-selftest flat-timing-selftest check-targets-selftest \
 	    $(ECO_CHECK_VARS) SLICE_RTL=$(ECO_BUILD)/eco/rtl/ssb_slice.v
+	$(MAKE) -j1 bank-probes-selftest BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" BANK_RTL=$(ECO_BUILD)/eco/rtl \
+	    SIM_PLUSARGS=+rounding=even
 	$(MAKE) -j1 $(ECO_SELFTESTS)

@@ -319,22 +319,35 @@ bank-probes: $(SIM_SOURCES) $(BANK_PROBES) $(BENCH_DESIGN)
 	done
 
 # The probes must reject a bank whose read enable is held on, and a
-# broadcaster that lets READOUT and CLEAR go before every frame credit is home
+# broadcaster that lets READOUT and CLEAR go before every frame credit is home.
+# BANK_RTL is the folder of the revision's bank and broadcaster among the
+# bench's sources (the ECO revision passes its patched copy); each bad copy
+# takes its file's place in the list, which must have held it.
+# SIM_PLUSARGS carries the revision's rounding or the grade's clock period.
+BANK_RTL ?= rtl
+# $(call swap_source,FILE,BAD COPY) leaves in the shell variable bad the
+# bench's sources with FILE replaced by its bad copy, and fails if FILE is
+# not among them
+swap_source = sources="$(SIM_SOURCES)"; bad=""; found=0; \
+    for file in $$sources; do \
+        if [ "$$file" = "$(1)" ]; then file=$(2); found=1; fi; bad="$$bad $$file"; \
+    done; \
+    if [ $$found -ne 1 ]; then echo "$(1) is not among the bench's sources"; exit 1; fi
 bank-probes-selftest: $(SIM_SOURCES) $(BANK_PROBES)
 	rm -rf $(BANK_SELFTEST) && mkdir -p $(BANK_SELFTEST)
 	sed "s/macro_read = request_update | request_read;/macro_read = 1'b1 | request_read;/" \
-	    rtl/ssb_accumulator_bank.v > $(BANK_SELFTEST)/ssb_accumulator_bank.v
+	    $(BANK_RTL)/ssb_accumulator_bank.v > $(BANK_SELFTEST)/ssb_accumulator_bank.v
 	grep -q "macro_read = 1'b1" $(BANK_SELFTEST)/ssb_accumulator_bank.v
-	if $(call SIMULATE_BENCH,$(subst rtl/ssb_accumulator_bank.v,$(BANK_SELFTEST)/ssb_accumulator_bank.v,$(SIM_SOURCES)) \
-	    $(BANK_PROBES),ssb_tb,$(BANK_SELFTEST)/read_enable_on.log,+test=last_frame); then \
+	$(call swap_source,$(BANK_RTL)/ssb_accumulator_bank.v,$(BANK_SELFTEST)/ssb_accumulator_bank.v); \
+	if $(call SIMULATE_BENCH,$$bad $(BANK_PROBES),ssb_tb,$(BANK_SELFTEST)/read_enable_on.log,+test=last_frame $(SIM_PLUSARGS)); then \
 	    echo "the probes passed a read enable held on"; exit 1; fi
 	grep -m1 '^BENCH FAIL probes: [0-9]* register file reads' $(BANK_SELFTEST)/read_enable_on.log
 	sed -e "s/KIND_CLEAR:    item_ready = all_home;/KIND_CLEAR:    item_ready = 1'b1;/" \
 	    -e "s/KIND_READOUT:  item_ready = all_home;/KIND_READOUT:  item_ready = 1'b1;/" \
-	    rtl/ssb_broadcaster.v > $(BANK_SELFTEST)/ssb_broadcaster.v
+	    $(BANK_RTL)/ssb_broadcaster.v > $(BANK_SELFTEST)/ssb_broadcaster.v
 	test $$(grep -c "item_ready = 1'b1;" $(BANK_SELFTEST)/ssb_broadcaster.v) = 3
-	if $(call SIMULATE_BENCH,$(subst rtl/ssb_broadcaster.v,$(BANK_SELFTEST)/ssb_broadcaster.v,$(SIM_SOURCES)) \
-	    $(BANK_PROBES),ssb_tb,$(BANK_SELFTEST)/no_credit_wait.log,+test=last_frame); then \
+	$(call swap_source,$(BANK_RTL)/ssb_broadcaster.v,$(BANK_SELFTEST)/ssb_broadcaster.v); \
+	if $(call SIMULATE_BENCH,$$bad $(BANK_PROBES),ssb_tb,$(BANK_SELFTEST)/no_credit_wait.log,+test=last_frame $(SIM_PLUSARGS)); then \
 	    echo "the probes passed a READOUT that does not wait for the frame credits"; exit 1; fi
 	grep -m1 '^BENCH FAIL probes: an update met a READ or CLEAR' $(BANK_SELFTEST)/no_credit_wait.log
 	@echo "the bank probes reject both bad inputs"
