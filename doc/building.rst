@@ -28,8 +28,8 @@ and signs them off. It first builds the layouts, one flow after another
 (``make signoff-layouts``). Then the sign-off runs of the base slice and top,
 of ECO 1 alone, and of the ECO revision's slice and top run side by side with
 the project's own checks of both revisions, their self-tests on the final
-layouts and the hand-off check, each with a fixed thread count, and each top
-once its slice's run has ended.
+layouts, and the hand-off check of both revisions with its self-test on each,
+each with a fixed thread count, and each top once its slice's run has ended.
 
 ``make synth-slice``, ``make place-slice``, ``make gds-slice``, ``make
 views-slice-final`` and ``make gds-top`` build the base's stages one by one,
@@ -63,7 +63,13 @@ of every chain, the four-state and random-start runs, the bank probes, the
 drop with the slices' current spread (``make ir-spread``) and the hold report.
 Each has a self-test that must fail on a bad input; ``make selftests``,
 ``make eco-selftests`` and the grade's ``make grade`` run them on every
-revision and grade. runs/own_checks.rst gives their figures.
+revision and grade that runs the check, and the hand-off check's self-test
+runs on the hand-off of each revision and of the grade. The ECO revision
+runs neither the drop stand-in nor the hold report, nor their self-tests:
+its top is the base's routed top, unchanged, with the ECO slice merged in,
+and it quotes the base's stand-in figure; the hold report has not been run
+on the ECO slice.
+runs/own_checks.rst gives their figures.
 
 ``make extraction-probe``, ``make extraction-compare`` and ``make
 slice-readings`` measure what the flow's extraction and timer read against

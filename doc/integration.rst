@@ -296,8 +296,9 @@ passes (top-r5, top-eco). The open tools' drop analysis with the slices'
 current spread over their pins reads 1.00% from bump to slice cell against
 the 3% (``make ir-spread`` on top-r5). Integration should treat the top's drop
 as open until a sign-off analysis that spreads the slices' current confirms
-it. All these runs were made again by the release run of 1.0.1, one ``make
-signoff`` from a clean checkout.
+it. All these runs were made again by the release run of 1.1.1 (commit
+63f4fa9), one ``make signoff`` from a clean checkout, with the grade's
+``make grade`` and ``make grade-release`` after it.
 
 .. list-table:: Figures of the delivered layouts
    :header-rows: 1
@@ -321,5 +322,5 @@ signoff`` from a clean checkout.
 
 Setup, hold, power and the frame figures of the slices and tops come from
 their sign-off runs, flat timing from ``make flat-timing`` and ``make
-eco-checks``, all in the release run of 1.0.1. The ECO revision's top passes
+eco-checks``, all in the release run of 1.1.1. The ECO revision's top passes
 every check of its run but the drop, as the base top does.

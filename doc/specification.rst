@@ -2010,8 +2010,11 @@ and the bank's read-add-write path (run grade-0). Synthesis for 869 ps, with
 every other setting of the base, closed the grade at the first run (fast-r1):
 the slice signs off with +24.3 ps of setup at SS and +9.3 ps of hold at FF,
 27,881 cells after synthesis, 10.8% SLVT and 87.77 mW, and the top's own paths
-keep +41.7 ps. Flat timing across both levels reads +5.3 ps of setup and
-+4.0 ps of hold. The top's static drop stays open in sign-off for the tool's
+keep +41.7 ps. Flat timing across both levels reads +5.3 ps of setup (the
+bank loop, in the flow timer's reading, which adds delay where a full
+adder's inputs come from one signal) and +17.7 ps in the plain reading that
+times each arc alone as sign-off does (the multipliers), and +4.0 ps of
+hold. The top's static drop stays open in sign-off for the tool's
 reason given under Power, and the spread-current analysis reads 1.10%.
 runs/grade.rst has every figure by class, before and after.
 
