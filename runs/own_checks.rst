@@ -3,7 +3,7 @@ Own checks on the routed levels
 
 The project's own scripts, run on the routed layouts of both revisions: the
 base (slice-r5 in top-r5) and the ECO revision (variant ``eco2`` of the slice,
-in the unchanged top-r5). Every figure here is from the release run of 1.0.1
+in the unchanged top-r5). Every figure here is from the release run of 1.1.1 at commit 63f4fa9
 (runs/release.rst), one ``make signoff`` in a fresh clone with an empty build
 folder, which runs the base's checks once the base slice's sign-off run has
 ended (the drop stand-in takes the slice's own drop from it) and the
@@ -20,18 +20,30 @@ the clocks propagated through both levels' trees, in ps:
 ::
 
     base (slice-r5, top-r5)
-    mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  run
-    func   slow           33.2          0.0         20.5          0.0  clean
-    func   fast          260.6          0.0          5.5          0.0  clean
-    shift  slow          677.2          0.0         20.5          0.0  clean
-    shift  fast          791.0          0.0          5.5          0.0  clean
+    reading mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  run
+    flow    func   slow           33.2          0.0         20.5          0.0  clean
+    flow    func   fast          260.6          0.0          5.5          0.0  clean
+    flow    shift  slow          677.2          0.0         20.5          0.0  clean
+    flow    shift  fast          791.0          0.0          5.5          0.0  clean
+    plain   func   slow           33.4          0.0         20.5          0.0  clean
+    plain   func   fast          260.9          0.0          5.5          0.0  clean
+    plain   shift  slow          677.2          0.0         20.5          0.0  clean
+    plain   shift  fast          791.0          0.0          5.5          0.0  clean
 
     ECO revision (eco2 in top-r5)
-    mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  run
-    func   slow            4.7          0.0         20.5          0.0  clean
-    func   fast          260.6          0.0          5.5          0.0  clean
-    shift  slow          677.2          0.0         20.5          0.0  clean
-    shift  fast          791.0          0.0          5.5          0.0  clean
+    reading mode   corner    setup WNS    setup TNS     hold WNS     hold TNS  run
+    flow    func   slow            4.7          0.0         20.5          0.0  clean
+    flow    func   fast          260.6          0.0          5.5          0.0  clean
+    flow    shift  slow          677.2          0.0         20.5          0.0  clean
+    flow    shift  fast          791.0          0.0          5.5          0.0  clean
+    plain   func   slow            6.6          0.0         20.5          0.0  clean
+    plain   func   fast          260.9          0.0          5.5          0.0  clean
+    plain   shift  slow          677.2          0.0         20.5          0.0  clean
+    plain   shift  fast          791.0          0.0          5.5          0.0  clean
+
+"flow" times gates whose inputs carry one signal as switching together, as
+the flow's repair does; "plain" times each arc alone from its table, as the
+sign-off run does (runs/extraction.rst). Both must pass.
 
 The ECO revision's worst setup path is the new grant path
 from one lane's queue pointer to another's (runs/slice_eco.rst). Hold is
@@ -143,22 +155,24 @@ the final layouts of both revisions, in the release run:
      - rejected
      - rejected
    * - ``check-targets-selftest``
-     - a slice netlist of SLVT cells alone (96.4% SLVT), the latency bound
-       lowered to 8
+     - a slice netlist of SLVT cells alone (96.4% SLVT; ECO 96.5%), the
+       latency bound lowered to 8 in the revision's own slice RTL
      - rejected
-     - not run (its bad RTL is made from the base's file)
+     - rejected
    * - ``hold-report-selftest``
      - a slice without hold buffers, a missing DEF, a hold buffer on no net
      - rejected
-     - (the base's script)
+     - not run: the hold report is not run on the ECO slice
    * - ``ir-spread-selftest``
      - the slices at ten times their power (4.25% and 4.30% of 3%)
      - rejected
-     - (the top is the base's)
+     - not run: the ECO top is the base's routed top with the ECO slice
+       merged in, and quotes the base's stand-in figure
    * - ``bank-probes-selftest``
-     - a read enable held on, a READOUT that does not wait for the credits
+     - a read enable held on, a READOUT that does not wait for the credits,
+       each made from the revision's own file
      - rejected
-     - (the base's RTL)
+     - rejected
    * - ``equiv-slice-eco-selftest``, ``eco-figures-selftest``
      - routed ECO 1 against the unchanged RTL, a start state with one grid
        shape more
@@ -172,6 +186,7 @@ the final layouts of both revisions, in the release run:
      - 
      - rejected
    * - ``handoff-check-selftest``
-     - the slice's functional period cut to 900 ps
-     - rejected (run by hand in the same clone after the release run)
-     - 
+     - the slice's functional period cut to 900 ps (setup at SS -4.96 ps
+       against +38.03 ps; ECO -23.05 ps against +19.95 ps)
+     - rejected
+     - rejected

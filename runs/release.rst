@@ -1,8 +1,131 @@
+Releases
+========
+
+Each release is a commit from which the named make targets, run once in a
+fresh clone with ``build/`` a new link to an empty folder and the
+specification's lock beside the clone, gave the recorded verdicts and
+figures. Later commits change records and documents only, unless a later
+release says otherwise.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what it adds
+     - release run
+   * - 1.1.1
+     - 63f4fa9
+     - one hand-off method for every revision and grade (bound 3 ps); flat
+       timing in two readings; the causes of the flow's lower slack recorded
+       (runs/extraction.rst); the self-tests of the targets, the bank probes
+       and the hand-off check on the ECO revision, and the hand-off check's
+       in make signoff
+     - ``make signoff``, ``make grade`` and ``make grade-release`` in one
+       clone (below)
+   * - 1.1
+     - 5c5c3df
+     - the 1.15 GHz grade, the base's RTL at 869 ps in a layout of its own
+     - ``make grade`` (and its release-bar runs) in a clone of a2c5acf, then
+       5c5c3df; ``make signoff`` of ffb58e9 for the base
+   * - 1.0.1
+     - ca1b0a2
+     - the base and ECO revisions from one clean ``make signoff``
+     - ``make signoff``
+   * - 1.0
+     - 0b8c870
+     - the base and ECO revisions, signed off level by level; history only
+     - ``signoff run --release`` on each level by hand
+
+Release 1.1.1 from a clean checkout
+===================================
+
+Commit 63f4fa9 was cloned into a new folder, ``build/`` linked to a new
+empty folder, the lock of the specification put beside the clone before
+anything ran, and ``make signoff``, ``make grade`` and ``make
+grade-release`` run once each, one after the other, on the 15 cores of one
+machine. Nothing else was run in that clone, and ``git status`` was clean
+after the three. Every sign-off run of the three compared the lock
+(``PASS lock 3 of 3 items passed``), the grade's slice run of ``make grade``
+included. An earlier attempt at commit 2f02fed was stopped by hand in its
+first minutes, before any sign-off run, when the hand-off check's self-test
+was found missing from ``make signoff``; 63f4fa9 adds it.
+
+.. list-table:: Runs of the release of 1.1.1
+   :header-rows: 1
+
+   * - target
+     - wall time, exit
+     - result
+   * - ``make signoff``
+     - 5,618 s, exit 0
+     - ``ssb_slice`` ``SIGNOFF PASS`` (29 checks), ``ssb_slice_eco1`` and
+       ``ssb_slice_eco`` ``SIGNOFF PASS`` (30 each), ``ssb_top`` and
+       ``ssb_top_eco`` ``SIGNOFF OPEN`` with the static drop alone open as
+       pending (29 checks); own checks of both revisions and all their
+       self-tests passed; the hand-off check of both revisions passed (48
+       items within 3 ps) and its self-test rejected the cut period on each
+   * - ``make grade``
+     - 4,943 s, exit 0
+     - ``ssb_slice_fast`` ``SIGNOFF PASS`` (29 checks), ``ssb_top_fast``
+       ``SIGNOFF OPEN`` with the drop alone open (29 checks); the grade's own
+       checks and self-tests passed; hand-off check passed (24 items) and its
+       self-test rejected the period of 830 ps
+   * - ``make grade-release``
+     - 3,893 s, exit 2
+     - ``ssb_slice_fast`` ``SIGNOFF PASS`` with the release bars;
+       ``ssb_top_fast`` ``SIGNOFF FAIL`` with the release bars on the drop
+       alone, which the release bars allow no pending row for. The exit
+       status is that of the top's run, as expected while the drop is open.
+
+Every sign-off figure equals that of the release runs of 1.0.1 and 1.1
+(runs/signoff.csv unchanged; the excerpts runs/\*_signoff.txt are this
+run's and differ from the earlier ones only in the order in which checks
+ended and in the build folder's name). Flat timing: base +33.2 ps (flow
+timer) and +33.4 ps (plain arcs) setup at SS, +5.5 ps hold at FF; ECO
+revision +4.7 and +6.6 ps, hold +5.5 ps; grade +5.3 and +17.7 ps, hold
++4.0 and +4.2 ps. ``make ir-spread`` 1.00% (base) and 1.10% (grade). The
+hand-off checks' largest differences: 1.56 ps (base slice), 0.93 ps (base
+top), 1.53 ps (ECO slice), 0.93 ps (ECO top), 2.04 ps (grade slice),
+0.82 ps (grade top); runs/handoff.rst has the blocks.
+
+The 'tool:' rows were tried again on this run, with sign-off command 1.6d.
+The base top's current map (``ir/VDD.current.csv``) still has 64 M6
+segments ending at x = 186.516 um carrying 83.7 mA for slices 0 and 4, so
+each slice's current is still taken at its strap centres and the drop rows
+stay pending. The sign-off run's extraction of the base slice again gives
+51.66 pF against the flow's 55.76 pF (``scripts/spef_compare.py`` on this
+run's two files), so the extraction finding stands (runs/extraction.rst).
+
+Last lines of the three logs, one for each sign-off run and hand-off
+comparison::
+
+    SIGNOFF PASS ssb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssb_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssb_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN ssb_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    compare_slack: PASS build/ssb_slice/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    compare_slack: PASS build/ssb_top/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    SIGNOFF OPEN ssb_top_eco (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    compare_slack: PASS build/eco/eco/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    compare_slack: PASS build/ssb_top/signoff_eco//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    SIGNOFF PASS ssb_slice_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN ssb_top_fast (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    compare_slack: PASS build/fast/ssb_slice/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    compare_slack: PASS build/fast/ssb_top/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    SIGNOFF PASS ssb_slice_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ssb_top_fast (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+What this run did not do: ``make handoff`` and ``make eco-checks`` were not
+run alone in a fresh clone (release 1.0.1 did so at 43cbc10), and the hold
+report and the drop stand-in were not run on the ECO revision (doc section
+Building and testing).
+
 Release 1.1 from a clean checkout
 =================================
 
-Release 1.1 adds the 1.15 GHz grade. We cloned commit a2c5acf into a new
-folder, linked ``build/`` to a new empty folder and ran ``make grade`` once on
+Release 1.1 adds the 1.15 GHz grade. Commit a2c5acf was cloned into a new
+folder, ``build/`` linked to a new empty folder, and ``make grade`` run once on
 the 15 cores of one machine. The lock of the specification was not beside
 the clone when the run began, so the slice's sign-off run of ``make grade``
 reports its lock check as not applicable; it was put there before the top's
@@ -96,9 +219,9 @@ passed against runs/signoff.csv.
 Release 1.0.1 from a clean checkout
 ===================================
 
-We cloned commit ca1b0a2 into a new folder, linked ``build/`` to a new empty
-folder, put the lock of the specification beside the clone as the sign-off
-command expects it, and ran ``make signoff`` once, on the 15 cores of one
+Commit ca1b0a2 was cloned into a new folder, ``build/`` linked to a new empty
+folder, the lock of the specification put beside the clone as the sign-off
+command expects it, and ``make signoff`` run once, on the 15 cores of one
 machine. It ended with exit 0 after 5,492 s (1 h 32 min). Nothing was run by
 hand in that clone before or during the run.
 
@@ -191,3 +314,18 @@ What this run did not do:
   (setup at SS read -4.96 ps against the sign-off run's +38.03 ps).
 * ``check-targets-selftest`` runs on the base only, because its bad RTL is
   made from the base's file path.
+
+
+Release 1.0
+===========
+
+Release 1.0 named commit 0b8c870, whose slices and tops gave the figures of
+release 1.0.1 in runs of ``signoff run --release`` made one by one. It is
+kept as history only. A clean ``make signoff`` of it stops at the top, whose
+sign-off reads the slice's typical view that nothing in the target built, and
+the ECO revision's top read the design description of the patched copy before
+the rule that rewrites it had run. The ECO slice's frozen exceptions and the
+ECO check rules also changed after it, so it could not give the ECO
+revision's verdict. Its hand-off constraints sourced the sign-off command's
+SDC library, and its parasitics came as three files of one extraction.
+Release 1.0.1 mends each of these without changing the design.
