@@ -350,10 +350,11 @@ include flow/ssb_top/backend.mk
 # three slices at once, each top once its slice's run has ended (the top
 # judges the slice by it), and the own checks of both revisions beside them.
 SIGNOFF_JOBS ?= 7
-# A speed grade has no ECO revision: its layouts are the base's levels alone.
+# make grade builds the speed grade's base levels alone; make grade-eco adds
+# its ECO revision.
+ECO_LAYOUTS = eco1-slice eco2-slice views-slice-eco gds-top-eco equiv-slice-eco1 equiv-slice-eco eco-rtl-eco
 SIGNOFF_LAYOUTS = gds-slice views-slice-final place-slice place-top gds-top \
-                  $(if $(GRADE),,eco1-slice eco2-slice views-slice-eco gds-top-eco equiv-slice-eco1 equiv-slice-eco \
-                  eco-rtl-eco)
+                  $(if $(GRADE),,$(ECO_LAYOUTS))
 .PHONY: signoff signoff-layouts own-checks
 signoff:
 	$(MAKE) signoff-layouts
@@ -373,6 +374,20 @@ grade:
 	$(MAKE) GRADE=fast signoff-layouts
 	$(MAKE) GRADE=fast -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-top signoff-checks-base \
 	    handoff-check-base handoff-check-selftest
+
+# The ECO revision of the 1.15 GHz grade from a clean checkout, in build/fast:
+# the grade's layouts, then both late changes on its routed slice with their
+# equivalence, the ECO slice's views and the top's GDS merged with it; then
+# side by side the sign-off runs of ECO 1 alone, of the revision's slice and
+# of its top (which judges the slice by the slice's run), the revision's own
+# checks and their self-tests, its hold report and drop stand-in, and its
+# hand-off with the hand-off check and its self-test.
+.PHONY: grade-eco
+grade-eco:
+	$(MAKE) GRADE=fast signoff-layouts
+	$(MAKE) GRADE=fast $(ECO_LAYOUTS)
+	$(MAKE) GRADE=fast -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice-eco1 signoff-slice-eco signoff-top-eco \
+	    signoff-checks-eco eco-function-checks eco-hold-drop handoff-check-eco handoff-check-selftest-eco
 
 # The release bars on the grade: each level's sign-off run again with
 # --release, where nothing may be open, on the layouts and runs that make

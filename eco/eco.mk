@@ -23,15 +23,22 @@ eco-rtl-eco: $(ECO_BUILD)/eco/designs/ssb_slice.json $(ECO_BUILD)/eco/design.jso
 .SECONDARY: $(foreach revision,eco1 eco,$(ECO_BUILD)/$(revision)/patched $(ECO_BUILD)/$(revision)/designs/ssb_slice.json \
                                         $(ECO_BUILD)/$(revision)/design.json)
 
-$(ECO_BUILD)/%/patched: $$(ECO_PATCHES_$$*) $(RTL) designs/ssb_slice.json design.json tb/ssb_tb.sv
+$(ECO_BUILD)/%/patched: $$(ECO_PATCHES_$$*) $(RTL) $(SLICE_DESIGN) $(TOP_DESIGN) tb/ssb_tb.sv
 	rm -rf $(@D) && mkdir -p $(@D)
 	git ls-files -z | grep -z -v -E '^(build|runs|signoff)/' | xargs -0 cp --parents -t $(@D)
+	$(grade_descriptions)
 	for patch in $(ECO_PATCHES_$*); do \
 	    echo "applying $$patch"; \
 	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
 	done
 	if find $(@D) -name '*.rej' | grep .; then echo "rejected hunks in $(@D)"; exit 1; fi
 	touch $@
+
+# A grade's revision starts from the grade's design descriptions: they take
+# the base's places in the copy before the patches apply. They differ from the
+# base's only in the clock period and the constraints file, which no hunk of a
+# patch touches, so each hunk applies as on the base.
+grade_descriptions = $(if $(GRADE),cp $(SLICE_DESIGN) $(@D)/designs/ssb_slice.json && cp $(TOP_DESIGN) $(@D)/design.json)
 
 # Design description of the revision: every project path that the copy holds
 # points into the copy
@@ -67,7 +74,7 @@ eco-bench-sim-eco1 eco-bench-sim-eco: eco-bench-sim-%: $(ECO_BUILD)/%/design.jso
 eco-grant-checks-selftest: $(ECO_BUILD)/eco1/patched
 	mkdir -p $(ECO_BUILD)/selftest
 	if $(call SIMULATE_BENCH,$(addprefix $(ECO_BUILD)/eco1/,$(ECO_SIM_MODELS)) $(RTL) \
-	    $(ECO_BUILD)/eco1/tb/ssb_grant_checks.sv $(ECO_BUILD)/eco1/tb/ssb_tb.sv,ssb_tb,$(ECO_BUILD)/selftest/grant_checks.log,+test=conflicts); then \
+	    $(ECO_BUILD)/eco1/tb/ssb_grant_checks.sv $(ECO_BUILD)/eco1/tb/ssb_tb.sv,ssb_tb,$(ECO_BUILD)/selftest/grant_checks.log,$(strip +test=conflicts $(GRADE_PLUSARGS))); then \
 	    echo "the grant checks passed the base arbiter"; exit 1; fi
 	grep -m1 'the longest-waiting head is' $(ECO_BUILD)/selftest/grant_checks.log
 	grep -m1 'its head was refused' $(ECO_BUILD)/selftest/grant_checks.log
@@ -137,7 +144,7 @@ eco-even-cases: $(ECO_BUILD)/eco/design.json $(ECO_BUILD)/eco/designs/ssb_slice.
 eco-even-selftest: $(ECO_BUILD)/eco/design.json
 	mkdir -p $(ECO_BUILD)/selftest
 	sources="$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $<)"; \
-	if $(call SIMULATE_BENCH,$(addprefix $(ECO_BUILD)/eco/,$(ECO_SIM_MODELS)) $$sources,ssb_tb,$(ECO_BUILD)/selftest/workload_half_up.log,+test=workload); then \
+	if $(call SIMULATE_BENCH,$(addprefix $(ECO_BUILD)/eco/,$(ECO_SIM_MODELS)) $$sources,ssb_tb,$(ECO_BUILD)/selftest/workload_half_up.log,$(strip +test=workload $(GRADE_PLUSARGS))); then \
 	    echo "the revision's workload run passed against the half-up results"; exit 1; fi
 	grep -m1 'BENCH FAIL' $(ECO_BUILD)/selftest/workload_half_up.log
 	@echo "the revision's workload run fails against the half-up results"
@@ -147,9 +154,9 @@ eco-even-selftest: $(ECO_BUILD)/eco/design.json
 synth-slice-eco1: $(ECO_BUILD)/eco1/synth/ssb_slice.v
 synth-slice-eco: $(ECO_BUILD)/eco/synth/ssb_slice.v
 
-$(ECO_BUILD)/%/synth/ssb_slice.v: $(ECO_BUILD)/%/designs/ssb_slice.json constraints/ssb_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(ECO_BUILD)/%/synth/ssb_slice.v: $(ECO_BUILD)/%/designs/ssb_slice.json $(SLICE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(@D) constraints/ssb_slice.func.sdc \
+	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(@D) $(SLICE_FUNC_SDC) \
 	    "LANES=$(LANES)" "$(ECO_MODULES) ssb_lane_order" "" "$(SYNTH_DONT_USE)" $(ECO_THREADS) $(SLOW_LIBS) -- \
 	    $$(LC_ALL=C ls -1 $(ECO_BUILD)/$*/rtl/*.v $(ECO_BUILD)/$*/rtl/*.sv 2>/dev/null) \
 	    2>&1 | tee $(@D)/synth.log
@@ -250,17 +257,42 @@ ECO1_SIGNOFF = $(ECO_BUILD)/eco1/signoff/report.json
 ECO_SIGNOFF = $(ECO_BUILD)/eco/signoff/report.json
 ECO_SIGNOFF_VARIANT_eco1 = eco1
 ECO_SIGNOFF_VARIANT_eco = eco2
-ECO_SIGNOFF_CONFIG_eco1 = signoff/ssb_slice_eco1.toml
-ECO_SIGNOFF_CONFIG_eco = signoff/ssb_slice_eco.toml
+ECO_SIGNOFF_CONFIG_eco1 = signoff/ssb_slice$(GRADE_SUFFIX)_eco1.toml
+ECO_SIGNOFF_CONFIG_eco = signoff/ssb_slice$(GRADE_SUFFIX)_eco.toml
 .PRECIOUS: $(ECO1_SIGNOFF) $(ECO_SIGNOFF)
 
 signoff-slice-eco1: $(ECO1_SIGNOFF)
 signoff-slice-eco: $(ECO_SIGNOFF)
 
-$(ECO_BUILD)/%/signoff/report.json: $$(ECO_SIGNOFF_CONFIG_$$*) signoff/ssb_slice.limits.toml signoff/pending \
+$(ECO_BUILD)/%/signoff/report.json: $$(ECO_SIGNOFF_CONFIG_$$*) $(SLICE_LIMITS) signoff/pending \
                                     $(ECO_BUILD)/%/designs/ssb_slice.json $(ECO_BUILD)/%/synth/ssb_slice.v \
-                                    $(ECO_BUILD)/%/equiv/report.json constraints/ssb_slice.func.sdc \
-                                    constraints/ssb_slice.shift.sdc $(BUILD)/ssb_slice/routed.def \
+                                    $(ECO_BUILD)/%/equiv/report.json $(SLICE_FUNC_SDC) \
+                                    $(SLICE_SHIFT_SDC) $(BUILD)/ssb_slice/routed.def \
                                     $$(addprefix $(ECO_RESULTS)/$$(ECO_SIGNOFF_VARIANT_$$*)/,6_final.gds eco_figures.txt chains.txt)
 	signoff run $(ECO_SIGNOFF_CONFIG_$*) -j $(SIGNOFF_THREADS_$*) --out $(@D) 2>&1 | tee $(@D).log
 	test -s $@
+
+# Timing of the bank grant cones (flow/ssb_slice/eco/grant_cone.tcl), the
+# first step of a late change on a new database: before ECO 1, on the routed
+# slice that it lands on (extracted wires) and on the synthesized netlists of
+# that slice and of ECO 1 (ideal wires); after it, on the routed ECO 1. A
+# report without a verdict: it fails only when it cannot time the cones.
+ECO_CONE = $(ECO_BUILD)/grant_cone
+ECO_CONE_RUN = LIBERTY="$(SLOW_LIBS)" $(ECO_PLACE_ROUTE_RUN) flow/ssb_slice/eco/grant_cone.tcl
+.PHONY: eco-grant-cone eco-grant-cone-eco1
+eco-grant-cone: $(SLICE_RESULTS)/6_final.gds $(SLICE_SYNTH)/ssb_slice.v $(ECO_BUILD)/eco1/synth/ssb_slice.v \
+                flow/ssb_slice/eco/grant_cone.tcl
+	mkdir -p $(ECO_CONE)
+	LABEL=routed SOURCE_DB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    SDC=$(SLICE_RESULTS)/6_1_fill.sdc $(ECO_CONE_RUN) > $(ECO_CONE)/routed.log 2>&1
+	LABEL=synthesized NETLIST=$(SLICE_SYNTH)/ssb_slice.v SDC=$(SLICE_FUNC_SDC) $(ECO_CONE_RUN) \
+	    > $(ECO_CONE)/synthesized.log 2>&1
+	LABEL=synthesized-eco1 NETLIST=$(ECO_BUILD)/eco1/synth/ssb_slice.v SDC=$(SLICE_FUNC_SDC) $(ECO_CONE_RUN) \
+	    > $(ECO_CONE)/synthesized_eco1.log 2>&1
+	grep -h '^cone' $(ECO_CONE)/routed.log $(ECO_CONE)/synthesized.log $(ECO_CONE)/synthesized_eco1.log
+
+eco-grant-cone-eco1: $(ECO_RESULTS)/eco1/6_final.gds flow/ssb_slice/eco/grant_cone.tcl
+	mkdir -p $(ECO_CONE)
+	LABEL=routed-eco1 SOURCE_DB=$(ECO_RESULTS)/eco1/6_final.odb SPEF=$(ECO_RESULTS)/eco1/6_final.spef \
+	    SDC=$(ECO_RESULTS)/eco1/6_final.sdc $(ECO_CONE_RUN) > $(ECO_CONE)/routed_eco1.log 2>&1
+	grep -h '^cone' $(ECO_CONE)/routed_eco1.log

@@ -49,12 +49,13 @@ TOP_ECO_SIGNOFF = $(BUILD)/ssb_top/signoff_eco/report.json
 .PRECIOUS: $(TOP_ECO_SIGNOFF)
 
 signoff-top-eco: $(TOP_ECO_SIGNOFF)
-$(TOP_ECO_SIGNOFF): signoff/ssb_top_eco.toml signoff/ssb_top.limits.toml signoff/pending $(ECO_BUILD)/eco/design.json \
-                    constraints/ssb_top.func.sdc constraints/ssb_top.shift.sdc $(TOP_SYNTH)/ssb_top.v \
+TOP_ECO_SIGNOFF_CONFIG = signoff/ssb_top$(GRADE_SUFFIX)_eco.toml
+$(TOP_ECO_SIGNOFF): $(TOP_ECO_SIGNOFF_CONFIG) $(TOP_LIMITS) signoff/pending $(ECO_BUILD)/eco/design.json \
+                    $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_SYNTH)/ssb_top.v \
                     $(BUILD)/ssb_top/routed.def $(TOP_ECO_RESULTS)/6_final.gds $(ECO_SLICE_RESULTS)/6_final.gds \
                     $(ECO_VIEWS)/ssb_slice.lef $(foreach corner,slow typical fast,$(ECO_VIEWS)/ssb_slice.$(corner).lib) \
                     $(ECO_SIGNOFF)
-	signoff run signoff/ssb_top_eco.toml -j $(SIGNOFF_THREADS_TOP_ECO) --out $(@D) 2>&1 | tee $(@D).log
+	signoff run $(TOP_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS_TOP_ECO) --out $(@D) 2>&1 | tee $(@D).log
 	test -s $@
 
 # Hand-off views of the ECO revision, as those of the base
@@ -70,8 +71,8 @@ handoff-eco: gds-top gds-top-eco views-slice-eco
 	cp $(ECO_SLICE_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_slice/ssb_slice.spef
 	cp $(ECO_VIEWS)/ssb_slice.lef $(ECO_VIEWS)/ssb_slice.slow.lib $(ECO_VIEWS)/ssb_slice.typical.lib \
 	    $(ECO_VIEWS)/ssb_slice.fast.lib $(HANDOFF_ECO)/ssb_slice/
-	$(call standalone_sdc,,$(ECO_SLICE_RESULTS)/6_final.odb,$(ECO_SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.func.sdc,$(HANDOFF_ECO)/ssb_slice/ssb_slice.func.sdc)
-	$(call standalone_sdc,,$(ECO_SLICE_RESULTS)/6_final.odb,$(ECO_SLICE_RESULTS)/6_final.spef,constraints/ssb_slice.shift.sdc,$(HANDOFF_ECO)/ssb_slice/ssb_slice.shift.sdc)
+	$(call standalone_sdc,,$(ECO_SLICE_RESULTS)/6_final.odb,$(ECO_SLICE_RESULTS)/6_final.spef,$(SLICE_FUNC_SDC),$(HANDOFF_ECO)/ssb_slice/ssb_slice.func.sdc)
+	$(call standalone_sdc,,$(ECO_SLICE_RESULTS)/6_final.odb,$(ECO_SLICE_RESULTS)/6_final.spef,$(SLICE_SHIFT_SDC),$(HANDOFF_ECO)/ssb_slice/ssb_slice.shift.sdc)
 	SOURCE_DB=$(ECO_SLICE_RESULTS)/6_final.odb TARGET_DEF=$(HANDOFF_ECO)/ssb_slice/ssb_slice.def \
 	    $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 	LEFS="$(SLICE_LEFS)" DEF=$(HANDOFF_ECO)/ssb_slice/ssb_slice.def TARGET=$(HANDOFF_ECO)/ssb_slice/pin_order.txt $(PIN_ORDER)
@@ -79,9 +80,9 @@ handoff-eco: gds-top gds-top-eco views-slice-eco
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_ECO)/ssb_top/ssb_top.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF_ECO)/ssb_top/ssb_top.v
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_ECO)/ssb_top/ssb_top.spef
-	$(call standalone_sdc,$(ECO_VIEWS)/ssb_slice,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,constraints/ssb_top.func.sdc,$(HANDOFF_ECO)/ssb_top/ssb_top.func.sdc)
-	$(call standalone_sdc,$(ECO_VIEWS)/ssb_slice,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,constraints/ssb_top.shift.sdc,$(HANDOFF_ECO)/ssb_top/ssb_top.shift.sdc)
-	sed -e '/set_driving_cell/d' constraints/ssb_top.func.sdc > $(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc
+	$(call standalone_sdc,$(ECO_VIEWS)/ssb_slice,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_FUNC_SDC),$(HANDOFF_ECO)/ssb_top/ssb_top.func.sdc)
+	$(call standalone_sdc,$(ECO_VIEWS)/ssb_slice,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.spef,$(TOP_SHIFT_SDC),$(HANDOFF_ECO)/ssb_top/ssb_top.shift.sdc)
+	sed -e '/set_driving_cell/d' $(TOP_FUNC_SDC) > $(HANDOFF_ECO)/ssb_top/ssb_top.views.sdc
 	LIBERTY="$(SLOW_LIBS) $(ECO_VIEWS)/ssb_slice.slow.lib" VIEW_NAME=ssb_top_eco_slow \
 	    TARGET_LIB=$(HANDOFF_ECO)/ssb_top/ssb_top.slow.lib TARGET_LEF=$(HANDOFF_ECO)/ssb_top/ssb_top.lef \
 	    $(TOP_ECO_VIEW_SESSION) > $(HANDOFF_ECO)/ssb_top/slow.log 2>&1
@@ -114,6 +115,8 @@ handoff-check-eco: handoff-eco $(ECO_SIGNOFF) $(TOP_ECO_SIGNOFF) scripts/handoff
 # The floorplan check reads the ECO slice's routed layout, which alone holds
 # the new flip-flops on their chains.
 ECO_DESIGN = $(ECO_BUILD)/eco/design.json
+# The revision's rounding, and a grade's clock period
+ECO_SIM_PLUSARGS = $(if $(GRADE_PLUSARGS),"+rounding=even $(GRADE_PLUSARGS)",+rounding=even)
 eco_sources = $$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
     print(" ".join(sys.argv[2:] + design["files"] + design["bench"]["files"]))' $(ECO_DESIGN) \
     $(addprefix $(ECO_BUILD)/eco/,$(ECO_SIM_MODELS)))
@@ -123,13 +126,13 @@ ECO_CHECK_VARS = CHECKS=$(ECO_BUILD)/checks FLAT_TIMING=$(ECO_BUILD)/flat_timing
     CHECK_TOP_LEFS="$(filter-out $(SLICE_LEF),$(TOP_LEFS)) $(ECO_VIEWS)/ssb_slice.lef" \
     CHECK_TOP_SLICE_LIB=$(ECO_VIEWS)/ssb_slice.slow.lib \
     FLOORPLAN_SLICE='STAGE=placed DEF=$(ECO_SLICE_RESULTS)/6_final.def $(CHECK_FLOORPLAN)' \
-    BENCH_WITH_ASSERTIONS="+test=workload +seed=1 +rounding=even" \
+    BENCH_WITH_ASSERTIONS="$(strip +test=workload +seed=1 +rounding=even $(GRADE_PLUSARGS))" \
     SIM_SOURCES="$(eco_sources)"
 
 .PHONY: eco-checks
 eco-checks: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-top place-slice place-top
 	$(MAKE) -j1 flat-timing check-targets scan-shift-slice scan-shift-top $(ECO_CHECK_VARS)
-	$(MAKE) -j1 four-state random-start BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" SIM_PLUSARGS=+rounding=even
+	$(MAKE) -j1 four-state random-start BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" SIM_PLUSARGS=$(ECO_SIM_PLUSARGS)
 	$(MAKE) -j1 bank-probes BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" BENCH_DESIGN=$(ECO_DESIGN)
 
 # Setup slack by endpoint class, flat, on the ECO revision (ENDPOINT_READING
@@ -148,5 +151,23 @@ eco-selftests: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gd
 	$(MAKE) -j1 scan-shift-slice-selftest scan-shift-top-selftest flat-timing-selftest check-targets-selftest \
 	    $(ECO_CHECK_VARS) SLICE_RTL=$(ECO_BUILD)/eco/rtl/ssb_slice.v
 	$(MAKE) -j1 bank-probes-selftest BUILD=$(ECO_BUILD)/eco SIM_SOURCES="$(eco_sources)" BANK_RTL=$(ECO_BUILD)/eco/rtl \
-	    SIM_PLUSARGS=+rounding=even
+	    SIM_PLUSARGS=$(ECO_SIM_PLUSARGS)
 	$(MAKE) -j1 $(ECO_SELFTESTS)
+
+# The ECO revision's own checks of its function: every product through its
+# rounder, its lanes' sticky bits and rounding, and its cases' half-even
+# results (their self-tests are among ECO_SELFTESTS)
+.PHONY: eco-function-checks
+eco-function-checks:
+	$(MAKE) -j1 eco-rounder-check eco-lane-check eco-even-cases
+
+# Hold buffers and the drop with each slice's current spread, on the ECO
+# revision: its routed slice in the unchanged top, each slice drawing what the
+# revision's top configuration gives it, with the ECO slice's own drop from
+# its sign-off run; and the self-tests of both on the same inputs
+ECO_HOLD_DROP_VARS = HOLD=$(ECO_BUILD)/hold HOLD_SLICE_DEF=$(ECO_SLICE_RESULTS)/6_final.def \
+    IR_SPREAD=$(ECO_BUILD)/ir_spread IR_SLICE_LEF=$(ECO_VIEWS)/ssb_slice.lef IR_SPREAD_CONFIG=$(TOP_ECO_SIGNOFF_CONFIG) \
+    IR_SLICE_REPORT=$(ECO_SIGNOFF)
+.PHONY: eco-hold-drop
+eco-hold-drop: $(ECO_SIGNOFF) views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-top
+	$(MAKE) -j1 hold-report ir-spread hold-report-selftest ir-spread-selftest $(ECO_HOLD_DROP_VARS)

@@ -231,6 +231,8 @@ check-targets-selftest: check-targets-inputs
 # Hold buffers of both routed levels, by the pins they pad. Like the checks
 # above, the report reads the layouts as they stand and never starts the flow.
 HOLD = $(BUILD)/hold
+# The slice layout whose hold buffers are reported (the ECO revision passes its own)
+HOLD_SLICE_DEF = $(BUILD)/ssb_slice/routed.def
 HOLD_BUFFERS = openroad -no_init -exit -threads $(CHECK_THREADS) scripts/hold_buffers.tcl
 
 .PHONY: hold-report hold-report-selftest
@@ -238,7 +240,7 @@ HOLD_BUFFERS = openroad -no_init -exit -threads $(CHECK_THREADS) scripts/hold_bu
 hold-report: scripts/hold_buffers.tcl
 	mkdir -p $(HOLD)
 	rm -f $(HOLD)/ssb_slice.txt $(HOLD)/ssb_top.txt
-	LEFS="$(SLICE_LEFS)" DEF=$(BUILD)/ssb_slice/routed.def TARGET=$(HOLD)/ssb_slice.txt \
+	LEFS="$(SLICE_LEFS)" DEF=$(HOLD_SLICE_DEF) TARGET=$(HOLD)/ssb_slice.txt \
 	    $(HOLD_BUFFERS) > $(HOLD)/ssb_slice.log 2>&1 || { tail -5 $(HOLD)/ssb_slice.log; exit 1; }
 	LEFS="$(TOP_FINAL_LEFS)" DEF=$(BUILD)/ssb_top/routed.def TARGET=$(HOLD)/ssb_top.txt \
 	    $(HOLD_BUFFERS) > $(HOLD)/ssb_top.log 2>&1 || { tail -5 $(HOLD)/ssb_top.log; exit 1; }
@@ -250,7 +252,7 @@ HOLD_SELFTEST = $(HOLD)/selftest
 
 hold-report-selftest: scripts/hold_buffers.tcl
 	mkdir -p $(HOLD_SELFTEST)
-	sed -E 's/\<hold([0-9]+)\>/pad\1/g' $(BUILD)/ssb_slice/routed.def > $(HOLD_SELFTEST)/no_hold.def
+	sed -E 's/\<hold([0-9]+)\>/pad\1/g' $(HOLD_SLICE_DEF) > $(HOLD_SELFTEST)/no_hold.def
 	! grep -q -E '^ *- hold[0-9]+ ' $(HOLD_SELFTEST)/no_hold.def
 	if LEFS="$(SLICE_LEFS)" DEF=$(HOLD_SELFTEST)/no_hold.def $(HOLD_BUFFERS) > $(HOLD_SELFTEST)/no_hold.log 2>&1; then \
 	    echo "hold-report passed a slice without hold buffers"; exit 1; fi
@@ -261,9 +263,9 @@ hold-report-selftest: scripts/hold_buffers.tcl
 	    echo "hold-report passed a missing DEF"; exit 1; fi
 	grep 'ERROR' $(HOLD_SELFTEST)/missing.log
 	grep -q 'cannot read' $(HOLD_SELFTEST)/missing.log
-	buffer=$$(sed -n -E 's/^ *- (hold[0-9]+) .*/\1/p' $(BUILD)/ssb_slice/routed.def | head -1); \
+	buffer=$$(sed -n -E 's/^ *- (hold[0-9]+) .*/\1/p' $(HOLD_SLICE_DEF) | head -1); \
 	    test -n "$$buffer" && \
-	    sed -E "s/ \( $$buffer Y \)//" $(BUILD)/ssb_slice/routed.def > $(HOLD_SELFTEST)/loose_output.def && \
+	    sed -E "s/ \( $$buffer Y \)//" $(HOLD_SLICE_DEF) > $(HOLD_SELFTEST)/loose_output.def && \
 	    ! grep -q -F "( $$buffer Y )" $(HOLD_SELFTEST)/loose_output.def
 	if LEFS="$(SLICE_LEFS)" DEF=$(HOLD_SELFTEST)/loose_output.def $(HOLD_BUFFERS) > $(HOLD_SELFTEST)/loose_output.log 2>&1; then \
 	    echo "hold-report passed a hold buffer on no net"; exit 1; fi
@@ -278,12 +280,17 @@ hold-report-selftest: scripts/hold_buffers.tcl
 # own cells the rest of the sign-off run's power (236.4 - 8 x 29.3 mW; in the
 # 1.15 GHz grade, 2.1 mW, the grade top's own cells in its sign-off run).
 TOP_OWN_MW = $(if $(GRADE),2.1,2.0)
+# The ECO revision passes its own slice view, top configuration and slice
+# sign-off run.
 IR_SPREAD = $(BUILD)/ssb_top/ir_spread
-IR_SPREAD_ENV = LEFS="$(filter-out %ssb_slice.lef,$(TOP_FINAL_LEFS))" SLICE_LEF=$(FINAL_VIEWS)/ssb_slice.lef \
+IR_SLICE_LEF = $(FINAL_VIEWS)/ssb_slice.lef
+IR_SPREAD_CONFIG = $(TOP_SIGNOFF_CONFIG)
+IR_SLICE_REPORT = $(BUILD)/ssb_slice/signoff/report.json
+IR_SPREAD_ENV = LEFS="$(filter-out %ssb_slice.lef,$(TOP_FINAL_LEFS))" SLICE_LEF=$(IR_SLICE_LEF) \
                 DEF=$(BUILD)/ssb_top/routed.def BUMPS=$(BUILD)/ssb_top/routed_bumps.txt \
-                SLICE_MW=$$(sed -n 's/^macro_mw.ssb_slice = //p' $(TOP_SIGNOFF_CONFIG)) TOP_MW=$(TOP_OWN_MW) \
+                SLICE_MW=$$(sed -n 's/^macro_mw.ssb_slice = //p' $(IR_SPREAD_CONFIG)) TOP_MW=$(TOP_OWN_MW) \
                 SLICE_DROP_PCT=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["ir_drop_pct"])' \
-                    $(BUILD)/ssb_slice/signoff/report.json)
+                    $(IR_SLICE_REPORT))
 IR_SPREAD_RUN = openroad -no_init -threads $(THREADS) -exit scripts/ir_spread.tcl
 
 .PHONY: ir-spread ir-spread-selftest

@@ -54,8 +54,8 @@ runs/ssb_top$(GRADE_SUFFIX)_merged.png: $(TOP_BACKEND_RESULTS)/6_final.gds $(BUI
 	mkdir -p runs && cp $(BUILD)/ssb_top/merged.png $@ && cp $(BUILD)/ssb_top/merged_west.png runs/ssb_top$(GRADE_SUFFIX)_merged_west.png
 
 # Drop analysis feeds: the bump list of the routed top, written into the
-# sign-off configurations of both revisions, or into the grade's
-TOP_SOURCE_CONFIGS = $(if $(GRADE),$(TOP_SIGNOFF_CONFIG),signoff/ssb_top.toml signoff/ssb_top_eco.toml)
+# sign-off configurations of both revisions, of the base or of the grade
+TOP_SOURCE_CONFIGS = $(if $(GRADE),$(TOP_SIGNOFF_CONFIG) signoff/ssb_top$(GRADE_SUFFIX)_eco.toml,signoff/ssb_top.toml signoff/ssb_top_eco.toml)
 signoff-top-sources: $(BUILD)/ssb_top/routed.def
 	$(foreach config,$(TOP_SOURCE_CONFIGS),python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt $(config) &&) true
 
