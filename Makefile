@@ -389,6 +389,14 @@ grade-eco:
 	$(MAKE) GRADE=fast -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice-eco1 signoff-slice-eco signoff-top-eco \
 	    signoff-checks-eco eco-function-checks eco-hold-drop handoff-check-eco handoff-check-selftest-eco
 
+# The release bars on the grade's ECO revision: the sign-off runs of the
+# revision's slice and top again with --release, side by side, each in a
+# folder of its own, on what make grade-eco leaves. The top judges the slice
+# by the slice's run of make grade-eco.
+.PHONY: grade-eco-release
+grade-eco-release:
+	$(MAKE) GRADE=fast eco-release-runs
+
 # The release bars on the grade: each level's sign-off run again with
 # --release, where nothing may be open, on the layouts and runs that make
 # grade leaves, one level after the other, each in a folder of its own. The
@@ -494,12 +502,16 @@ define standalone_sdc
 endef
 
 .PHONY: handoff handoff-base handoff-check handoff-check-base handoff-check-selftest handoff-check-selftests
-# make handoff also builds the hand-off of the 1.15 GHz grade, in build/fast
-.PHONY: handoff-grade
-handoff: handoff-base $(if $(GRADE),,handoff-eco handoff-grade)
+# make handoff also builds the hand-off of the 1.15 GHz grade and of its ECO
+# revision, in build/fast
+.PHONY: handoff-grade handoff-grade-eco
+handoff: handoff-base $(if $(GRADE),,handoff-eco handoff-grade handoff-grade-eco)
 
 handoff-grade:
 	$(MAKE) GRADE=fast handoff-base
+
+handoff-grade-eco:
+	$(MAKE) GRADE=fast handoff-eco
 
 handoff-base: gds-slice views-slice-final gds-top
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ssb_slice $(HANDOFF)/ssb_top

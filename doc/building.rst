@@ -17,8 +17,9 @@ through global placement, holds both to the floorplan and scan targets, runs
 the bench's reset runs in four-state simulation and from random starts, runs
 every bench run with the probes on the accumulator banks, runs the early
 sign-off on each level, runs the ECO revision's bench on both levels with its
-rounding checks, and the 1.15 GHz grade's bench at 869 ps on both levels. Its
-22 steps run in four lanes side by side (``scripts/ci_checks.sh``).
+rounding checks, the 1.15 GHz grade's bench at 869 ps on both levels, and
+the bench of the grade's ECO revision at 869 ps. Its 24 steps run in four
+lanes side by side (``scripts/ci_checks.sh``).
 
 Sign-off of the base and ECO revisions
 --------------------------------------
@@ -52,6 +53,26 @@ both levels again with the release bars. Any target with ``GRADE=fast`` on
 its command line builds the grade's stage instead of the base's (``make
 GRADE=fast gds-slice``, for example). ``make signoff`` leaves the grade out.
 
+The grade's ECO revision
+------------------------
+
+``make grade-eco`` builds the ECO revision of the 1.15 GHz grade from a clean
+checkout: the grade's layouts as ``make grade`` builds them, then ECO 1 on
+the grade's routed slice and ECO 2 on the result with their equivalence, the
+ECO slice's views and the top's GDS merged with it, then side by side the
+sign-off runs of ECO 1 alone, of the revision's slice and of its top
+(``signoff/ssb_slice_fast_eco1.toml``, ``signoff/ssb_slice_fast_eco.toml``,
+``signoff/ssb_top_fast_eco.toml``), the revision's own checks and their
+self-tests, its function checks (``make eco-function-checks``), the hold
+report and the drop stand-in on the revision with their self-tests (``make
+eco-hold-drop``), and its hand-off with the hand-off check and its
+self-test. ``make grade-eco-release`` then runs both levels again with the
+release bars. It needs neither ``make grade``'s sign-off runs nor ``make
+signoff``. ``make GRADE=fast eco-grant-cone`` times the bank grant cones of
+the routed slice and of both synthesized netlists before ECO 1 lands, and
+``make GRADE=fast eco-grant-cone-eco1`` after (runs/grade_eco.rst); the same
+targets without ``GRADE`` read the base's layouts.
+
 Own checks
 ----------
 
@@ -64,12 +85,14 @@ drop with the slices' current spread (``make ir-spread``) and the hold report.
 Each has a self-test that must fail on a bad input; ``make selftests``,
 ``make eco-selftests`` and the grade's ``make grade`` run them on every
 revision and grade that runs the check, and the hand-off check's self-test
-runs on the hand-off of each revision and of the grade. The ECO revision
-runs neither the drop stand-in nor the hold report, nor their self-tests:
-its top is the base's routed top, unchanged, with the ECO slice merged in,
-and it quotes the base's stand-in figure; the hold report has not been run
-on the ECO slice.
-runs/own_checks.rst gives their figures.
+runs on the hand-off of each revision and of the grade. The grade's ECO
+revision runs the drop stand-in and the hold report with their self-tests
+(``make GRADE=fast eco-hold-drop``). The base's ECO revision does not run
+them in ``make signoff``: its top is the base's routed top, unchanged, with
+the ECO slice merged in, and it quotes the base's stand-in figure. ``make
+eco-hold-drop`` without ``GRADE`` would run both on it; that has not been
+run.
+runs/own_checks.rst and runs/grade_eco.rst give their figures.
 
 ``make extraction-probe``, ``make extraction-compare`` and ``make
 slice-readings`` measure what the flow's extraction and timer read against
@@ -80,7 +103,8 @@ eco-endpoint-classes-flat`` does so for the ECO revision.
 Hand-off
 --------
 
-``make handoff`` writes the views of both revisions and of the grade under
+``make handoff`` writes the views of both revisions, of the grade and of
+the grade's ECO revision under
 ``build/handoff`` and ``build/fast/handoff`` (integration notes, section
 Views), and ``make handoff-check`` times their stand-alone constraints in
 OpenSTA against the sign-off runs (runs/handoff.rst).

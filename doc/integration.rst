@@ -259,7 +259,11 @@ A faster grade of the base runs ``core_clk`` at 1.15 GHz (869 ps), with the
 same RTL, outline, pins, pin order, power grid and bumps, and a layout of its
 own built from the same scripts (``make GRADE=fast``, in ``build/fast``).
 ``make handoff`` builds its views under ``build/fast/handoff/base``, the same
-files as for the base. The ECO revision exists at 1.06 GHz only.
+files as for the base, and those of the grade's ECO revision under
+``build/fast/handoff/eco``. The grade's ECO revision carries both late
+changes, as the base's does, landed on the grade's own routed slice: its
+outline, pins, pin order, grid and bumps are the grade's, and its top is the
+grade's routed top with the ECO slice merged in (runs/grade_eco.rst).
 
 Its external delays are the base's in time: 470 ps on ``out_ready``, 425 ps
 on ``out_valid`` and ``out_data``, 1.8 ns on the input stream, and 30% of the

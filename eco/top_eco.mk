@@ -171,3 +171,17 @@ ECO_HOLD_DROP_VARS = HOLD=$(ECO_BUILD)/hold HOLD_SLICE_DEF=$(ECO_SLICE_RESULTS)/
 .PHONY: eco-hold-drop
 eco-hold-drop: $(ECO_SIGNOFF) views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-top
 	$(MAKE) -j1 hold-report ir-spread hold-report-selftest ir-spread-selftest $(ECO_HOLD_DROP_VARS)
+
+# Sign-off runs of the ECO revision with the release bars, where nothing may
+# be open: the slice and the top side by side, each in its own folder. Both
+# logs are kept and the target fails when either run fails.
+ECO_RELEASE_RUNS = $(ECO_BUILD)/release
+.PHONY: eco-release-runs
+eco-release-runs: $(ECO_SIGNOFF) $(TOP_ECO_SIGNOFF)
+	mkdir -p $(ECO_RELEASE_RUNS)
+	signoff run $(ECO_SIGNOFF_CONFIG_eco) --release -j $(SIGNOFF_THREADS_eco) --out $(ECO_RELEASE_RUNS)/ssb_slice \
+	    > $(ECO_RELEASE_RUNS)/ssb_slice.log 2>&1 & slice=$$!; \
+	signoff run $(TOP_ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS_TOP_ECO) --out $(ECO_RELEASE_RUNS)/ssb_top \
+	    > $(ECO_RELEASE_RUNS)/ssb_top.log 2>&1; top=$$?; wait $$slice; slice=$$?; \
+	tail -n 3 $(ECO_RELEASE_RUNS)/ssb_slice.log $(ECO_RELEASE_RUNS)/ssb_top.log; \
+	test $$slice -eq 0 && test $$top -eq 0

@@ -63,6 +63,38 @@ ssb_slice_fast,setup_slack_ns,0.024254
 ssb_slice_fast,synth_cells,27881
 ssb_slice_fast,timed_endpoints,37550
 ssb_slice_fast,wire_length_um,338521
+ssb_slice_fast_eco,bench_frame_cycles,2666
+ssb_slice_fast_eco,bench_frames_from_ns,82057
+ssb_slice_fast_eco,bench_frames_to_ns,100715
+ssb_slice_fast_eco,bench_stall_pct,3.98
+ssb_slice_fast_eco,cell_area_um2,5735.03
+ssb_slice_fast_eco,core_area_um2,29117.7
+ssb_slice_fast_eco,die_area_um2,30045.6
+ssb_slice_fast_eco,excepted_endpoints,0
+ssb_slice_fast_eco,exceptions,2
+ssb_slice_fast_eco,hold_slack_ns,0.009344
+ssb_slice_fast_eco,period_ns,0.869
+ssb_slice_fast_eco,power_mw,87.8358
+ssb_slice_fast_eco,setup_slack_ns,0.015863
+ssb_slice_fast_eco,synth_cells,28291
+ssb_slice_fast_eco,timed_endpoints,37606
+ssb_slice_fast_eco,wire_length_um,341090
+ssb_slice_fast_eco1,bench_frame_cycles,2666
+ssb_slice_fast_eco1,bench_frames_from_ns,82057
+ssb_slice_fast_eco1,bench_frames_to_ns,100715
+ssb_slice_fast_eco1,bench_stall_pct,3.98
+ssb_slice_fast_eco1,cell_area_um2,5723.58
+ssb_slice_fast_eco1,core_area_um2,29117.7
+ssb_slice_fast_eco1,die_area_um2,30045.6
+ssb_slice_fast_eco1,excepted_endpoints,0
+ssb_slice_fast_eco1,exceptions,2
+ssb_slice_fast_eco1,hold_slack_ns,0.009344
+ssb_slice_fast_eco1,period_ns,0.869
+ssb_slice_fast_eco1,power_mw,87.8166
+ssb_slice_fast_eco1,setup_slack_ns,0.024254
+ssb_slice_fast_eco1,synth_cells,27869
+ssb_slice_fast_eco1,timed_endpoints,37574
+ssb_slice_fast_eco1,wire_length_um,340429
 ssb_top,bench_frame_cycles,2949
 ssb_top,bench_frames_from_ns,82057
 ssb_top,bench_frames_to_ns,104429
