@@ -146,3 +146,20 @@ ssb_top_fast,setup_slack_ns,0.041721
 ssb_top_fast,synth_cells,6792
 ssb_top_fast,timed_endpoints,16962
 ssb_top_fast,wire_length_um,91642.8
+ssb_top_fast_eco,bench_frame_cycles,2666
+ssb_top_fast_eco,bench_frames_from_ns,82057
+ssb_top_fast_eco,bench_frames_to_ns,100715
+ssb_top_fast_eco,bench_stall_pct,3.98
+ssb_top_fast_eco,cell_area_um2,2137.66
+ssb_top_fast_eco,core_area_um2,262769
+ssb_top_fast_eco,die_area_um2,284653
+ssb_top_fast_eco,excepted_endpoints,308
+ssb_top_fast_eco,exceptions,10
+ssb_top_fast_eco,hold_slack_ns,0.006491
+ssb_top_fast_eco,max_delays_ns,0.869
+ssb_top_fast_eco,period_ns,0.869
+ssb_top_fast_eco,power_mw,244.538
+ssb_top_fast_eco,setup_slack_ns,0.041721
+ssb_top_fast_eco,synth_cells,6792
+ssb_top_fast_eco,timed_endpoints,16962
+ssb_top_fast_eco,wire_length_um,91642.8
