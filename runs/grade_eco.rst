@@ -359,3 +359,96 @@ Failed on the way
 * The first frozen trial, with ``_34661_`` among the exceptions (above).
 * The first full sign-off runs of both slices, without their rows in
   runs/signoff.csv (above).
+
+Before and after
+----------------
+
+.. list-table:: The grade before (fast-r1) and with both late changes (fast-eco2)
+   :header-rows: 1
+
+   * - figure
+     - fast-r1
+     - fast-eco2
+   * - sign-off setup at SS, slice / top
+     - +24.3 / +41.7 ps
+     - +15.9 / +41.7 ps
+   * - sign-off hold at FF, slice / top
+     - +9.3 / +6.5 ps
+     - +9.3 / +6.5 ps
+   * - flat setup at SS, flow timer / plain arcs
+     - +5.3 / +17.7 ps
+     - +5.3 / +9.0 ps
+   * - flat setup by class (flow timer): banks' add and forward loop
+     - +5.3 ps
+     - +5.3 ps
+   * - lane multipliers
+     - +17.7 ps
+     - +9.0 ps
+   * - walker and lane queues
+     - +67.8 ps
+     - +16.2 ps
+   * - crossbar arbitration
+     - not within 100 ps of failing
+     - +17.8 ps
+   * - flat hold at FF
+     - +4.0 / +4.2 ps
+     - +4.1 / +4.2 ps
+   * - cells added, moved
+     -
+     - 196, 4 (limits 300 and 1,000)
+   * - routed slice cells; SLVT share
+     - 31,965; 10.8%
+     - 32,115; 10.8%
+   * - hold buffers, slice / top
+     - 697 / 729
+     - 699 / 729
+   * - power at TT, slice / top
+     - 87.77 / 243.73 mW
+     - 87.84 / 244.54 mW
+   * - drop: slice; top in sign-off; spread
+     - 0.72%; 4.39% / 4.74%; 1.10%
+     - 0.72%; 4.40% / 4.76%; 1.10%
+   * - frame time, stalls (workload at 869 ps)
+     - 2,946 cycles, 13.10%
+     - 2,666 cycles, 3.98%
+
+The classes come from ``make GRADE=fast endpoint-classes-flat`` on fast-r1
+and ``make GRADE=fast eco-endpoint-classes-flat`` on fast-eco2, in the
+working build, which list the endpoints within 100 ps of failing.
+
+Hand-off
+--------
+
+``make handoff`` writes the revision's views under ``build/fast/handoff/eco``
+(GDS, abstract LEF, Liberty of each corner, netlist, parasitics,
+stand-alone SDC of each mode and the pin order, for each level), with the
+method of release 1.1.1: one reference register per clock, from one session
+a corner. ``make GRADE=fast handoff-check-eco`` timed them in OpenSTA
+against the revision's sign-off runs: all 24 items pass, within 1.72 ps at
+the slice (hold at SS through the ports) and 0.82 ps at the top, against the
+bound of 3 ps; its self-test rejected the slice's period cut to 830 ps
+(runs/handoff.rst has the blocks).
+
+Release run of 1.2
+------------------
+
+``make grade-eco`` in a fresh clone of commit 24610f4 (runs/release.rst)
+rebuilt all of the above. The grade's layouts came out byte for byte as in
+the release run of 1.1.1 (slice DEF sha256 e782459a...), and both ECO
+variants' DEF files byte for byte as in the working build. Every figure
+above was the same: 103 and 93 cells added (196), 4 moved, +16.2 and
++9.0 ps in the ECO script, both ``EQUIVALENT``; ``ssb_slice_fast_eco1`` and
+``ssb_slice_fast_eco`` ``SIGNOFF PASS`` (30 checks each, their record rows
+matched), ``ssb_top_fast_eco`` ``SIGNOFF OPEN`` with 29 checks passed and
+the drop alone open as pending. That run's current map again takes each
+slice's current at its strap centres (64 M6 segments at x 186.516, and at
+x 1232.388 for VSS, each set carrying 86.6 mA), so the 'tool:' rows stand,
+with ``make GRADE=fast eco-hold-drop`` reading 1.10%. Flat timing, the
+targets, the scan shift, the four-state, random-start and bank-probe runs,
+the function checks, the hold report and the drop stand-in gave the figures
+above, and every self-test rejected its bad input (5,421 s, exit 0). ``make
+grade-eco-release`` then ran both levels with the release bars: the slice
+``SIGNOFF PASS``, the top ``SIGNOFF FAIL`` on the drop alone, which the
+release bars allow no pending row for (3,144 s). The excerpts
+runs/ssb_slice_fast_eco1_signoff.txt, runs/ssb_slice_fast_eco_signoff.txt and
+runs/ssb_top_fast_eco_signoff.txt are that run's.

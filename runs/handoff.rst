@@ -246,3 +246,76 @@ ECO revision, top (top-eco)
     PASS setup/shift/TT: hand-off constraints 707.89 ps, sign-off 707.89 ps, difference +0.00 ps
     PASS hold/shift/TT: hand-off constraints 15.45 ps, sign-off 15.45 ps, difference +0.00 ps
     compare_slack: PASS build/fast/ssb_top/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+
+The 1.15 GHz grade's ECO revision, in the release run of 1.2 at commit 24610f4
+(``make grade-eco``; runs/release.rst). Paths through ports differ by up
+to 1.72 ps at the slice and 0.82 ps at the top; the self-test cut the
+slice's period from 869 to 830 ps and was rejected (setup at SS -23.14 ps
+against +15.86 ps).
+
+1.15 GHz ECO revision, slice (fast-eco2)
+----------------------------------------
+
+::
+
+    On the hand-off's own parasitics (for the record, not compared):
+      slack setup/func/FF 0.236287
+      slack hold/func/FF 0.009145
+      slack setup/func/SS 0.009011
+      slack hold/func/SS 0.024352
+      slack setup/func/TT 0.183397
+      slack hold/func/TT 0.015721
+      slack setup/shift/FF 4.802288
+      slack hold/shift/FF 0.009145
+      slack setup/shift/SS 4.677457
+      slack hold/shift/SS 0.024352
+      slack setup/shift/TT 4.758656
+      slack hold/shift/TT 0.015721
+    On the sign-off run's parasitics, against the sign-off run:
+    PASS setup/func/FF: hand-off constraints 225.74 ps, sign-off 225.90 ps, difference -0.16 ps
+    PASS hold/func/FF: hand-off constraints 9.34 ps, sign-off 9.34 ps, difference +0.00 ps
+    PASS setup/func/SS: hand-off constraints 15.86 ps, sign-off 15.86 ps, difference +0.00 ps
+    PASS hold/func/SS: hand-off constraints 22.86 ps, sign-off 24.59 ps, difference -1.72 ps
+    PASS setup/func/TT: hand-off constraints 181.62 ps, sign-off 182.18 ps, difference -0.56 ps
+    PASS hold/func/TT: hand-off constraints 15.92 ps, sign-off 16.03 ps, difference -0.11 ps
+    PASS setup/shift/FF: hand-off constraints 4791.74 ps, sign-off 4791.90 ps, difference -0.16 ps
+    PASS hold/shift/FF: hand-off constraints 9.34 ps, sign-off 9.34 ps, difference +0.00 ps
+    PASS setup/shift/SS: hand-off constraints 4666.23 ps, sign-off 4667.80 ps, difference -1.57 ps
+    PASS hold/shift/SS: hand-off constraints 22.86 ps, sign-off 24.59 ps, difference -1.72 ps
+    PASS setup/shift/TT: hand-off constraints 4747.62 ps, sign-off 4748.20 ps, difference -0.58 ps
+    PASS hold/shift/TT: hand-off constraints 15.92 ps, sign-off 16.03 ps, difference -0.11 ps
+    compare_slack: PASS build/fast/eco/eco/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+
+1.15 GHz ECO revision, top (fast-eco2)
+--------------------------------------
+
+::
+
+    On the hand-off's own parasitics (for the record, not compared):
+      slack setup/func/FF 0.182222
+      slack hold/func/FF 0.005807
+      slack setup/func/SS 0.041832
+      slack hold/func/SS 0.024811
+      slack setup/func/TT 0.133809
+      slack hold/func/TT 0.015451
+      slack setup/shift/FF 0.743893
+      slack hold/shift/FF 0.005807
+      slack setup/shift/SS 0.634099
+      slack hold/shift/SS 0.024811
+      slack setup/shift/TT 0.704848
+      slack hold/shift/TT 0.015451
+    On the sign-off run's parasitics, against the sign-off run:
+    PASS setup/func/FF: hand-off constraints 181.56 ps, sign-off 181.14 ps, difference +0.42 ps
+    PASS hold/func/FF: hand-off constraints 6.28 ps, sign-off 6.49 ps, difference -0.21 ps
+    PASS setup/func/SS: hand-off constraints 42.54 ps, sign-off 41.72 ps, difference +0.82 ps
+    PASS hold/func/SS: hand-off constraints 25.48 ps, sign-off 25.48 ps, difference +0.00 ps
+    PASS setup/func/TT: hand-off constraints 133.68 ps, sign-off 132.86 ps, difference +0.82 ps
+    PASS hold/func/TT: hand-off constraints 15.45 ps, sign-off 15.45 ps, difference +0.00 ps
+    PASS setup/shift/FF: hand-off constraints 745.69 ps, sign-off 745.69 ps, difference -0.00 ps
+    PASS hold/shift/FF: hand-off constraints 6.28 ps, sign-off 6.49 ps, difference -0.21 ps
+    PASS setup/shift/SS: hand-off constraints 638.81 ps, sign-off 638.81 ps, difference -0.00 ps
+    PASS hold/shift/SS: hand-off constraints 25.48 ps, sign-off 25.48 ps, difference +0.00 ps
+    PASS setup/shift/TT: hand-off constraints 707.89 ps, sign-off 707.89 ps, difference +0.00 ps
+    PASS hold/shift/TT: hand-off constraints 15.45 ps, sign-off 15.45 ps, difference +0.00 ps
+    compare_slack: PASS build/fast/ssb_top/signoff_eco//report.json, 12 items compared, 0 failed, tolerance 3 ps
+

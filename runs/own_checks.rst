@@ -8,7 +8,9 @@ in the unchanged top-r5). Every figure here is from the release run of 1.1.1 at 
 folder, which runs the base's checks once the base slice's sign-off run has
 ended (the drop stand-in takes the slice's own drop from it) and the
 revision's (``make eco-checks``) beside the sign-off runs, each followed by
-the self-tests of its checks.
+the self-tests of its checks. The own checks of the 1.15 GHz grade's ECO
+revision, with the hold report and the drop stand-in on it, are in
+runs/grade_eco.rst (release run of 1.2).
 
 Flat timing
 -----------

@@ -14,6 +14,13 @@ release says otherwise.
      - commit
      - what it adds
      - release run
+   * - 1.2
+     - 24610f4
+     - the ECO revision of the 1.15 GHz grade: both late changes on the
+       grade's routed slice at 869 ps, its sign-off at both levels, own
+       checks, hold report, drop stand-in and hand-off
+     - ``make grade-eco`` and ``make grade-eco-release`` in one clone
+       (below)
    * - 1.1.1
      - 63f4fa9
      - one hand-off method for every revision and grade (bound 3 ps); flat
@@ -36,6 +43,87 @@ release says otherwise.
      - 0b8c870
      - the base and ECO revisions, signed off level by level; history only
      - ``signoff run --release`` on each level by hand
+
+Release 1.2 from a clean checkout
+=================================
+
+Commit 24610f4 was cloned into a new folder, ``build/`` linked to a new
+empty folder, the lock of the specification put beside the clone before
+anything ran, and ``make grade-eco`` and ``make grade-eco-release`` run once
+each, one after the other, on the 15 cores of one machine. Nothing else was
+run in that clone, and ``git status`` was clean after the two. Every sign-off
+run compared the lock (``PASS lock``: its 79 locked files and the pending
+rows; the ECO configurations have no locked limits file of their own name and
+include the grade's).
+
+.. list-table:: Runs of the release of 1.2
+   :header-rows: 1
+
+   * - target
+     - wall time, exit
+     - result
+   * - ``make grade-eco``
+     - 5,421 s, exit 0
+     - the grade's layouts (byte for byte those of release 1.1.1's ``make
+       grade``); ECO 1 and ECO 2 on the grade's routed slice, 196 cells
+       added and 4 moved, both ``EQUIVALENT``; ``ssb_slice_fast_eco1`` and
+       ``ssb_slice_fast_eco`` ``SIGNOFF PASS`` (30 checks each),
+       ``ssb_top_fast_eco`` ``SIGNOFF OPEN`` with the static drop alone open
+       as pending (29 checks); the revision's own checks, function checks,
+       hold report and drop stand-in and all their self-tests passed; the
+       hand-off check passed (24 items within 1.72 ps) and its self-test
+       rejected the period of 830 ps
+   * - ``make grade-eco-release``
+     - 3,144 s, exit 2
+     - ``ssb_slice_fast_eco`` ``SIGNOFF PASS`` with the release bars (30
+       checks); ``ssb_top_fast_eco`` ``SIGNOFF FAIL`` with the release bars on
+       the drop alone (29 checks pass), which the release bars allow no
+       pending row for. The exit status is that of the top's run, as expected
+       while the drop is open; the two ran side by side.
+
+The figures: setup at SS +24.3 ps (ECO 1 alone), +15.9 ps (the revision's
+slice), +41.7 ps (its top); hold at FF +9.3, +9.3 and +6.5 ps; power at TT
+87.82, 87.84 and 244.54 mW; the bench's workload at 869 ps 2,666 cycles a
+frame with 3.98% stalls; flat timing +5.3 ps (flow timer) and +9.0 ps (plain
+arcs) setup, +4.1 and +4.2 ps hold; SLVT share 10.8%; ``make GRADE=fast
+eco-hold-drop`` 699 hold buffers in the slice, 729 in the top, drop 1.10%.
+Each sign-off figure equals the revision's rows in runs/signoff.csv (the
+record check passed). runs/grade_eco.rst has the rest.
+
+The drop rows were tried on this run's own current map: it takes each
+slice's current at its strap centres (64 M6 segments at x 186.516 and at
+x 1232.388, each set 86.6 mA), so they stay pending with their 'tool:'
+reason.
+
+The earlier releases' figures: of the files that the targets of releases
+1.0.1, 1.1 and 1.1.1 read, this release changes make files, and adds rows
+for its own configurations to ``signoff/pending`` and runs/signoff.csv, where
+each run reads only the rows of its own name. In one clone, ``make -n -B signoff``, ``make -n -B grade`` and
+``make -n -B grade-release`` were run at fe070d3 (the record of 1.1.1) and
+at 8d202a9: ``grade-release`` printed the same 46 lines byte for byte, and
+``signoff`` (1,142 lines) and ``grade`` (650 lines) the same lines in
+another order, that of the sub-makes that ``-j`` runs side by side. So
+their runs would repeat the recorded commands, and they were not run again.
+
+Last lines of the logs, one for each sign-off run and hand-off
+comparison::
+
+    SIGNOFF PASS ssb_slice_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssb_slice_fast_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN ssb_top_fast_eco (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    compare_slack: PASS build/fast/eco/eco/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    compare_slack: PASS build/fast/ssb_top/signoff_eco//report.json, 12 items compared, 0 failed, tolerance 3 ps
+    SIGNOFF PASS ssb_slice_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ssb_top_fast_eco (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The excerpts runs/ssb_slice_fast_eco1_signoff.txt (``make grade-eco``),
+runs/ssb_slice_fast_eco_signoff.txt and runs/ssb_top_fast_eco_signoff.txt
+(``make grade-eco-release``) are this run's.
+
+What this run did not do: it built neither the base nor the base's ECO
+revision (``make signoff``, ``make grade``), whose commands are unchanged
+(above), and ``make handoff`` was not run alone in it (``make grade-eco``
+builds the revision's hand-off).
 
 Release 1.1.1 from a clean checkout
 ===================================

@@ -296,6 +296,42 @@ own count where there was no sign-off.
      - 0
      - 242,602
      - "Speed grade 1.15 GHz"
+   * - fast-eco1
+     - slice
+     - ECO 1 on fast-r1 (1.15 GHz grade)
+     - ECO layout, equivalence; first sign-off run: 29 checks pass, record
+       without its row; SIGNOFF PASS in the release run of 1.2
+     - +24.3 (sign-off)
+     - 0
+     - +9.3 (sign-off, fast)
+     - 0 after routing
+     - 0
+     - as fast-r1
+     - runs/grade_eco.rst, runs/ssb_slice_fast_eco1_signoff.txt
+   * - fast-eco2
+     - slice
+     - ECO 2 on fast-eco1 (the grade's ECO revision)
+     - ECO layout, equivalence; first sign-off run: 29 checks pass, record
+       without its row; SIGNOFF PASS in the release run of 1.2
+     - +15.9 (sign-off)
+     - 0
+     - +9.3 (sign-off, fast)
+     - 0 after routing
+     - 0
+     - as fast-r1
+     - runs/grade_eco.rst, runs/ssb_slice_fast_eco_signoff.txt
+   * - fast-eco2
+     - top
+     - fast-r1's top with the fast-eco2 slice (views and GDS)
+     - GDS merged again; first sign-off run: 27 checks pass, the drop and
+       levels fail; release run of 1.2: all but the drop (pending) pass
+     - +41.7 (sign-off)
+     - 0
+     - +6.5 (sign-off, fast)
+     - as fast-r1
+     - 0
+     - as fast-r1
+     - runs/grade_eco.rst, runs/ssb_top_fast_eco_signoff.txt
 
 The release run of 1.0.1 (runs/release.rst) built slice-r5, top-r5,
 slice-eco1, slice-eco2 and top-eco again from a clean checkout of commit
