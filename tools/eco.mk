@@ -27,3 +27,7 @@ endef
 
 # $(call ECO_EQUIVALENCE_VERDICT,FOLDER): the verdict line of a run
 ECO_EQUIVALENCE_VERDICT = grep -h -o 'Verdict: [A-Z ]*' $(1)/eqcheck.log
+
+# Mapping of a late change onto the spare cells' masters
+SPARE_MAP_SCRIPT = tools/spare_map.tcl
+SPARE_MAP = $(SYNTHESIS) $(SPARE_MAP_SCRIPT)
