@@ -12,15 +12,22 @@ SHELL = /bin/bash
 # names, commands and results are those of an empty GRADE.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
-BUILD = build$(if $(GRADE),/$(GRADE))
+# Stepping. Empty for the base; STEPPING=spare builds the stepping of the base
+# with spare cells (see the specification, section on spare cells) in
+# build/spare, with the base's RTL, constraints, design descriptions and
+# limits, and sign-off configurations of its own.
+STEPPING ?=
+STEPPING_SUFFIX = $(if $(STEPPING),_$(STEPPING))
+VARIANT_SUFFIX = $(GRADE_SUFFIX)$(STEPPING_SUFFIX)
+BUILD = build$(if $(GRADE),/$(GRADE))$(if $(STEPPING),/$(STEPPING))
 SLICE_FUNC_SDC = constraints/ssb_slice$(GRADE_SUFFIX).func.sdc
 SLICE_SHIFT_SDC = constraints/ssb_slice$(GRADE_SUFFIX).shift.sdc
 TOP_FUNC_SDC = constraints/ssb_top$(GRADE_SUFFIX).func.sdc
 TOP_SHIFT_SDC = constraints/ssb_top$(GRADE_SUFFIX).shift.sdc
 SLICE_DESIGN = designs/ssb_slice$(GRADE_SUFFIX).json
 TOP_DESIGN = $(if $(GRADE),designs/ssb_top$(GRADE_SUFFIX).json,design.json)
-SLICE_SIGNOFF_CONFIG = signoff/ssb_slice$(GRADE_SUFFIX).toml
-TOP_SIGNOFF_CONFIG = signoff/ssb_top$(GRADE_SUFFIX).toml
+SLICE_SIGNOFF_CONFIG = signoff/ssb_slice$(VARIANT_SUFFIX).toml
+TOP_SIGNOFF_CONFIG = signoff/ssb_top$(VARIANT_SUFFIX).toml
 SLICE_LIMITS = signoff/ssb_slice$(GRADE_SUFFIX).limits.toml
 TOP_LIMITS = signoff/ssb_top$(GRADE_SUFFIX).limits.toml
 # The bench runs at the grade's clock (it takes the base's 943 ps unless told)
@@ -106,12 +113,13 @@ SLICE_NETLIST ?= $(SLICE_SYNTH)/ssb_slice.v
 SLICE_FLOW = $(BUILD)/ssb_slice/flow
 SLICE_RESULTS = $(SLICE_FLOW)/results/asap7/ssb_slice/base
 SLICE_HOOKS = $(addprefix flow/ssb_slice/,config.mk pins.tcl floorplan.tcl tapcell.tcl pdn.tcl \
-              scan_swap.tcl density.tcl scan_stitch.tcl)
+              scan_swap.tcl density.tcl scan_stitch.tcl) \
+              $(if $(STEPPING),flow/spares.tcl flow/spare_stage.tcl flow/ssb_slice/spare_groups.tcl)
 ORFS_SLICE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ssb_slice/config.mk \
              WORK_HOME=$(CURDIR)/$(SLICE_FLOW) $(FLOW_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" \
-             SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) $(if $(GRADE),GRADE=$(GRADE))
+             SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) $(if $(GRADE),GRADE=$(GRADE))$(if $(STEPPING), STEPPING=$(STEPPING))
 
-place-slice: $(BUILD)/ssb_slice/placed.def $(BUILD)/ssb_slice/place_report.txt runs/ssb_slice$(GRADE_SUFFIX)_place.png
+place-slice: $(BUILD)/ssb_slice/placed.def $(BUILD)/ssb_slice/place_report.txt runs/ssb_slice$(VARIANT_SUFFIX)_place.png
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_NETLIST) $(SLICE_FUNC_SDC) $(SLICE_HOOKS)
 	rm -rf $(SLICE_FLOW) && mkdir -p $(SLICE_FLOW)
@@ -127,7 +135,7 @@ $(BUILD)/ssb_slice/place_report.txt: $(SLICE_RESULTS)/3_3_place_gp.odb flow/ssb_
 	    $(PLACE_ROUTE_RUN) flow/ssb_slice/report_place.tcl > $@.log 2>&1
 	grep -v -E '^(read |.*generated-by)' $@.log > $@
 
-runs/ssb_slice$(GRADE_SUFFIX)_place.png: $(BUILD)/ssb_slice/placed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_slice$(VARIANT_SUFFIX)_place.png: $(BUILD)/ssb_slice/placed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(SLICE_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_slice/placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_slice/placed.png $@
@@ -141,7 +149,7 @@ SLICE_SYNTH_RESULTS = $(abspath $(SLICE_RESULTS)/1_2_yosys.v) $(abspath $(SLICE_
 ORFS_SLICE_LATE = $(ORFS_SLICE) $(LAYOUT_TOOL_VARS) $(addprefix -o ,$(SLICE_SYNTH_RESULTS))
 
 route-slice: $(SLICE_RESULTS)/5_route.odb
-gds-slice: $(BUILD)/ssb_slice/routed.def $(SLICE_RESULTS)/6_final.gds runs/ssb_slice$(GRADE_SUFFIX)_route.png
+gds-slice: $(BUILD)/ssb_slice/routed.def $(SLICE_RESULTS)/6_final.gds runs/ssb_slice$(VARIANT_SUFFIX)_route.png
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_ROUTE_HOOKS)
 	cd $(SLICE_RESULTS) && rm -f 3_4_* 3_5_* 3_place.* 4_* 5_* 6_* route.guide
@@ -157,7 +165,7 @@ $(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.v 6_final.spef): $(SLICE_RESUL
 $(BUILD)/ssb_slice/routed.def: $(SLICE_RESULTS)/6_final.gds flow/ssb_slice/write_def.tcl
 	SOURCE_DB=$(SLICE_RESULTS)/6_final.odb TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 
-runs/ssb_slice$(GRADE_SUFFIX)_route.png: $(BUILD)/ssb_slice/routed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_slice$(VARIANT_SUFFIX)_route.png: $(BUILD)/ssb_slice/routed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(SLICE_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_slice/routed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_slice/routed.png $@
@@ -239,16 +247,17 @@ TOP_NETLIST ?= $(TOP_SYNTH)/ssb_top.v
 TOP_FLOW = $(BUILD)/flow_top
 TOP_RESULTS = $(TOP_FLOW)/results/asap7/ssb_top/base
 TOP_HOOKS = $(addprefix flow/ssb_top/,config.mk pins.tcl floorplan.tcl tapcell.tcl pdn.tcl bumps.tcl \
-            scan_stitch.tcl) flow/ssb_slice/scan_swap.tcl
+            scan_stitch.tcl) flow/ssb_slice/scan_swap.tcl \
+            $(if $(STEPPING),flow/spares.tcl flow/spare_stage.tcl flow/ssb_top/spare_groups.tcl)
 ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ssb_top/config.mk \
            WORK_HOME=$(CURDIR)/$(TOP_FLOW) $(FLOW_TOOL_VARS) DONT_USE_CELLS="$(DONT_USE)" \
            SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
-           $(if $(GRADE),GRADE=$(GRADE))
+           $(if $(GRADE),GRADE=$(GRADE))$(if $(STEPPING), STEPPING=$(STEPPING))
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SLICE_LEF)
 
-place-top: $(BUILD)/ssb_top/placed.def $(BUILD)/ssb_top/place_report.txt runs/ssb_top$(GRADE_SUFFIX)_place.png
+place-top: $(BUILD)/ssb_top/placed.def $(BUILD)/ssb_top/place_report.txt runs/ssb_top$(VARIANT_SUFFIX)_place.png
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_HOOKS) \
                                  $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
@@ -266,7 +275,7 @@ $(BUILD)/ssb_top/place_report.txt: $(TOP_RESULTS)/3_3_place_gp.odb flow/ssb_top/
 	    RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(PLACE_ROUTE_RUN) flow/ssb_top/report_place.tcl > $@.log 2>&1
 	grep -v -E '^(read |.*generated-by)' $@.log > $@
 
-runs/ssb_top$(GRADE_SUFFIX)_place.png: $(BUILD)/ssb_top/placed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_top$(VARIANT_SUFFIX)_place.png: $(BUILD)/ssb_top/placed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(TOP_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_top/placed.png RESOLUTION=1.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_top/placed.png $@
@@ -352,7 +361,8 @@ include flow/ssb_top/backend.mk
 SIGNOFF_JOBS ?= 7
 # make grade builds the speed grade's base levels alone; make grade-eco adds
 # its ECO revision.
-ECO_LAYOUTS = eco1-slice eco2-slice views-slice-eco gds-top-eco equiv-slice-eco1 equiv-slice-eco eco-rtl-eco
+ECO_LAYOUTS = $(if $(STEPPING),eco2-slice views-slice-eco gds-top-eco equiv-slice-eco eco-rtl-eco,eco1-slice eco2-slice \
+              views-slice-eco gds-top-eco equiv-slice-eco1 equiv-slice-eco eco-rtl-eco)
 SIGNOFF_LAYOUTS = gds-slice views-slice-final place-slice place-top gds-top \
                   $(if $(GRADE),,$(ECO_LAYOUTS))
 .PHONY: signoff signoff-layouts own-checks
@@ -393,6 +403,29 @@ grade-eco:
 # revision's slice and top again with --release, side by side, each in a
 # folder of its own, on what make grade-eco leaves. The top judges the slice
 # by the slice's run of make grade-eco.
+# The stepping with spare cells and its revision, ECO 2 in metal and via
+# layers alone, from a clean checkout, in build/spare: both levels of the
+# stepping to GDS, ECO 2 on its routed slice with its equivalence, the
+# revision's slice views and the top's GDS merged with it; then side by side
+# the sign-off runs of both slices and both tops (each top judges its slice
+# by the slice's run), the own checks of both with their self-tests, the
+# revision's function checks, the hold reports and drop stand-ins of both,
+# and the hand-off of both with the hand-off check, its self-test and the
+# list of spare cells.
+.PHONY: spare spare-release
+spare:
+	$(MAKE) STEPPING=spare signoff-layouts
+	$(MAKE) STEPPING=spare -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-slice-eco signoff-top \
+	    signoff-top-eco signoff-checks-base signoff-checks-eco eco-function-checks eco-hold-drop handoff-check \
+	    handoff-check-selftests spare-list
+
+# The release bars on the stepping and its revision: the sign-off runs of the
+# stepping's slice and top one after the other, then those of the revision
+# side by side, each in a folder of its own, on what make spare leaves
+spare-release:
+	$(MAKE) STEPPING=spare release-runs
+	$(MAKE) STEPPING=spare eco-release-runs
+
 .PHONY: grade-eco-release
 grade-eco-release:
 	$(MAKE) GRADE=fast eco-release-runs
@@ -505,7 +538,12 @@ endef
 # make handoff also builds the hand-off of the 1.15 GHz grade and of its ECO
 # revision, in build/fast
 .PHONY: handoff-grade handoff-grade-eco
-handoff: handoff-base $(if $(GRADE),,handoff-eco handoff-grade handoff-grade-eco)
+handoff: handoff-base $(if $(GRADE)$(STEPPING),,handoff-eco handoff-grade handoff-grade-eco handoff-spare)
+
+# The stepping's and its revision's hand-off, with the list of spare cells
+.PHONY: handoff-spare
+handoff-spare:
+	$(MAKE) STEPPING=spare handoff-base handoff-eco spare-list
 
 handoff-grade:
 	$(MAKE) GRADE=fast handoff-base

@@ -8,7 +8,9 @@ ECO_THREADS ?= 4
 # Patches of each revision, in the order they apply
 .SECONDEXPANSION:
 ECO_PATCHES_eco1 = $(ECO_PATCH_DIR)/eco1.patch
-ECO_PATCHES_eco = $(ECO_PATCH_DIR)/eco1.patch $(ECO_PATCH_DIR)/eco2.patch
+# The stepping with spare cells takes ECO 2 alone, as a change of metal and
+# via layers (eco/spare_eco.mk)
+ECO_PATCHES_eco = $(if $(STEPPING),,$(ECO_PATCH_DIR)/eco1.patch) $(ECO_PATCH_DIR)/eco2.patch
 
 .PHONY: eco-rtl-eco1 eco-rtl-eco synth-slice-eco1 synth-slice-eco eco1-slice eco2-slice \
         equiv-slice-eco1 equiv-slice-eco signoff-slice-eco1 signoff-slice-eco
@@ -157,7 +159,7 @@ synth-slice-eco: $(ECO_BUILD)/eco/synth/ssb_slice.v
 $(ECO_BUILD)/%/synth/ssb_slice.v: $(ECO_BUILD)/%/designs/ssb_slice.json $(SLICE_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTHESIS) $(SYNTH_SCRIPT) ssb_slice $(@D) $(SLICE_FUNC_SDC) \
-	    "LANES=$(LANES)" "$(ECO_MODULES) ssb_lane_order" "" "$(SYNTH_DONT_USE)" $(ECO_THREADS) $(SLOW_LIBS) -- \
+	    "LANES=$(LANES)" "$(ECO_MODULES) $(if $(STEPPING),,ssb_lane_order)" "" "$(SYNTH_DONT_USE)" $(ECO_THREADS) $(SLOW_LIBS) -- \
 	    $$(LC_ALL=C ls -1 $(ECO_BUILD)/$*/rtl/*.v $(ECO_BUILD)/$*/rtl/*.sv 2>/dev/null) \
 	    2>&1 | tee $(@D)/synth.log
 
@@ -192,8 +194,12 @@ endef
 $(ECO_RESULTS)/eco1/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(ECO_BUILD)/eco1/synth/ssb_slice.v $(ECO_SCRIPTS)
 	$(call eco_layout,eco1,$(SLICE_RESULTS),eco1)
 
+ifeq ($(STEPPING),)
 $(ECO_RESULTS)/eco2/6_final.gds: $(ECO_RESULTS)/eco1/6_final.gds $(ECO_BUILD)/eco/synth/ssb_slice.v $(ECO_SCRIPTS)
 	$(call eco_layout,eco2,$(ECO_RESULTS)/eco1,eco)
+else
+include eco/spare_eco.mk
+endif
 
 # Figures of each variant against its start, and its scan chains for the
 # shift run
@@ -258,7 +264,7 @@ ECO_SIGNOFF = $(ECO_BUILD)/eco/signoff/report.json
 ECO_SIGNOFF_VARIANT_eco1 = eco1
 ECO_SIGNOFF_VARIANT_eco = eco2
 ECO_SIGNOFF_CONFIG_eco1 = signoff/ssb_slice$(GRADE_SUFFIX)_eco1.toml
-ECO_SIGNOFF_CONFIG_eco = signoff/ssb_slice$(GRADE_SUFFIX)_eco.toml
+ECO_SIGNOFF_CONFIG_eco = signoff/ssb_slice$(VARIANT_SUFFIX)_eco$(if $(STEPPING),2).toml
 .PRECIOUS: $(ECO1_SIGNOFF) $(ECO_SIGNOFF)
 
 signoff-slice-eco1: $(ECO1_SIGNOFF)

@@ -49,7 +49,7 @@ TOP_ECO_SIGNOFF = $(BUILD)/ssb_top/signoff_eco/report.json
 .PRECIOUS: $(TOP_ECO_SIGNOFF)
 
 signoff-top-eco: $(TOP_ECO_SIGNOFF)
-TOP_ECO_SIGNOFF_CONFIG = signoff/ssb_top$(GRADE_SUFFIX)_eco.toml
+TOP_ECO_SIGNOFF_CONFIG = signoff/ssb_top$(VARIANT_SUFFIX)_eco$(if $(STEPPING),2).toml
 $(TOP_ECO_SIGNOFF): $(TOP_ECO_SIGNOFF_CONFIG) $(TOP_LIMITS) signoff/pending $(ECO_BUILD)/eco/design.json \
                     $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_SYNTH)/ssb_top.v \
                     $(BUILD)/ssb_top/routed.def $(TOP_ECO_RESULTS)/6_final.gds $(ECO_SLICE_RESULTS)/6_final.gds \
@@ -144,7 +144,8 @@ eco-endpoint-classes-flat: views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-
 # The self-tests of the own checks on the ECO revision's layouts, and of the
 # checks that belong to the revision. check-targets-selftest and
 # bank-probes-selftest make their bad RTL from the revision's patched copy.
-ECO_SELFTESTS = equiv-slice-eco-selftest eco-figures-selftest eco-grant-checks-selftest eco-pace-selftest \
+ECO_SELFTESTS = $(if $(STEPPING),spare-equiv-selftest spare-figures-selftest, \
+                equiv-slice-eco-selftest eco-figures-selftest eco-grant-checks-selftest eco-pace-selftest) \
                 eco-rounder-check-selftest eco-lane-check-selftest eco-even-selftest
 .PHONY: eco-selftests
 eco-selftests: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-top place-slice place-top

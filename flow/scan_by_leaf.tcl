@@ -26,7 +26,7 @@ proc chain_sinks {net} {
         set pin [[$iterm getMTerm] getName]
         if {[scan_flop $inst] && $pin eq "SI"} {
             lappend found [list flop $inst $iterm]
-        } elseif {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             lappend ::scan_hop_buffers [$inst getName]
             foreach next [chain_sinks [[$inst findITerm Y] getNet]] {
                 lappend found [lreplace $next 2 2 $iterm]

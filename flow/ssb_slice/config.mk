@@ -58,6 +58,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SLICE_DIR)/density.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SLICE_DIR)/scan_stitch.tcl
+
+# Stepping with spare cells (STEPPING=spare): spare clusters go in after the
+# first global placement, ahead of the chain stitching (flow/spares.tcl).
+# A cluster holds the general gates below, a scan flip-flop and tie cells;
+# the mix and counts follow from the late changes (see the specification,
+# section on spare cells).
+STEPPING ?=
+ifeq ($(STEPPING),spare)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_stage.tcl
+export SSB_SPARES_SCRIPT = $(PROJECT_DIR)/flow/spares.tcl
+export SSB_SCAN_STITCH_SCRIPT = $(FLOW_SLICE_DIR)/scan_stitch.tcl
+export SSB_SPARE_GROUPS = $(FLOW_SLICE_DIR)/spare_groups.tcl
+include $(PROJECT_DIR)/flow/spare_mix.mk
+export SSB_SPARE_MIX SSB_SPARE_FLOP SSB_SPARE_TIE
+export SSB_SPARE_TIE_LOADS = 16
+export SSB_SPARE_PITCH = 40 20
+export SSB_SPARE_SPACING = 10
+export SSB_SPARE_CLEARANCE = 3
+endif
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SLICE_DIR)/density.tcl
 
 # Instances that the ECOs rewrite (lane arbiter and rounders) get spare room

@@ -8,7 +8,8 @@ TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/asap7/ssb_top/base
 TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 TOP_SLICE_VIEWS = $(FINAL_VIEWS)/ssb_slice.lef $(FINAL_VIEWS)/ssb_slice.slow.lib $(FINAL_VIEWS)/ssb_slice.fast.lib
 TOP_BACKEND_HOOKS = $(wildcard flow/ssb_top/*.tcl) flow/scan_by_leaf.tcl flow/ssb_top/config.mk flow/ssb_top/backend.mk \
-                    flow/ssb_slice/scan_swap.tcl tools/layout.mk $(TOP_FUNC_SDC)
+                    flow/ssb_slice/scan_swap.tcl tools/layout.mk $(TOP_FUNC_SDC) \
+                    $(if $(STEPPING),flow/spares.tcl flow/spare_stage.tcl)
 TOP_FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FINAL_VIEWS)/ssb_slice.lef
@@ -22,12 +23,12 @@ ORFS_TOP_BACKEND = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow
                    SLICE_LEF=$(abspath $(FINAL_VIEWS)/ssb_slice.lef) \
                    SLICE_LIB_SLOW=$(abspath $(FINAL_VIEWS)/ssb_slice.slow.lib) \
                    SLICE_LIB_FAST=$(abspath $(FINAL_VIEWS)/ssb_slice.fast.lib) \
-                   SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) SKIP_REPORT_METRICS=1 $(if $(GRADE),GRADE=$(GRADE))
+                   SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) SKIP_REPORT_METRICS=1 $(if $(GRADE),GRADE=$(GRADE))$(if $(STEPPING), STEPPING=$(STEPPING))
 
 .PHONY: route-top gds-top signoff-top signoff-top-sources
 
 route-top: $(TOP_BACKEND_RESULTS)/5_route.odb
-gds-top: $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds runs/ssb_top$(GRADE_SUFFIX)_route.png runs/ssb_top$(GRADE_SUFFIX)_merged.png
+gds-top: $(BUILD)/ssb_top/routed.def $(TOP_BACKEND_RESULTS)/6_final.gds runs/ssb_top$(VARIANT_SUFFIX)_route.png runs/ssb_top$(VARIANT_SUFFIX)_merged.png
 
 $(TOP_BACKEND_RESULTS)/5_route.odb: $(TOP_NETLIST) $(TOP_BACKEND_HOOKS) $(TOP_SLICE_VIEWS)
 	rm -rf $(TOP_BACKEND) && mkdir -p $(TOP_BACKEND)
@@ -41,7 +42,7 @@ $(BUILD)/ssb_top/routed.def: $(TOP_BACKEND_RESULTS)/6_final.gds flow/ssb_slice/w
 	SOURCE_DB=$(TOP_BACKEND_RESULTS)/6_final.odb TARGET_DEF=$@ $(PLACE_ROUTE_RUN) flow/ssb_slice/write_def.tcl
 	cp $(TOP_BACKEND_RESULTS)/bumps.txt $(BUILD)/ssb_top/routed_bumps.txt
 
-runs/ssb_top$(GRADE_SUFFIX)_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slice/layout_image.tcl
+runs/ssb_top$(VARIANT_SUFFIX)_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slice/layout_image.tcl
 	LEFS="$(TOP_FINAL_LEFS)" SOURCE_DEF=$< TARGET_IMAGE=$(BUILD)/ssb_top/routed.png RESOLUTION=1.0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ssb_slice/layout_image.tcl
 	mkdir -p runs && cp $(BUILD)/ssb_top/routed.png $@
@@ -49,13 +50,13 @@ runs/ssb_top$(GRADE_SUFFIX)_route.png: $(BUILD)/ssb_top/routed.def flow/ssb_slic
 # The merged GDS as built: the slices' cells and routing, the M8 and M9 mesh
 # and the bumps, the whole strip and its west end
 PYTHON_EXE ?= python3
-runs/ssb_top$(GRADE_SUFFIX)_merged.png: $(TOP_BACKEND_RESULTS)/6_final.gds $(BUILD)/ssb_top/routed.def scripts/merged_image.py
+runs/ssb_top$(VARIANT_SUFFIX)_merged.png: $(TOP_BACKEND_RESULTS)/6_final.gds $(BUILD)/ssb_top/routed.def scripts/merged_image.py
 	$(PYTHON_EXE) scripts/merged_image.py $< $(BUILD)/ssb_top/routed_bumps.txt $(BUILD)/ssb_top/merged.png 2400
-	mkdir -p runs && cp $(BUILD)/ssb_top/merged.png $@ && cp $(BUILD)/ssb_top/merged_west.png runs/ssb_top$(GRADE_SUFFIX)_merged_west.png
+	mkdir -p runs && cp $(BUILD)/ssb_top/merged.png $@ && cp $(BUILD)/ssb_top/merged_west.png runs/ssb_top$(VARIANT_SUFFIX)_merged_west.png
 
 # Drop analysis feeds: the bump list of the routed top, written into the
 # sign-off configurations of both revisions, of the base or of the grade
-TOP_SOURCE_CONFIGS = $(if $(GRADE),$(TOP_SIGNOFF_CONFIG) signoff/ssb_top$(GRADE_SUFFIX)_eco.toml,signoff/ssb_top.toml signoff/ssb_top_eco.toml)
+TOP_SOURCE_CONFIGS = $(if $(GRADE)$(STEPPING),$(TOP_SIGNOFF_CONFIG) signoff/ssb_top$(VARIANT_SUFFIX)_eco$(if $(STEPPING),2).toml,signoff/ssb_top.toml signoff/ssb_top_eco.toml)
 signoff-top-sources: $(BUILD)/ssb_top/routed.def
 	$(foreach config,$(TOP_SOURCE_CONFIGS),python3 flow/ssb_top/power_sources.py $(BUILD)/ssb_top/routed_bumps.txt $(config) &&) true
 

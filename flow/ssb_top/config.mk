@@ -81,6 +81,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP_DIR)/scan_stitch.tcl
 
+# Stepping with spare cells (STEPPING=spare): spare clusters go in after the
+# first global placement, ahead of the chain stitching (flow/spares.tcl), in
+# the columns and the channel between the slices' rows. The mix is the
+# slice's (see the specification, section on spare cells).
+STEPPING ?=
+ifeq ($(STEPPING),spare)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_stage.tcl
+export SSB_SPARES_SCRIPT = $(PROJECT_DIR)/flow/spares.tcl
+export SSB_SCAN_STITCH_SCRIPT = $(FLOW_TOP_DIR)/scan_stitch.tcl
+export SSB_SPARE_GROUPS = $(FLOW_TOP_DIR)/spare_groups.tcl
+include $(PROJECT_DIR)/flow/spare_mix.mk
+export SSB_SPARE_MIX SSB_SPARE_FLOP SSB_SPARE_TIE
+export SSB_SPARE_TIE_LOADS = 16
+export SSB_SPARE_PITCH = 5 10
+export SSB_SPARE_SPACING = 150
+export SSB_SPARE_CLEARANCE = 0.5
+endif
+
 # Repair after placement: the top's chain ports get buffers and scan_en its
 # tree first
 export PRE_RESIZE_TCL = $(FLOW_TOP_DIR)/scan_enable.tcl
