@@ -18,7 +18,9 @@ the bench's reset runs in four-state simulation and from random starts, runs
 every bench run with the probes on the accumulator banks, runs the early
 sign-off on each level, runs the ECO revision's bench on both levels with its
 rounding checks, the 1.15 GHz grade's bench at 869 ps on both levels, and
-the bench of the grade's ECO revision at 869 ps. Its 24 steps run in four
+the bench of the grade's ECO revision at 869 ps, and the bench of ECO 2
+alone on the base's RTL (the revision of the stepping with spare cells). Its
+26 steps run in four
 lanes side by side (``scripts/ci_checks.sh``).
 
 Sign-off of the base and ECO revisions
@@ -73,6 +75,25 @@ the routed slice and of both synthesized netlists before ECO 1 lands, and
 ``make GRADE=fast eco-grant-cone-eco1`` after (runs/grade_eco.rst); the same
 targets without ``GRADE`` read the base's layouts.
 
+The stepping with spare cells
+-----------------------------
+
+``make spare`` builds the stepping of the base with spare cells and its
+revision, ECO 2 in metal and via layers alone, from a clean checkout in
+``build/spare``: both levels of the stepping to GDS, ECO 2 on its routed
+slice (``make STEPPING=spare eco2-slice``, which also compares the GDS layer
+by layer with the stepping's) with its equivalence, the revision's slice
+views and the top's GDS merged with them. Then side by side come the sign-off
+runs of both slices and both tops (``signoff/ssb_slice_spare.toml``,
+``ssb_top_spare.toml``, ``ssb_slice_spare_eco2.toml``,
+``ssb_top_spare_eco2.toml``), the own checks of both with their self-tests,
+the revision's function checks, the hold reports and drop stand-ins of both,
+and the hand-off of both with the hand-off check, its self-test and the list
+of spare cells (``make STEPPING=spare spare-list``). ``make spare-release``
+then runs the four configurations again with the release bars. Any target
+with ``STEPPING=spare`` on its command line builds the stepping's stage
+instead of the base's.
+
 Own checks
 ----------
 
@@ -103,8 +124,9 @@ eco-endpoint-classes-flat`` does so for the ECO revision.
 Hand-off
 --------
 
-``make handoff`` writes the views of both revisions, of the grade and of
-the grade's ECO revision under
-``build/handoff`` and ``build/fast/handoff`` (integration notes, section
-Views), and ``make handoff-check`` times their stand-alone constraints in
+``make handoff`` writes the views of both revisions, of the grade, of
+the grade's ECO revision, and of the stepping with spare cells and its
+revision, under ``build/handoff``, ``build/fast/handoff`` and
+``build/spare/handoff`` (integration notes, section Views), the last with the
+list of spare cells, and ``make handoff-check`` times their stand-alone constraints in
 OpenSTA against the sign-off runs (runs/handoff.rst).

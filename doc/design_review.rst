@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, and the
 changed plan was reviewed again. Each review worked concrete cases through the
 plan and kept only faults that it could show with a failing case. Rows R1 to R8
-come from the first review and C1 to C5 from the second. B1 is a change to the
+come from the first review and C1 to C5 from the second. S1 follows R8 with the
+decision for the stepping with spare cells. B1 is a change to the
 architecture made while the RTL was built. E1 to E6 come from the review of the
 plan of the two late changes, in the same way. Every fix is part of the
 specification and the interface specification. The last column names the test
@@ -87,6 +88,16 @@ that covers the fix, and for a layout figure the run that gave it.
      - the ECO runs slice-eco1 and slice-eco2 on slice-r5, which added 179
        cells and moved none, within the limits of 300 and 1,000 (run record
        "The two late changes on the routed slice")
+   * - S1
+     - Once the masks are made, every change that adds a cell needs new base
+       layers. ECO 2, which belongs to the next stepping, added 96 cells to
+       slice-r5.
+     - minor
+     - The stepping of the base carries spare clusters at both levels (40 in the
+       slice, 17 in the top), and ECO 2 lands on it in metal and via layers
+       alone. The base and its ECO revision keep the placement room of R8.
+     - runs spare-r1 and spare-eco2 (run record "Spare cells and ECO 2 in metal
+       and via layers"), ``make spare``, ``make spare-release``
    * - C1
      - With the slice taken from the top bits of ``qy``, each slice owns four
        neighbouring rows, and the middle slices need more than their 2,560

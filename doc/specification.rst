@@ -1922,6 +1922,154 @@ which stay pending as at the base (runs/ssb_top_eco_signoff.txt). ECO 1 alone
 hold slack (runs/ssb_slice_eco1_signoff.txt). The figures of all three are
 from the release run of 1.0.1, one ``make signoff`` from a clean checkout.
 
+Spare cells
+-----------
+
+Once the masks are made, a change that adds cells needs new base layers. ECO 2
+belongs to the next stepping, so that stepping carries spare cells, and ECO 2
+lands on it as a change of metal and via layers only. The stepping has the RTL
+of commit 4e9e314, the base's outline, pins, channels, constraints and limits,
+and the base's flow with one stage more. ``make STEPPING=spare`` builds it in
+``build/spare``. The base and its ECO revision stay as they are, with the
+placement room of design review row R8.
+
+Mix and count
+~~~~~~~~~~~~~
+
+We sized the spares from what the late changes took. ECO 1 and ECO 2 added 77
+and 88 gates and 6 and 8 flip-flops to slice-r5, and 97 and 85 gates and 6 and
+8 flip-flops to the grade's slice (fast-r1). Most of those gates are complex
+cells (AO221, OA211, OA332), which a spare set cannot hold in every variety.
+The spares are therefore a small general set, and a change is mapped onto it
+again. ECO 2 of one lane maps onto 30 gates of the set (6 inverters, 6 NAND2, 2
+NOR2, 5 AOI21, 7 OAI21, 2 OAI22, 2 AO22), 120 for the slice against the 88 of
+the free mapping, so the general set costs about 1.4 gates for each complex
+one. ECO 1 and ECO 2 together then need about 230 gates and 14 flip-flops in a
+slice, and ECO 2 alone needs 30 gates and 2 flip-flops within reach of each
+lane.
+
+The kit has no multiplexer cell, so AO22 stands in for one. A cluster holds:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 40 10
+
+   * - cell
+     - count
+   * - INVx2
+     - 3
+   * - BUFx4
+     - 1
+   * - NAND2x1, NOR2x1
+     - 3 each
+   * - NAND3x1, NOR3x1
+     - 1 each
+   * - AOI21x1, OAI21x1
+     - 2 each
+   * - AOI22x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1
+     - 1 each
+   * - SDFHx1 (scan flip-flop)
+     - 1
+   * - TIELOx1, one for every 16 gate inputs
+     - 4
+
+That is 21 gates and 26 cells, about 5 by 1 um. The slice has 40 clusters. Four
+stand around each lane's fold and product registers and rounders, two around
+each bank's arbiter and two around the crossbar, on steps of 6 um by 3 um from
+each group's centre. The other 14 stand on a 40 um by 20 um grid over the rest
+of the standard-cell area, at least 10 um from any other cluster and 3 um from
+the macros. Each lane thus has 84 gates within about 15 um, against the 30
+that ECO 2 takes, and the slice has 840 gates and 40 flip-flops, 3.6 times
+the gates and 2.9 times the flip-flops of both changes. The margin buys
+nearness and the right types, because a spare far from the logic costs wire
+and slack.
+
+The top has 17 clusters. Nine stand in the end columns around its control
+logic (3 at the parser, 2 each at the broadcaster, the collector and the
+output stage) and 8 in the channel between the slice rows, 150 um apart. No
+late change has touched the top yet, so its count follows the size of its
+logic rather than a change: 357 gates and 17 flip-flops, against the 6,781
+cells that synthesis gives the top.
+
+.. list-table:: Spare cells by level (run spare-r1)
+   :header-rows: 1
+   :widths: 30 14 14
+
+   * - figure
+     - slice
+     - top (own logic)
+   * - clusters
+     - 40
+     - 17
+   * - gates, flip-flops, tie cells
+     - 840, 40, 160
+     - 357, 17, 68
+   * - share of the level's synthesized cells
+     - 3.7% of 28,209
+     - 6.5% of 6,781
+   * - standard-cell area added
+     - 151 um2 (+2.6%)
+     - see the run record
+   * - utilization after detailed placement
+     - 47.4% (47.0% at slice-r5)
+     - 92.5%, slices included, as at top-r5
+
+Stage and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+A scripted stage runs after the first global placement, before the scan
+chains are stitched. It places each cluster's cells in rows from the
+cluster's corner, and the detailed placer legalizes them with their
+neighbours. Every gate input is tied low through a tie cell of its cluster,
+every gate output stays open, and the gates and tie cells are ``dont_touch``,
+so that repair leaves them alone. A tied-low input holds each spare in a fixed
+state (a NAND output high, a NOR output low), so it draws leakage alone.
+
+The spare flip-flops are left free of ``dont_touch``. The tree builder stops on
+a ``dont_touch`` flip-flop, and a free one is clocked by the tree like any
+other sink, on ``core_clk`` at both levels. Repair may size it (eight of the
+top's channel flip-flops became SDFHx4). Its D input is tied low, its scan
+enable is ``scan_en``, and the location stitching puts it on a scan chain, so
+the shift test covers it. A hop to a channel cluster at the top is long, and
+the flow buffers it for hold; the reordering of each chain by clock leaf
+passes through such delay buffers.
+
+The list of spare cells (instance, master, place, free or used) is part of the
+hand-off, and ``make spare-list`` writes it with the distance from each rounder,
+each arbiter and each parser register to the nearest free spare of every
+kind. In spare-r1 a slice's rounder has every kind within 15 um, an arbiter
+within 5 um, and the farthest parser register has one within 62 um.
+
+ECO 2 in metal and via layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is written for the spares as one lane's logic on the nets that the
+routed stepping has (``eco/eco2_spares.v``). The inputs are the fold
+registers' QN outputs and product bits 8 and 9 at the rounder, and the outputs
+are the sticky registers' D inputs and the rounder's new carry. Synthesis maps
+that module onto the spare gates' masters alone. The ECO script then works
+lane by lane on the routed stepping. It takes the two free spare flip-flops
+nearest the lane as the sticky registers and places each mapped gate on a free
+spare of its master, first nearest the lane and then, in four rounds, nearest
+the mean of its connected pins. The sticky registers' QN feeds the carry.
+
+The rounder's increment takes product bits 8 and 9 alike at its lowest stage.
+The script tells them apart by their fan-in (bit 9 has ``product_*_high[4]`` in
+it, bit 8 does not) and moves every rounder pin of bit 8 to the new carry. No
+cell of the stepping loses its function, so no gate is left to be held, and
+the tie cells whose loads all moved stay placed with nothing on their
+outputs. Only the nets whose pins changed lose their wires. The router routes
+them again, and it may move neighbouring wires, so the change reaches every
+metal layer up to M6.
+
+The revision keeps every cell of the stepping where it stands, with its
+master (0 added, removed, resized or moved). Its sign-off configuration freezes
+``base_layers``, the outline, pins, pin order, ports, placement and clock
+tree against the routed stepping, with goals of 0 cells added and 0 moved.
+The equivalence check pairs registers by name, and a spare keeps its own name
+in the layout, so the check's copy of the netlist names the eight taken spare
+flip-flops after the sticky registers that they hold.
+
 Speed grade 1.15 GHz
 --------------------
 

@@ -173,7 +173,7 @@ ECO_HOLD_MARGIN = 10
 ORFS_SLICE_ECO = $(ORFS_SLICE) $(LAYOUT_TOOL_VARS) NUM_CORES=$(ECO_THREADS)
 
 eco1-slice: $(addprefix $(ECO_RESULTS)/eco1/,6_final.gds eco_figures.txt chains.txt)
-eco2-slice: $(addprefix $(ECO_RESULTS)/eco2/,6_final.gds eco_figures.txt chains.txt)
+eco2-slice: $(addprefix $(ECO_RESULTS)/eco2/,6_final.gds eco_figures.txt chains.txt $(if $(STEPPING),masks.txt))
 
 # $(call eco_layout,VARIANT,SOURCE RESULTS,REVISION)
 define eco_layout
@@ -226,6 +226,7 @@ $(ECO_BUILD)/%/equiv/report.json: $$(ECO_RESULTS)/$$(ECO_VARIANT_$$*)/6_final.gd
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp -r $(ECO_BUILD)/$*/synth/ssb_slice.ref.v.boxes $(ECO_BUILD)/$*/synth/stages $(@D)/in/
 	$(call ECO_EQUIVALENCE_INPUTS,$(ECO_BUILD)/$*/synth/ssb_slice.ref.v,$(ECO_RESULTS)/$(ECO_VARIANT_$*)/6_final.v,$(@D)/in)
+	$(if $(STEPPING),python3 scripts/spare_register_names.py $(ECO_RESULTS)/$(ECO_VARIANT_$*)/spare_choice.txt $(@D)/in/ssb_slice.v)
 	$(call EQUIVALENCE_RUN,$(@D)) 2>&1 | tee run.log
 
 # The check must reject the routed ECO 1 against the unchanged RTL

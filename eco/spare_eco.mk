@@ -70,3 +70,21 @@ spare-list: handoff-base handoff-eco scripts/spare_report.tcl
 	$(call spare_report,$(TOP_FINAL_LEFS),$(BUILD)/ssb_top/routed.def,$(HANDOFF)/ssb_top/spare_cells.txt,$(SPARES)/top.txt,$(TOP_SPARE_UNITS))
 	$(call spare_report,$(SLICE_LEFS),$(ECO_SLICE_RESULTS)/6_final.def,$(HANDOFF_ECO)/ssb_slice/spare_cells.txt,$(SPARES)/eco_slice.txt,$(SLICE_SPARE_UNITS))
 	cp $(HANDOFF)/ssb_top/spare_cells.txt $(HANDOFF_ECO)/ssb_top/spare_cells.txt
+
+# Layers on which the revision's GDS differs from the stepping's, which are
+# the masks that the change would remake; a base layer among them fails it.
+# The self-test adds one box on the active layer to a copy of the revision.
+LAYER_PROPERTIES = $(PLATFORM_DIR)/KLayout/asap7.lyp
+$(ECO_RESULTS)/eco2/masks.txt: $(ECO_RESULTS)/eco2/6_final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(SLICE_RESULTS)/6_final.gds $< $(LAYER_PROPERTIES) $@.new | tee $@.log
+	mv $@.new $@
+
+.PHONY: spare-masks-selftest
+spare-masks-selftest: $(ECO_RESULTS)/eco2/6_final.gds scripts/gds_layers.py scripts/gds_add_shape.py
+	mkdir -p $(ECO_BUILD)/selftest
+	$(PYTHON_EXE) scripts/gds_add_shape.py $< $(ECO_BUILD)/selftest/active_box.gds 11 0
+	if $(PYTHON_EXE) scripts/gds_layers.py $(SLICE_RESULTS)/6_final.gds $(ECO_BUILD)/selftest/active_box.gds \
+	    $(LAYER_PROPERTIES) $(ECO_BUILD)/selftest/masks.txt > $(ECO_BUILD)/selftest/masks.log 2>&1; then \
+	    echo "the layer comparison passed a changed active layer"; exit 1; fi
+	grep 'base layers differ' $(ECO_BUILD)/selftest/masks.log
+	@echo "the layer comparison rejects a changed active layer"

@@ -39,7 +39,8 @@ slice_lane() {
 }
 
 # ECO revision: the patched copy, its bench on both levels, its rounding checks;
-# the grade's ECO revision: its patched copy and its bench at 869 ps
+# the grade's ECO revision: its patched copy and its bench at 869 ps; ECO 2
+# alone on the base's RTL, the revision of the stepping with spare cells
 eco_lane() {
     step eco_copy make eco-rtl-eco
     step eco_slice_function signoff run signoff/ssb_slice_eco.toml --only lock,design,bench -j 3 \
@@ -51,6 +52,9 @@ eco_lane() {
     step grade_eco_copy make GRADE=fast eco-rtl-eco
     step grade_eco_slice_function signoff run signoff/ssb_slice_fast_eco.toml --only lock,design,bench -j 3 \
         --out "$out/grade_eco_slice_function"
+    step spare_eco_copy make STEPPING=spare eco-rtl-eco
+    step spare_eco_slice_function signoff run signoff/ssb_slice_spare_eco2.toml --only lock,design,bench -j 3 \
+        --out "$out/spare_eco_slice_function"
 }
 
 # Slice and top layout through global placement
@@ -77,7 +81,7 @@ layout_lane &
 wait
 
 steps=(top_function grade_top_function slice_function grade_slice_function four_state bank_probes eco_copy eco_slice_function eco_top_function eco_rounding
-       grade_eco_copy grade_eco_slice_function
+       grade_eco_copy grade_eco_slice_function spare_eco_copy spare_eco_slice_function
        slice_synthesis slice_equivalence slice_placement slice_placed_check slice_placed_check_rejects
        slice_floorplan slice_floorplan_rejects slice_early top_placement top_floorplan top_floorplan_rejects top_early)
 passed=0

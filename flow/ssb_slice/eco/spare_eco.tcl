@@ -454,6 +454,16 @@ puts [format "placement wires: setup %.1f ps (slow), hold %.1f ps (fast)" \
           [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # Routing of the nets whose pins changed
+proc wire_length {nets} {
+    set total 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            incr total [[$net getWire] getLength]
+        }
+    }
+    return $total
+}
+
 set touched {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -462,14 +472,24 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
         lappend touched $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    }
+}
+set wire_before [wire_length $touched]
+set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
+set all_before [wire_length $signal_nets]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 puts "nets with changed pins: [llength $touched]"
 global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS)/eco_route_drc.rpt -verbose 1
+
+puts [format "wire of the nets with changed pins: %.1f um before, %.1f um after" \
+          [expr {double($wire_before) / $dbu}] [expr {double([wire_length $touched]) / $dbu}]]
+puts [format "wire of all signal nets: %.1f um before, %.1f um after" \
+          [expr {double($all_before) / $dbu}] [expr {double([wire_length $signal_nets]) / $dbu}]]
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS)/eco_round.spef
