@@ -110,9 +110,8 @@ runs on the hand-off of each revision and of the grade. The grade's ECO
 revision runs the drop stand-in and the hold report with their self-tests
 (``make GRADE=fast eco-hold-drop``). The base's ECO revision does not run
 them in ``make signoff``: its top is the base's routed top, unchanged, with
-the ECO slice merged in, and it quotes the base's stand-in figure. ``make
-eco-hold-drop`` without ``GRADE`` would run both on it; that has not been
-run.
+the ECO slice merged in. ``make eco-hold-drop`` runs both on it
+(runs/spare.rst, section On the way).
 runs/own_checks.rst and runs/grade_eco.rst give their figures.
 
 ``make extraction-probe``, ``make extraction-compare`` and ``make

@@ -1988,8 +1988,12 @@ The top has 17 clusters. Nine stand in the end columns around its control
 logic (3 at the parser, 2 each at the broadcaster, the collector and the
 output stage) and 8 in the channel between the slice rows, 150 um apart. No
 late change has touched the top yet, so its count follows the size of its
-logic rather than a change: 357 gates and 17 flip-flops, against the 6,781
-cells that synthesis gives the top.
+logic rather than a change: 357 gates and 9 flip-flops, against the 6,781
+cells that synthesis gives the top. The channel's clusters hold gates only.
+A flip-flop there joins the tree of a column, whose every sink then waits
+for the far one: in the first layout of the stepping's top the collector's
+registers were clocked 147 ps later than at top-r5, and hold repair put 2,271
+buffers into the top against 798, which left +0.1 ps of setup.
 
 .. list-table:: Spare cells by level (run spare-r1)
    :header-rows: 1
@@ -2003,10 +2007,10 @@ cells that synthesis gives the top.
      - 17
    * - gates, flip-flops, tie cells
      - 840, 40, 160
-     - 357, 17, 68
+     - 357, 9, 68
    * - share of the level's synthesized cells
      - 3.7% of 28,209
-     - 6.5% of 6,781
+     - 6.4% of 6,781
    * - standard-cell area added
      - 151 um2 (+2.6%)
      - see the run record
@@ -2027,12 +2031,11 @@ state (a NAND output high, a NOR output low), so it draws leakage alone.
 
 The spare flip-flops are left free of ``dont_touch``. The tree builder stops on
 a ``dont_touch`` flip-flop, and a free one is clocked by the tree like any
-other sink, on ``core_clk`` at both levels. Repair may size it (eight of the
-top's channel flip-flops became SDFHx4). Its D input is tied low, its scan
-enable is ``scan_en``, and the location stitching puts it on a scan chain, so
-the shift test covers it. A hop to a channel cluster at the top is long, and
-the flow buffers it for hold; the reordering of each chain by clock leaf
-passes through such delay buffers.
+other sink, on ``core_clk`` at both levels, and repair may size it. Its D
+input is tied low, its scan enable is ``scan_en``, and the location stitching
+puts it on a scan chain, so the shift test covers it. The reordering of each
+chain by clock leaf passes through the delay buffers that hold repair may put
+into a hop.
 
 The list of spare cells (instance, master, place, free or used) is part of the
 hand-off, and ``make spare-list`` writes it with the distance from each rounder,

@@ -226,7 +226,7 @@ $(ECO_BUILD)/%/equiv/report.json: $$(ECO_RESULTS)/$$(ECO_VARIANT_$$*)/6_final.gd
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp -r $(ECO_BUILD)/$*/synth/ssb_slice.ref.v.boxes $(ECO_BUILD)/$*/synth/stages $(@D)/in/
 	$(call ECO_EQUIVALENCE_INPUTS,$(ECO_BUILD)/$*/synth/ssb_slice.ref.v,$(ECO_RESULTS)/$(ECO_VARIANT_$*)/6_final.v,$(@D)/in)
-	$(if $(STEPPING),python3 scripts/spare_register_names.py $(ECO_RESULTS)/$(ECO_VARIANT_$*)/spare_choice.txt $(@D)/in/ssb_slice.v)
+	$(if $(STEPPING),python3 scripts/spare_register_names.py --registers $(ECO_RESULTS)/$(ECO_VARIANT_$*)/spare_choice.txt $(@D)/in/ssb_slice.v $(@D)/in/ssb_slice.v)
 	$(call EQUIVALENCE_RUN,$(@D)) 2>&1 | tee run.log
 
 # The check must reject the routed ECO 1 against the unchanged RTL
@@ -273,6 +273,7 @@ signoff-slice-eco: $(ECO_SIGNOFF)
 
 $(ECO_BUILD)/%/signoff/report.json: $$(ECO_SIGNOFF_CONFIG_$$*) $(SLICE_LIMITS) signoff/pending \
                                     $(ECO_BUILD)/%/designs/ssb_slice.json $(ECO_BUILD)/%/synth/ssb_slice.v \
+                                    $(if $(STEPPING),$(ECO_BUILD)/%/synth/ssb_slice.spares.v) \
                                     $(ECO_BUILD)/%/equiv/report.json $(SLICE_FUNC_SDC) \
                                     $(SLICE_SHIFT_SDC) $(BUILD)/ssb_slice/routed.def \
                                     $$(addprefix $(ECO_RESULTS)/$$(ECO_SIGNOFF_VARIANT_$$*)/,6_final.gds eco_figures.txt chains.txt)

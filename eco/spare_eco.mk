@@ -88,3 +88,10 @@ spare-masks-selftest: $(ECO_RESULTS)/eco2/6_final.gds scripts/gds_layers.py scri
 	    echo "the layer comparison passed a changed active layer"; exit 1; fi
 	grep 'base layers differ' $(ECO_BUILD)/selftest/masks.log
 	@echo "the layer comparison rejects a changed active layer"
+
+# The resynthesized netlist for the sign-off run's comparison, with the
+# sticky registers named after the spare flip-flops that hold them in the
+# layout, since that comparison pairs registers by name
+$(ECO_BUILD)/eco/synth/ssb_slice.spares.v: $(ECO_BUILD)/eco/synth/ssb_slice.v $(ECO_RESULTS)/eco2/6_final.gds \
+                                           scripts/spare_register_names.py
+	python3 scripts/spare_register_names.py --spares $(ECO_RESULTS)/eco2/spare_choice.txt $< $@

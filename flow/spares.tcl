@@ -22,8 +22,9 @@
 #                     names hold one of the substrings, and its flip-flops
 #                     take the named clock port
 #   SSB_SPARE_CLEARANCE  distance kept from macros and the core's edge (um)
+#   SSB_SPARE_GRID_FLOPS 1 if the grid's clusters hold a flip-flop too
 foreach name {SSB_SPARE_MIX SSB_SPARE_FLOP SSB_SPARE_TIE SSB_SPARE_TIE_LOADS SSB_SPARE_PITCH SSB_SPARE_SPACING SSB_SPARE_GROUPS
-              SSB_SPARE_CLEARANCE} {
+              SSB_SPARE_CLEARANCE SSB_SPARE_GRID_FLOPS} {
     if {![info exists ::env($name)]} {
         error "spares: $name is not set"
     }
@@ -120,13 +121,19 @@ proc add_cluster {x y clock label} {
             lappend cells [odb::dbInst_create $::spare_block $master $name]
         }
     }
-    set flop [odb::dbInst_create $::spare_block $::spare_flop_master [format "spare_%s_flop" $id]]
+    set flops {}
+    if {$clock ne ""} {
+        set flop [odb::dbInst_create $::spare_block $::spare_flop_master [format "spare_%s_flop" $id]]
+        set flops [list $flop]
+    } else {
+        set flop "NULL"
+    }
 
     # Inputs tied low, a tie cell for each group of inputs
     set tie "NULL"
     set loads $tie_loads
     set ties 0
-    foreach inst [concat $cells [list $flop]] {
+    foreach inst [concat $cells $flops] {
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
@@ -152,15 +159,17 @@ proc add_cluster {x y clock label} {
     foreach inst $cells {
         $inst setDoNotTouch 1
     }
-    [$flop findITerm SE] connect $::spare_scan_en_net
-    [$flop findITerm CLK] connect [port_net $::spare_block $clock]
+    if {$flop ne "NULL"} {
+        [$flop findITerm SE] connect $::spare_scan_en_net
+        [$flop findITerm CLK] connect [port_net $::spare_block $clock]
+    }
 
     # Placed in rows of about 4 um from the cluster's corner; the detailed
     # placer legalizes them with their neighbours
     set ::spare_dbu [$::spare_block getDbUnitsPerMicron]
     set cx $x
     set cy $y
-    foreach inst [concat [list $flop] $cells] {
+    foreach inst [concat $flops $cells] {
         set row [row_at $cy]
         if {$row eq "NULL"} {
             error "spares: no row at $cx $cy"
@@ -179,7 +188,7 @@ proc add_cluster {x y clock label} {
         incr ::spare_cell_count
     }
     puts [format "spare cluster %d (%s) at %.2f %.2f: %d cells" $id $label \
-              [expr {double($x) / $::spare_dbu}] [expr {double($y) / $::spare_dbu}] [expr {[llength $cells] + 1}]]
+              [expr {double($x) / $::spare_dbu}] [expr {double($y) / $::spare_dbu}] [expr {[llength $cells] + [llength $flops]}]]
 }
 
 proc near_placed {x y distance} {
@@ -249,7 +258,7 @@ set grid_clock [expr {[info exists spare_grid_clock] ? $spare_grid_clock : "core
 for {set y [expr {[$::spare_core yMin] + $pitch_y / 2}]} {$y < [$::spare_core yMax]} {incr y $pitch_y} {
     for {set x [expr {[$::spare_core xMin] + $pitch_x / 2}]} {$x < [$::spare_core xMax]} {incr x $pitch_x} {
         if {[free_point $x $y] && ![near_placed $x $y $spacing]} {
-            add_cluster $x $y $grid_clock grid
+            add_cluster $x $y [expr {$::env(SSB_SPARE_GRID_FLOPS) ? $grid_clock : ""}] grid
         }
     }
 }

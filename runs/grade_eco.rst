@@ -211,9 +211,25 @@ GRADE=fast eco-grant-cone-eco1`` on fast-eco1 reads the four cones at +22.4,
      - ``clknet_leaf_139`` (24), ``clknet_leaf_141`` (22)
 
 The ECO script's log gives ``lower_first[3]`` 23 sinks on leaf 164 where the
-routed DEF has 23 with both ``[3]`` and ``[4]``; its count is one high there
-and we did not trace why. The caps hold in the routed layout, which is what
-the table shows.
+routed DEF has 23 with both ``[3]`` and ``[4]``. The count is one high because
+the patch step had already put the still plain flip-flop of ``lower_first[4]``
+on that leaf, and the script's sink count (``register_sinks`` in
+``flow/ssb_slice/eco/new_flops.tcl``) takes plain flip-flops as well as scan
+flip-flops. A replay of the patch and the new-flop step on fast-r1's
+database, with prints added to a copy of the script, repeated all six
+new-flop lines of the log: leaf 164 counted 21 sinks of the base, the new
+``[3]`` and the plain ``[4]``, then 23 again once ``[4]`` had joined. The patch
+had left ``[0]``, ``[1]``, ``[2]`` and ``[5]`` on ``clknet_leaf_157`` the same
+way, which counted 28 against its 24 real sinks.
+
+No cap is broken, since every count was at or above the true one, and the
+routed layouts hold the caps (table above). The same count chooses the leaf,
+though, so five of the 14 new flip-flops took a farther leaf than the nearest
+with room (``lower_first[0]``, ``[1]`` and ``[5]`` by 0.5 to 2.8 um, two
+sticky flip-flops by 1.4 and 2.2 um). Counting scan flip-flops alone would
+mend it. It is not mended here, because the released ECO revisions of the
+base and of the grade would no longer rebuild as recorded, and the
+stepping's ECO 2 takes spare flip-flops that are already on the tree.
 
 Equivalence: ``make GRADE=fast equiv-slice-eco1 equiv-slice-eco`` ended
 ``EQUIVALENT (exit 0)`` for both variants, with ``scan_en`` held at 0.

@@ -2,7 +2,10 @@ include = "signoff/ssb_slice.limits.toml"
 design = "build/spare/eco/eco/designs/ssb_slice.json"
 
 [files]
-synth = "build/spare/eco/eco/synth/ssb_slice.v"
+# The revision's resynthesized netlist, its sticky registers named after
+# the spare flip-flops that hold them in the layout (make STEPPING=spare
+# build/spare/eco/eco/synth/ssb_slice.spares.v)
+synth = "build/spare/eco/eco/synth/ssb_slice.spares.v"
 def = "build/spare/ssb_slice/flow/results/asap7/ssb_slice/eco2/6_final.def"
 gds = "build/spare/ssb_slice/flow/results/asap7/ssb_slice/eco2/6_final.gds"
 

@@ -76,6 +76,7 @@ export SSB_SPARE_TIE_LOADS = 16
 export SSB_SPARE_PITCH = 40 20
 export SSB_SPARE_SPACING = 10
 export SSB_SPARE_CLEARANCE = 3
+export SSB_SPARE_GRID_FLOPS = 1
 endif
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SLICE_DIR)/density.tcl
 

@@ -97,6 +97,9 @@ export SSB_SPARE_TIE_LOADS = 16
 export SSB_SPARE_PITCH = 5 10
 export SSB_SPARE_SPACING = 150
 export SSB_SPARE_CLEARANCE = 0.5
+# The channel's clusters hold no flip-flop: on the tree of a column, one there
+# deepened the whole tree, and the top took 2,271 hold buffers against 798.
+export SSB_SPARE_GRID_FLOPS = 0
 endif
 
 # Repair after placement: the top's chain ports get buffers and scan_en its
