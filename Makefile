@@ -419,12 +419,26 @@ spare:
 	    signoff-top-eco signoff-checks-base signoff-checks-eco eco-function-checks eco-hold-drop handoff-check \
 	    handoff-check-selftests spare-list
 
-# The release bars on the stepping and its revision: the sign-off runs of the
-# stepping's slice and top one after the other, then those of the revision
-# side by side, each in a folder of its own, on what make spare leaves
+# The release bars on the stepping and its revision: the sign-off runs of
+# both slices and both tops again with --release, all four side by side, each
+# in a folder of its own, on what make spare leaves. Each top judges its slice
+# by the slice's run of make spare. Every log is kept, and the target fails
+# when any run fails.
+SPARE_RELEASE_RUNS = build/spare/release
+SPARE_RELEASE_THREADS ?= 4
+spare_release_run = signoff run signoff/$(1).toml --release -j $(SPARE_RELEASE_THREADS) --out $(SPARE_RELEASE_RUNS)/$(1) \
+    > $(SPARE_RELEASE_RUNS)/$(1).log 2>&1
 spare-release:
-	$(MAKE) STEPPING=spare release-runs
-	$(MAKE) STEPPING=spare eco-release-runs
+	$(MAKE) STEPPING=spare -q $(addprefix build/spare/,ssb_slice/signoff/report.json eco/eco/signoff/report.json \
+	    ssb_top/signoff/report.json ssb_top/signoff_eco/report.json) \
+	    || { echo "make spare has not left all four sign-off runs"; exit 1; }
+	rm -rf $(SPARE_RELEASE_RUNS) && mkdir -p $(SPARE_RELEASE_RUNS)
+	$(call spare_release_run,ssb_slice_spare) & slice=$$!; \
+	$(call spare_release_run,ssb_slice_spare_eco2) & slice_eco=$$!; \
+	$(call spare_release_run,ssb_top_spare) & top=$$!; \
+	$(call spare_release_run,ssb_top_spare_eco2) & top_eco=$$!; \
+	status=0; for run in $$slice $$slice_eco $$top $$top_eco; do wait $$run || status=1; done; \
+	tail -n 1 $(SPARE_RELEASE_RUNS)/*.log; exit $$status
 
 .PHONY: grade-eco-release
 grade-eco-release:

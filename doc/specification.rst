@@ -1978,7 +1978,7 @@ stand around each lane's fold and product registers and rounders, two around
 each bank's arbiter and two around the crossbar, on steps of 6 um by 3 um from
 each group's centre. The other 14 stand on a 40 um by 20 um grid over the rest
 of the standard-cell area, at least 10 um from any other cluster and 3 um from
-the macros. Each lane thus has 84 gates within about 15 um, against the 30
+the macros. Each lane thus has 84 gates within about 18 um, against the 30
 that ECO 2 takes, and the slice has 840 gates and 40 flip-flops, 3.6 times
 the gates and 2.9 times the flip-flops of both changes. The margin buys
 nearness and the right types, because a spare far from the logic costs wire
@@ -2040,8 +2040,9 @@ into a hop.
 The list of spare cells (instance, master, place, free or used) is part of the
 hand-off, and ``make spare-list`` writes it with the distance from each rounder,
 each arbiter and each parser register to the nearest free spare of every
-kind. In spare-r1 a slice's rounder has every kind within 15 um, an arbiter
-within 5 um, and the farthest parser register has one within 62 um.
+kind. In spare-r1 each rounder has a free spare of every kind within 18 um,
+each arbiter within 5 um, and each parser register within 62 um. After ECO 2
+(spare-eco2) the rounders still have one within 18 um.
 
 ECO 2 in metal and via layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -332,6 +332,77 @@ own count where there was no sign-off.
      - 0
      - as fast-r1
      - runs/grade_eco.rst, runs/ssb_top_fast_eco_signoff.txt
+   * - spare-t1
+     - top
+     - 4e9e314, stepping with spare cells (17 clusters, a flip-flop in each)
+     - stopped in the tree stage: a chain hop's delay buffer cut the chain
+       reordering short (runs/spare.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+     - runs/spare.rst
+   * - spare-t2
+     - top
+     - as spare-t1, the chain reordering passing delay buffers
+     - GDS; record run: setup +0.1 ps with 2,271 hold buffers (top-r5: 798),
+       not adopted
+     - +0.1 (sign-off)
+     - 0
+     - +10.3 (sign-off, fast)
+     -
+     - 
+     -
+     - runs/spare.rst
+   * - spare-r1
+     - slice
+     - 4e9e314, stepping with spare cells (40 clusters)
+     - GDS; sign-off run: 28 checks pass, record without its row (then
+       written)
+     - +24.8 (sign-off)
+     - 0
+     - +5.1 (sign-off, fast)
+     - 0 after routing
+     - 0
+     - 5,865.9 (cells)
+     - runs/spare.rst, runs/ssb_slice_spare_signoff.txt
+   * - spare-r1
+     - top
+     - as spare-t2, no flip-flop in the channel's clusters
+     - GDS; sign-off run: @TOPR1@
+     - @TS@ (sign-off)
+     - 0
+     - @TH@ (sign-off, fast)
+     - 0 after routing
+     - 0
+     - @TA@ (cells)
+     - runs/spare.rst, runs/ssb_top_spare_signoff.txt
+   * - spare-eco2
+     - slice
+     - ECO 2 alone on spare-r1, in metal and via layers
+     - 0 cells added, removed, resized or moved, equivalence; sign-off run:
+       28 checks pass, equiv failed on five unpaired sticky registers, then
+       passed with the resynthesized netlist named after the spares
+     - +18.7 (sign-off)
+     - 0
+     - +5.3 (sign-off, fast)
+     - 0 after routing
+     - 0
+     - as spare-r1
+     - runs/spare.rst, runs/ssb_slice_spare_eco2_signoff.txt
+   * - spare-eco2
+     - top
+     - spare-r1's top with the spare-eco2 slice (views and GDS)
+     - GDS merged again; sign-off run: @TOPECO@
+     - @TES@ (sign-off)
+     - 0
+     - @TEH@ (sign-off, fast)
+     - as spare-r1
+     - 0
+     - as spare-r1
+     - runs/spare.rst, runs/ssb_top_spare_eco2_signoff.txt
 
 The release run of 1.0.1 (runs/release.rst) built slice-r5, top-r5,
 slice-eco1, slice-eco2 and top-eco again from a clean checkout of commit

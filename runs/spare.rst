@@ -1,0 +1,315 @@
+Spare cells and ECO 2 in metal and via layers
+=============================================
+
+The stepping of the base with spare cells (runs spare-r1, slice and top) is
+the base's RTL and flow with one stage more after the first global
+placement. ECO 2 then lands on its routed slice in metal and via layers alone
+(run spare-eco2, slice and top). The specification's section Spare cells
+gives the mix, the count and the method. Everything here ran in the working
+build with ``make STEPPING=spare`` on 15 cores, with the thread counts of the
+make files. The release run of 1.3 (runs/release.rst) built all of it again
+from a clean checkout.
+
+Spare insertion
+---------------
+
+The stage placed 40 clusters in the slice and 17 in the top::
+
+    spare cluster 0 (lane0, 197 cells) at 286.88 12.95: 26 cells
+    ...
+    spares: 40 clusters, 1040 cells
+    scan chain 0: 4396 flops
+    scan chain 1: 4397 flops
+
+The slice's 40 spare flip-flops joined its two chains (8,793 flip-flops, 40
+more than slice-r5). The slice reached GDS with no router violation. Repair
+left 160 constant outputs as they were (RSZ-9918), the spare clusters' tie
+cells, which stand ``dont_touch`` with 16 inputs each.
+
+The top's first layout (spare-t1) stopped in the tree stage::
+
+    Error: cts.tcl, 90 scan_by_leaf: chain 4 forks or ends after 394 flops
+
+The chain's hop from the broadcaster's ``bc_data[59]`` to the spare flip-flop
+of a channel cluster 150 um away had been buffered for slew and hold with a
+BUFx2 and an HB1. The reordering of the chains by clock leaf passed through
+BUF cells only, so it saw the chain end there, while the other chain
+scripts pass through HB cells too. It now follows both. The change does not
+touch the base, whose chains had no delay buffer in a hop before the tree
+(the reordering would have stopped the same way), and the top's second
+layout (spare-t2) reached GDS.
+
+Its sign-off timing showed +0.1 ps of setup, against +107.2 ps at top-r5.
+The worst path ran from ``u_slice3/rs_out_data[56]`` to the collector
+through 19 hold buffers, and the top held 2,271 of them (798 at top-r5). The
+channel's spare flip-flops had joined the tree of an end column, and the
+whole tree had grown to reach them: the collector's registers were clocked
+at 738 ps at SS, 147 ps later than at top-r5, so every path from a slice
+into the collector needed hold buffers. The channel's clusters now hold gates
+only, the column clusters keep their flip-flops, and the third layout
+(spare-r1) has 764 hold buffers. Eight of spare-t2's channel flip-flops had
+been sized up to SDFHx4 by repair, which also points at their long hops.
+
+Cost against slice-r5 and top-r5
+--------------------------------
+
+.. list-table:: Stepping (spare-r1) against the base (slice-r5, top-r5), from their sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - slice-r5
+     - spare-r1 slice
+     - top-r5
+     - spare-r1 top
+   * - synthesized cells
+     - 28,209
+     - 28,209
+     - 6,781
+     - 6,781
+   * - spare cells
+     - 0
+     - 1,040
+     - 0
+     - 442
+   * - standard-cell area (um2)
+     - 5,714.6
+     - 5,865.9
+     - 2,137.3
+     - @TOP_AREA@
+   * - utilization after detailed placement
+     - 47.0%
+     - 47.4%
+     - 92.5%
+     - 92.5%
+   * - hold buffers (hold report)
+     - 765
+     - 823
+     - 798
+     - 764
+   * - setup slack, SS (ps)
+     - +38.0
+     - +24.8
+     - +107.2
+     - @TOP_SETUP@
+   * - hold slack, FF (ps)
+     - +10.0
+     - +5.1
+     - +9.1
+     - @TOP_HOLD@
+   * - power at TT (mW)
+     - 82.39
+     - 82.60
+     - 236.35
+     - @TOP_POWER@
+   * - of it leakage / clock (mW)
+     - 1.893 / 3.342
+     - 1.892 / 3.500
+     -
+     -
+   * - static drop (sign-off, VDD / VSS)
+     - 0.64%
+     - 0.70%
+     - 4.25% / 4.60%
+     - 4.27% / 4.61%
+
+The spare cells cost 151 um2 in the slice (2.6%) and 0.4 points of
+utilization. The slice took 58 more hold buffers, most of them on scan hops
+to and from the spare flip-flops, and the top 34 fewer (its own 9 spare
+flip-flops stand beside the control logic). Their leakage is too small to show at TT (1.892 against 1.893
+mW, tie-low inputs), and the 40 flip-flops on the tree add 0.16 mW of clock
+power. The slice's setup slack is 13 ps lower. The worst path is the lane
+multipliers', as at slice-r5, and the spare clusters around the lanes took
+room beside them. Sign-off's hold slack of +5.1 ps is at a slice input
+(``bc_in_data[35]`` to ``bc_out_data[35]``), a port path that the top times
+between two slices' registers instead.
+
+@CLASSES@
+
+ECO 2, timing first
+-------------------
+
+Synthesis mapped one lane's logic onto the spare masters alone in 30 gates
+(6 INVx2, 6 NAND2x1, 2 NOR2x1, 5 AOI21x1, 7 OAI21x1, 2 OAI22x1, 2 AO22x1).
+The script took two spare flip-flops and 30 gates a lane, nearest the lane
+and then nearest the mean of each gate's pins, and timed the cones on
+placement wires before routing them:
+
+.. list-table:: ECO 2's cones at 943 ps, script timing at SS (ps)
+   :header-rows: 1
+
+   * - path
+     - before routing (placement wires)
+     - after routing (extracted)
+   * - fold registers to sticky registers, worst of 8
+     - +446.5
+     - +447.1
+   * - sticky register through the carry to the lane queue, worst of 8
+     - +102.4
+     - +123.7
+   * - hold into the sticky registers, FF, worst of 8
+     -
+     - +35.5
+   * - the slice's worst setup / hold
+     - +2.4 / +10.1 (placement wires, all nets)
+     - +14.4 / +2.3 (+20.5 / +2.3 before the change)
+
+The change closed on its first run, so no second spare or layer rule was
+tried. Its worst setup path is not on the changed cones. The fold registers'
+QN nets now drive the spare gates too, and the lane multipliers that they
+feed lost 6.1 ps in the script's timing.
+
+ECO 2, layout
+-------------
+
+::
+
+    cells added 0
+    cells removed 0
+    cells resized 0
+    cells moved 0
+    nets rerouted 295
+    power grid shapes 81816, changed 0
+    nets with changed pins: 292
+    wire of the nets with changed pins: 1015.9 um before, 2077.8 um after
+    wire of all signal nets: 347766.0 um before, 348828.1 um after
+
+The router rerouted three nets beyond the 292 whose pins changed and added
+1,062 um of wire in all. The comparison of the two GDS files, layer by layer
+(``masks.txt`` of the variant)::
+
+    gds_layers: 37 layers compared, 10 differ: M2 drawing, V1 drawing, V2 drawing, M3 drawing,
+    V3 drawing, M4 drawing, V4 drawing, M5 drawing, V5 drawing, M6 drawing
+
+So the change remakes ten masks, V1 to V5 and M2 to M6. M1 has 115 more shapes
+but the same drawn area, and every base layer (well, fin, gate, active,
+implants, local interconnect, V0, threshold layers) is unchanged. The
+self-test adds one box on the active layer and is rejected. No attempt was
+made to keep the router off M5 and M6, which would save four masks.
+
+The first equivalence run ended without an answer::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+It pairs registers by name, and the sticky registers of ECO 2's RTL had no
+partner, since the spare flip-flops keep their own names in the layout. The
+check's copy of the netlist now names the eight taken spares after the
+registers that they hold, and the check ends in ``EQUIVALENT (exit 0)``.
+
+Sign-off
+--------
+
+Each level ran its sign-off configuration once in the working build with
+``--record``, which wrote its rows in runs/signoff.csv.
+
+.. list-table:: Sign-off runs in the working build
+   :header-rows: 1
+
+   * - configuration
+     - result
+     - setup / hold (ps)
+     - power (mW)
+   * - ``ssb_slice_spare`` (spare-r1)
+     - 28 checks pass; the record failed for want of its row, which a second
+       run of the figures' checks wrote
+     - +24.8 / +5.1
+     - 82.60
+   * - ``ssb_top_spare`` (spare-r1)
+     - @TOPR1@
+     - @TS@ / @TH@
+     - @TP@
+   * - ``ssb_slice_spare_eco2`` (spare-eco2)
+     - 28 checks pass, among them frozen (0 changes to every kept item,
+       base_layers included), rtl and the goals; equiv failed (below)
+     - +18.7 / +5.3
+     - 82.61
+   * - ``ssb_top_spare_eco2`` (spare-eco2)
+     - @TOPECO@
+     - @TES@ / @TEH@
+     - @TEP@
+
+The revision's equiv check compared 8,788 registers with the resynthesized
+netlist and found 50 whose next state differed. They were the lane queues'
+slots behind five sticky registers that it could not pair with their spare
+flip-flops (it paired three). The configuration now names the resynthesized
+netlist's sticky registers after the spares that hold them, and a run of
+equiv alone then passed (6 of 6). The sign-off runs of the release run are
+recorded in runs/release.rst.
+
+Both tops read 4.27% (VDD) and 4.61% (VSS) of static drop, at the same nodes
+as every earlier top, and that run's current map again puts each slice's
+whole current on 64 M6 segments that end at x 186.516 and x 1232.388 (84.0
+mA each). The two drop items stay pending with the 'tool:' reason. ``make
+STEPPING=spare ir-spread`` and ``make STEPPING=spare eco-hold-drop`` stand in
+at 1.07% with the slice's own 0.70%.
+
+Own checks
+----------
+
+On the stepping (``make STEPPING=spare own-checks``) and its revision
+(``eco-checks``, ``eco-function-checks``, ``eco-hold-drop``), with every
+self-test (``selftests``, ``eco-selftests``, which for the revision include
+the equivalence check against the unchanged RTL, the figures against a
+changed grid and the layer comparison against a changed active layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - stepping (spare-r1)
+     - revision (spare-eco2)
+   * - flat timing, setup (flow / plain), SS
+     - +18.1 / +20.5 ps
+     - +14.4 / +14.4 ps
+   * - flat timing, hold (flow / plain), FF
+     - +5.4 / +10.1 ps
+     - +5.4 / +10.0 ps
+   * - targets
+     - every target met (SLVT 6.8%, 46.1% at the floorplan, port
+       registers' clock within 25.9 of 47.2 ps)
+     - every target met
+   * - scan shift, every chain of both levels
+     - pass
+     - pass
+   * - four-state and random-start runs, bank probes
+     - pass
+     - pass
+   * - hold report, slice / top
+     - 823 / 764
+     - 823 / 764
+   * - drop with the current spread
+     - 1.07%
+     - 1.07%
+   * - rounder, lane and half-even case checks
+     -
+     - pass
+
+What was not done
+-----------------
+
+* The router was left free to move neighbouring wires and to use every
+  layer up to M6, so ECO 2 remakes ten masks. Routing the changed nets alone
+  on M2 to M4, with the other wires held, was not tried.
+* The top's spares are counted from the size of its logic, not from a late
+  change, since none has touched the top.
+* Capture through the spare flip-flops is not tested, as for every other
+  flip-flop; the shift test covers them.
+* Thin margins: the stepping's slice has +5.1 ps of hold at a port path and
+  flat timing +5.4 ps of hold; the revision's flat setup is +14.4 ps.
+
+On the way
+----------
+
+The hold report and the drop stand-in on the base's ECO revision (``make
+eco-hold-drop``, open since release 1.1.1) ran in a fresh clone of 6b89c20,
+exit 0 in 2,797 s. The ECO slice's sign-off run in it passed (30 checks,
+setup +19.9 ps, hold +10.0 ps, 82.46 mW, the recorded figures). The hold
+report reads 765 buffers in the slice (293 on memory inputs, 303 on scan
+hops, 169 functional) and 798 in the top, as at the base, so the late
+changes added none. The drop with each slice's current spread reads 0.78%
+(VDD) and 0.67% (VSS) at the top's cells and 0.36% and 0.37% at the slice
+pins, 1.00% with the slice's own 0.64%. Both self-tests rejected their bad
+inputs (no hold buffers, a missing layout, a buffer on no net; slices at ten
+times their power, 4.25% and 4.30%).
+
+The grade ECO script's sink count on leaf 164 is traced in
+runs/grade_eco.rst.
