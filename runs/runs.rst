@@ -371,13 +371,13 @@ own count where there was no sign-off.
    * - spare-r1
      - top
      - as spare-t2, no flip-flop in the channel's clusters
-     - GDS; sign-off run: @TOPR1@
-     - @TS@ (sign-off)
+     - GDS; sign-off run: 27 checks pass, drc among them; ir failed (before the pending rows) and levels (the slice's run without its row)
+     - +78.3 (sign-off)
      - 0
-     - @TH@ (sign-off, fast)
+     - +11.1 (sign-off, fast)
      - 0 after routing
      - 0
-     - @TA@ (cells)
+     - 2,174.2 (cells)
      - runs/spare.rst, runs/ssb_top_spare_signoff.txt
    * - spare-eco2
      - slice
@@ -395,10 +395,10 @@ own count where there was no sign-off.
    * - spare-eco2
      - top
      - spare-r1's top with the spare-eco2 slice (views and GDS)
-     - GDS merged again; sign-off run: @TOPECO@
-     - @TES@ (sign-off)
+     - GDS merged again; sign-off run: the figures' checks pass (8); the whole run was stopped in drc
+     - +78.3 (sign-off)
      - 0
-     - @TEH@ (sign-off, fast)
+     - +11.1 (sign-off, fast)
      - as spare-r1
      - 0
      - as spare-r1

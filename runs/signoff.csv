@@ -95,6 +95,38 @@ ssb_slice_fast_eco1,setup_slack_ns,0.024254
 ssb_slice_fast_eco1,synth_cells,27869
 ssb_slice_fast_eco1,timed_endpoints,37574
 ssb_slice_fast_eco1,wire_length_um,340429
+ssb_slice_spare,bench_frame_cycles,2949
+ssb_slice_spare,bench_frames_from_ns,82057
+ssb_slice_spare,bench_frames_to_ns,104429
+ssb_slice_spare,bench_stall_pct,13.19
+ssb_slice_spare,cell_area_um2,5865.93
+ssb_slice_spare,core_area_um2,29117.7
+ssb_slice_spare,die_area_um2,30045.6
+ssb_slice_spare,excepted_endpoints,0
+ssb_slice_spare,exceptions,2
+ssb_slice_spare,hold_slack_ns,0.00511
+ssb_slice_spare,period_ns,0.943
+ssb_slice_spare,power_mw,82.5975
+ssb_slice_spare,setup_slack_ns,0.024757
+ssb_slice_spare,synth_cells,28209
+ssb_slice_spare,timed_endpoints,37630
+ssb_slice_spare,wire_length_um,347400
+ssb_slice_spare_eco2,bench_frame_cycles,2949
+ssb_slice_spare_eco2,bench_frames_from_ns,82057
+ssb_slice_spare_eco2,bench_frames_to_ns,104429
+ssb_slice_spare_eco2,bench_stall_pct,13.19
+ssb_slice_spare_eco2,cell_area_um2,5865.93
+ssb_slice_spare_eco2,core_area_um2,29117.7
+ssb_slice_spare_eco2,die_area_um2,30045.6
+ssb_slice_spare_eco2,excepted_endpoints,0
+ssb_slice_spare_eco2,exceptions,2
+ssb_slice_spare_eco2,hold_slack_ns,0.005285
+ssb_slice_spare_eco2,period_ns,0.943
+ssb_slice_spare_eco2,power_mw,82.606
+ssb_slice_spare_eco2,setup_slack_ns,0.018712
+ssb_slice_spare_eco2,synth_cells,28167
+ssb_slice_spare_eco2,timed_endpoints,37646
+ssb_slice_spare_eco2,wire_length_um,348461
 ssb_top,bench_frame_cycles,2949
 ssb_top,bench_frames_from_ns,82057
 ssb_top,bench_frames_to_ns,104429
@@ -163,3 +195,37 @@ ssb_top_fast_eco,setup_slack_ns,0.041721
 ssb_top_fast_eco,synth_cells,6792
 ssb_top_fast_eco,timed_endpoints,16962
 ssb_top_fast_eco,wire_length_um,91642.8
+ssb_top_spare,bench_frame_cycles,2949
+ssb_top_spare,bench_frames_from_ns,82057
+ssb_top_spare,bench_frames_to_ns,104429
+ssb_top_spare,bench_stall_pct,13.19
+ssb_top_spare,cell_area_um2,2174.17
+ssb_top_spare,core_area_um2,262769
+ssb_top_spare,die_area_um2,284653
+ssb_top_spare,excepted_endpoints,308
+ssb_top_spare,exceptions,10
+ssb_top_spare,hold_slack_ns,0.011058
+ssb_top_spare,max_delays_ns,0.943
+ssb_top_spare,period_ns,0.943
+ssb_top_spare,power_mw,237.29
+ssb_top_spare,setup_slack_ns,0.078275
+ssb_top_spare,synth_cells,6801
+ssb_top_spare,timed_endpoints,16980
+ssb_top_spare,wire_length_um,92415.3
+ssb_top_spare_eco2,bench_frame_cycles,2949
+ssb_top_spare_eco2,bench_frames_from_ns,82057
+ssb_top_spare_eco2,bench_frames_to_ns,104429
+ssb_top_spare_eco2,bench_stall_pct,13.19
+ssb_top_spare_eco2,cell_area_um2,2174.17
+ssb_top_spare_eco2,core_area_um2,262769
+ssb_top_spare_eco2,die_area_um2,284653
+ssb_top_spare_eco2,excepted_endpoints,308
+ssb_top_spare_eco2,exceptions,10
+ssb_top_spare_eco2,hold_slack_ns,0.011058
+ssb_top_spare_eco2,max_delays_ns,0.943
+ssb_top_spare_eco2,period_ns,0.943
+ssb_top_spare_eco2,power_mw,237.29
+ssb_top_spare_eco2,setup_slack_ns,0.078275
+ssb_top_spare_eco2,synth_cells,6801
+ssb_top_spare_eco2,timed_endpoints,16980
+ssb_top_spare_eco2,wire_length_um,92415.3

@@ -7,13 +7,16 @@ placement. ECO 2 then lands on its routed slice in metal and via layers alone
 (run spare-eco2, slice and top). The specification's section Spare cells
 gives the mix, the count and the method. Everything here ran in the working
 build with ``make STEPPING=spare`` on 15 cores, with the thread counts of the
-make files. The release run of 1.3 (runs/release.rst) built all of it again
-from a clean checkout.
+make files. No run of ``make spare`` and ``make spare-release`` from a clean
+checkout has been made yet, so release 1.3 is still to come. Each sign-off
+configuration ran once in this build, and its rows in runs/signoff.csv come
+from those runs.
 
 Spare insertion
 ---------------
 
-The stage placed 40 clusters in the slice and 17 in the top::
+The stage placed 40 clusters in the slice (1,040 cells) and 17 in the top
+(434 cells, no flip-flop in the channel's eight)::
 
     spare cluster 0 (lane0, 197 cells) at 286.88 12.95: 26 cells
     ...
@@ -75,7 +78,7 @@ Cost against slice-r5 and top-r5
      - 5,714.6
      - 5,865.9
      - 2,137.3
-     - @TOP_AREA@
+     - 2,174.2
    * - utilization after detailed placement
      - 47.0%
      - 47.4%
@@ -90,17 +93,17 @@ Cost against slice-r5 and top-r5
      - +38.0
      - +24.8
      - +107.2
-     - @TOP_SETUP@
+     - +78.3
    * - hold slack, FF (ps)
      - +10.0
      - +5.1
      - +9.1
-     - @TOP_HOLD@
+     - +11.1
    * - power at TT (mW)
      - 82.39
      - 82.60
      - 236.35
-     - @TOP_POWER@
+     - 237.29
    * - of it leakage / clock (mW)
      - 1.893 / 3.342
      - 1.892 / 3.500
@@ -123,7 +126,48 @@ room beside them. Sign-off's hold slack of +5.1 ps is at a slice input
 (``bc_in_data[35]`` to ``bc_out_data[35]``), a port path that the top times
 between two slices' registers instead.
 
-@CLASSES@
+Flat setup slack by class, at SS in the functional mode, against the base
+(``make STEPPING=spare endpoint-classes-flat``, with ``ENDPOINT_READING``
+flow or plain, and ``eco-endpoint-classes-flat`` for the revision; the
+base's figures are those of runs/extraction.rst):
+
+.. list-table:: Flat setup by class (ps), flow's timer / plain arcs
+   :header-rows: 1
+
+   * - class
+     - base (slice-r5 in top-r5)
+     - stepping (spare-r1)
+     - revision (spare-eco2), flow's timer
+   * - lane multipliers
+     - +33.2 / +33.4
+     - +20.5 / +20.5
+     - +14.3
+   * - bank add and forward loop
+     - +34.9 / +53.2
+     - +18.1 / +32.7
+     - +18.1
+   * - lanes, other
+     - +74.3 / +74.3
+     - +36.8 / +42.7
+     - +36.8
+   * - walker and lane queues
+     - +44.7 / +45.1
+     - +53.0 / +57.4
+     - +53.0
+   * - top's own paths (base: top ports)
+     - +96.5 / +97.1
+     - +61.0 / +61.4
+     - +61.0
+   * - all
+     - +33.2 / +33.4
+     - +18.1 / +20.5
+     - +14.3
+
+The spare clusters around the lanes stand where the multipliers' and the
+banks' cells would have gone, so those classes lost 13 to 17 ps, and the
+other lane paths 38 ps. ECO 2 then loads the fold registers' QN nets with the
+spare gates, and the multipliers lose another 6 ps. Every class keeps more
+than 14 ps.
 
 ECO 2, timing first
 -------------------
@@ -214,18 +258,25 @@ Each level ran its sign-off configuration once in the working build with
      - +24.8 / +5.1
      - 82.60
    * - ``ssb_top_spare`` (spare-r1)
-     - @TOPR1@
-     - @TS@ / @TH@
-     - @TP@
+     - 27 checks pass, drc among them; ir failed (the run began before the pending rows were written) and levels (the slice's run had failed its record)
+     - +78.3 / +11.1
+     - 237.29
    * - ``ssb_slice_spare_eco2`` (spare-eco2)
      - 28 checks pass, among them frozen (0 changes to every kept item,
        base_layers included), rtl and the goals; equiv failed (below)
      - +18.7 / +5.3
      - 82.61
    * - ``ssb_top_spare_eco2`` (spare-eco2)
-     - @TOPECO@
-     - @TES@ / @TEH@
-     - @TEP@
+     - the figures' checks alone pass (8 checks); its whole run was stopped in drc to free the cores
+     - +78.3 / +11.1
+     - 237.29
+
+The hand-off of the stepping (``make STEPPING=spare handoff-base``, the
+list of spare cells with ``spare-list``) passed its check against the
+stepping's two sign-off runs: 24 items within 1.23 ps of sign-off, and the
+self-test rejected the period of 900 ps on the hand-off of both the stepping
+and the revision. The revision's hand-off check (``handoff-check-eco``) needs
+its top's whole run and was not run.
 
 The revision's equiv check compared 8,788 registers with the resynthesized
 netlist and found 50 whose next state differed. They were the lane queues'
