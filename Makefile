@@ -424,19 +424,22 @@ spare:
 # in a folder of its own, on what make spare leaves. Each top judges its slice
 # by the slice's run of make spare. Every log is kept, and the target fails
 # when any run fails.
+# The tops' drc takes most of their time, so they get the larger share of
+# the cores.
 SPARE_RELEASE_RUNS = build/spare/release
-SPARE_RELEASE_THREADS ?= 4
-spare_release_run = signoff run signoff/$(1).toml --release -j $(SPARE_RELEASE_THREADS) --out $(SPARE_RELEASE_RUNS)/$(1) \
+SPARE_RELEASE_SLICE_THREADS ?= 3
+SPARE_RELEASE_TOP_THREADS ?= 6
+spare_release_run = signoff run signoff/$(1).toml --release -j $(2) --out $(SPARE_RELEASE_RUNS)/$(1) \
     > $(SPARE_RELEASE_RUNS)/$(1).log 2>&1
 spare-release:
 	$(MAKE) STEPPING=spare -q $(addprefix build/spare/,ssb_slice/signoff/report.json eco/eco/signoff/report.json \
 	    ssb_top/signoff/report.json ssb_top/signoff_eco/report.json) \
 	    || { echo "make spare has not left all four sign-off runs"; exit 1; }
 	rm -rf $(SPARE_RELEASE_RUNS) && mkdir -p $(SPARE_RELEASE_RUNS)
-	$(call spare_release_run,ssb_slice_spare) & slice=$$!; \
-	$(call spare_release_run,ssb_slice_spare_eco2) & slice_eco=$$!; \
-	$(call spare_release_run,ssb_top_spare) & top=$$!; \
-	$(call spare_release_run,ssb_top_spare_eco2) & top_eco=$$!; \
+	$(call spare_release_run,ssb_slice_spare,$(SPARE_RELEASE_SLICE_THREADS)) & slice=$$!; \
+	$(call spare_release_run,ssb_slice_spare_eco2,$(SPARE_RELEASE_SLICE_THREADS)) & slice_eco=$$!; \
+	$(call spare_release_run,ssb_top_spare,$(SPARE_RELEASE_TOP_THREADS)) & top=$$!; \
+	$(call spare_release_run,ssb_top_spare_eco2,$(SPARE_RELEASE_TOP_THREADS)) & top_eco=$$!; \
 	status=0; for run in $$slice $$slice_eco $$top $$top_eco; do wait $$run || status=1; done; \
 	tail -n 1 $(SPARE_RELEASE_RUNS)/*.log; exit $$status
 
