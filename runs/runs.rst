@@ -360,7 +360,7 @@ own count where there was no sign-off.
      - slice
      - 4e9e314, stepping with spare cells (40 clusters)
      - GDS; sign-off run: 28 checks pass, record without its row (then
-       written)
+       written); SIGNOFF PASS in the clean run of make spare at 15a82a5
      - +24.8 (sign-off)
      - 0
      - +5.1 (sign-off, fast)
@@ -371,7 +371,9 @@ own count where there was no sign-off.
    * - spare-r1
      - top
      - as spare-t2, no flip-flop in the channel's clusters
-     - GDS; sign-off run: 27 checks pass, drc among them; ir failed (before the pending rows) and levels (the slice's run without its row)
+     - GDS; sign-off run: 27 checks pass, drc among them; ir failed (before
+       the pending rows) and levels (the slice's run without its row);
+       clean run of make spare at 15a82a5: all but the drop (pending) pass
      - +78.3 (sign-off)
      - 0
      - +11.1 (sign-off, fast)
@@ -384,7 +386,8 @@ own count where there was no sign-off.
      - ECO 2 alone on spare-r1, in metal and via layers
      - 0 cells added, removed, resized or moved, equivalence; sign-off run:
        28 checks pass, equiv failed on five unpaired sticky registers, then
-       passed with the resynthesized netlist named after the spares
+       passed with the resynthesized netlist named after the spares;
+       SIGNOFF PASS in the clean run of make spare at 15a82a5
      - +18.7 (sign-off)
      - 0
      - +5.3 (sign-off, fast)
@@ -395,7 +398,8 @@ own count where there was no sign-off.
    * - spare-eco2
      - top
      - spare-r1's top with the spare-eco2 slice (views and GDS)
-     - GDS merged again; sign-off run: the figures' checks pass (8); the whole run was stopped in drc
+     - GDS merged again; the figures' checks pass (8), the whole run stopped
+       in drc; clean run of make spare at 15a82a5: all but the drop (pending) pass
      - +78.3 (sign-off)
      - 0
      - +11.1 (sign-off, fast)

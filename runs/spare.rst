@@ -7,10 +7,11 @@ placement. ECO 2 then lands on its routed slice in metal and via layers alone
 (run spare-eco2, slice and top). The specification's section Spare cells
 gives the mix, the count and the method. Everything here ran in the working
 build with ``make STEPPING=spare`` on 15 cores, with the thread counts of the
-make files. No run of ``make spare`` and ``make spare-release`` from a clean
-checkout has been made yet, so release 1.3 is still to come. Each sign-off
-configuration ran once in this build, and its rows in runs/signoff.csv come
-from those runs.
+make files. Each sign-off configuration ran once in this build, and its
+rows in runs/signoff.csv come from those runs. A clean run of commit
+15a82a5 then built all of it again with ``make spare`` and gave the same
+figures and layouts; its ``make spare-release`` stopped when the disk filled
+up, so release 1.3 is not declared yet (runs/release.rst).
 
 Spare insertion
 ---------------
@@ -275,16 +276,18 @@ The hand-off of the stepping (``make STEPPING=spare handoff-base``, the
 list of spare cells with ``spare-list``) passed its check against the
 stepping's two sign-off runs: 24 items within 1.23 ps of sign-off, and the
 self-test rejected the period of 900 ps on the hand-off of both the stepping
-and the revision. The revision's hand-off check (``handoff-check-eco``) needs
-its top's whole run and was not run.
+and the revision. The clean run's hand-off check passed on both the
+stepping and the revision (48 items, the largest difference 2.92 ps on the
+revision slice's shift-mode port path at SS, within the bound of 3 ps).
 
 The revision's equiv check compared 8,788 registers with the resynthesized
 netlist and found 50 whose next state differed. They were the lane queues'
 slots behind five sticky registers that it could not pair with their spare
 flip-flops (it paired three). The configuration now names the resynthesized
 netlist's sticky registers after the spares that hold them, and a run of
-equiv alone then passed (6 of 6). The sign-off runs of the release run are
-recorded in runs/release.rst.
+equiv alone then passed (6 of 6). In the clean run of ``make spare`` both
+slices end in ``SIGNOFF PASS`` (29 and 30 checks) and both tops in
+``SIGNOFF OPEN`` with the drop alone open (29 checks each).
 
 Both tops read 4.27% (VDD) and 4.61% (VSS) of static drop, at the same nodes
 as every earlier top, and that run's current map again puts each slice's
