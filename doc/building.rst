@@ -118,7 +118,10 @@ runs/own_checks.rst and runs/grade_eco.rst give their figures.
 slice-readings`` measure what the flow's extraction and timer read against
 the sign-off run's (runs/extraction.rst). ``make endpoint-classes-flat``
 sorts flat setup slack by endpoint class, and ``make
-eco-endpoint-classes-flat`` does so for the ECO revision.
+eco-endpoint-classes-flat`` does so for the ECO revision. ``make
+endpoint-hold-classes-flat`` and ``make eco-endpoint-hold-classes-flat`` sort
+flat hold slack at the fast corner in both modes; each rejects a dump of the
+other check's lines.
 
 Hand-off
 --------

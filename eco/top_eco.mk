@@ -141,6 +141,11 @@ eco-checks: views-slice-eco $(ECO_DESIGN) $(ECO_SLICE_RESULTS)/6_final.gds gds-t
 eco-endpoint-classes-flat: views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-top
 	$(MAKE) -j1 endpoint-classes-flat $(ECO_CHECK_VARS)
 
+# Hold slack by endpoint class, flat, on the ECO revision
+.PHONY: eco-endpoint-hold-classes-flat
+eco-endpoint-hold-classes-flat: views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds gds-top
+	$(MAKE) -j1 endpoint-hold-classes-flat $(ECO_CHECK_VARS)
+
 # The self-tests of the own checks on the ECO revision's layouts, and of the
 # checks that belong to the revision. check-targets-selftest and
 # bank-probes-selftest make their bad RTL from the revision's patched copy.

@@ -170,6 +170,85 @@ other lane paths 38 ps. ECO 2 then loads the fold registers' QN nets with the
 spare gates, and the multipliers lose another 6 ps. Every class keeps more
 than 14 ps.
 
+Flat hold slack by class, at FF, against the base (``make
+endpoint-hold-classes-flat`` on the base's layouts, ``make STEPPING=spare
+endpoint-hold-classes-flat`` and ``eco-endpoint-hold-classes-flat``, each in
+both readings; every endpoint within 40 ps). The layouts were those of the
+working builds: the stepping's and the revision's equal the clean run's
+(their DEFs are byte-identical), and the base's were built again from
+4b51458's flow for this reading (its flat hold, +5.5 ps, is the recorded
+one). The shift mode gave the same table as the functional mode at every
+level, since the kit's scan flip-flop times its D and SI pins in either
+mode; the table gives the functional mode.
+
+.. list-table:: Flat hold by class (ps), flow's timer / plain arcs, FF
+   :header-rows: 1
+
+   * - class
+     - base (slice-r5 in top-r5)
+     - stepping (spare-r1)
+     - revision (spare-eco2)
+   * - top ports
+     - +5.5 / +5.5
+     - +20.3 / +20.3
+     - +20.3 / +20.3
+   * - slice hops (top to slice)
+     - +7.5 / +7.5
+     - +20.9 / +20.9
+     - +20.9 / +20.9
+   * - top's own paths
+     - +9.7 / +9.7
+     - +11.1 / +11.1
+     - +11.1 / +11.1
+   * - walker and lane queues
+     - +10.1 / +10.1
+     - +10.1 / +10.1
+     - +10.0 / +10.0
+   * - frame store and list counts
+     - +10.7 / +10.7
+     - +10.2 / +10.2
+     - +10.2 / +10.2
+   * - lane multipliers
+     - +11.0 / +11.0
+     - +11.9 / +11.9
+     - +11.8 / +11.8
+   * - kernel memory control
+     - +11.7 / +11.7
+     - +12.4 / +12.4
+     - +12.4 / +12.4
+   * - lanes, other
+     - +11.9 / +11.9
+     - +12.3 / +12.3
+     - +12.3 / +12.3
+   * - slice, other
+     - +12.1 / +12.1
+     - +11.9 / +11.9
+     - +11.9 / +11.9
+   * - bank add and forward loop
+     - +12.7 / +12.7
+     - +5.4 / +10.9
+     - +5.4 / +10.9
+   * - crossbar arbitration
+     - +17.3 / +17.3
+     - +17.5 / +17.5
+     - +17.5 / +17.5
+   * - memory inputs
+     - +18.0 / +18.0
+     - +16.8 / +16.8
+     - +16.8 / +16.8
+   * - all
+     - +5.5 / +5.5
+     - +5.4 / +10.1
+     - +5.4 / +10.0
+
+At the base the thinnest class is the top's input ports (+5.5 ps, into the
+input FIFO). In the stepping the top's ports and the hops into the slices
+gained 13 to 15 ps (the stepping's top is a layout of its own, with 764 hold
+buffers against 798; the gain was not traced further), and the thinnest is a bank's write into its register file
+(``g_bank[1].u_bank.add_real[13]`` to ``wdata_in[23]``, +5.4 ps in the flow's
+reading, +10.9 ps for the class in plain arcs), 7 ps below the base's bank
+class. ECO 2 moves no class by more than 0.1 ps.
+
 ECO 2, timing first
 -------------------
 

@@ -382,6 +382,35 @@ endpoint-classes-flat: $(FLAT_INPUTS) scripts/endpoint_slacks.tcl scripts/endpoi
 	grep '^ENDPOINT ' $(ENDPOINT_PREFIX).log > $(ENDPOINT_PREFIX).txt
 	python3 scripts/endpoint_classes.py flat $(ENDPOINT_PREFIX).txt | tee $(ENDPOINT_PREFIX)_classes.txt
 
+# Hold slack by endpoint class, flat across both levels at the fast corner,
+# in each mode (the shift mode holds the scan hops): every endpoint within
+# HOLD_BOUND_PS, in the reading of ENDPOINT_READING
+HOLD_BOUND_PS ?= 40
+HOLD_CLASSES_PREFIX = $(ENDPOINT_CLASSES)/flat_hold$(if $(filter plain,$(ENDPOINT_READING)),_plain)
+.PHONY: endpoint-hold-classes-flat
+endpoint-hold-classes-flat: $(FLAT_INPUTS) scripts/endpoint_slacks.tcl scripts/endpoint_classes.py
+	mkdir -p $(ENDPOINT_CLASSES)
+	case "$(ENDPOINT_READING)" in flow|plain) ;; *) echo "ENDPOINT_READING is flow or plain"; exit 1;; esac
+	for mode in func shift; do \
+	    sdc=$(TOP_FUNC_SDC); test $$mode = func || sdc=$(TOP_SHIFT_SDC); \
+	    LIBERTY="$(FAST_LIBS)" SDC=$$sdc MODE=$$mode CORNER=fast CHECK=hold SLACK_BOUND_PS=$(HOLD_BOUND_PS) \
+	        TIMER_SETUP=$(if $(filter plain,$(ENDPOINT_READING)),$(PLAIN_ARCS_SCRIPT)) \
+	        $(call flat_design,$(TOP_CHECK_NETLIST)) $(TIMER_CHECK) scripts/endpoint_slacks.tcl \
+	        > $(HOLD_CLASSES_PREFIX)_$$mode.log 2>&1 || exit 1; \
+	    $(if $(filter plain,$(ENDPOINT_READING)),grep -q -x 'TIMER SETUP $(PLAIN_ARCS_SCRIPT)' $(HOLD_CLASSES_PREFIX)_$$mode.log || exit 1;) \
+	    grep -q '^HOLD_ENDPOINTS [0-9]' $(HOLD_CLASSES_PREFIX)_$$mode.log || exit 1; \
+	    grep '^HOLD_ENDPOINT ' $(HOLD_CLASSES_PREFIX)_$$mode.log > $(HOLD_CLASSES_PREFIX)_$$mode.txt || exit 1; \
+	    echo "hold, $$mode mode, fast corner, $(ENDPOINT_READING) reading"; \
+	    python3 scripts/endpoint_classes.py --hold flat $(HOLD_CLASSES_PREFIX)_$$mode.txt \
+	        | tee $(HOLD_CLASSES_PREFIX)_$${mode}_classes.txt || exit 1; \
+	done
+	sed 's/^HOLD_ENDPOINT /ENDPOINT /' $(HOLD_CLASSES_PREFIX)_func.txt > $(HOLD_CLASSES_PREFIX)_as_setup.txt
+	! python3 scripts/endpoint_classes.py --hold flat $(HOLD_CLASSES_PREFIX)_as_setup.txt > /dev/null 2>&1 \
+	    || { echo "the hold reading took setup lines"; exit 1; }
+	! python3 scripts/endpoint_classes.py flat $(HOLD_CLASSES_PREFIX)_func.txt > /dev/null 2>&1 \
+	    || { echo "the setup reading took hold lines"; exit 1; }
+	@echo "each reading rejects the other's lines"
+
 # What an extraction counts: small layouts of a 40 um wire alone, beside
 # another, over a row of flip-flops and across a register file
 # (scripts/extraction_probe.py), extracted as the flow's final report does

@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
-"""Setup slack of a timing run, sorted by endpoint class.
+"""Setup or hold slack of a timing run, sorted by endpoint class.
 
-Usage: endpoint_classes.py LEVEL REPORT [REPORT ...]
+Usage: endpoint_classes.py [--hold] LEVEL REPORT [REPORT ...]
 
 LEVEL is slice, top or flat. Each REPORT is either the per-endpoint table of
 a sign-off timing run (timing/MODE/CORNER/sta.tsv: lines 'slack max setup ...
 SLACK ENDPOINT STARTPOINT', times in ns) or an endpoint dump of the project's
 own timer (scripts/endpoint_slacks.tcl: lines 'ENDPOINT SLACK_PS ENDPOINT
-STARTPOINT'). Every setup endpoint counts once, at its worst slack. The table
+STARTPOINT'). Every endpoint counts once, at its worst slack. The table
 gives each class's endpoint count, failing endpoints, worst slack and total
 negative slack in ps. A line of a report that is neither read nor known to be
 irrelevant stops the script, as does a report with no endpoint.
+
+With --hold the table gives hold slack, from the own timer's dump alone
+(scripts/endpoint_slacks.tcl with CHECK=hold: lines 'HOLD_ENDPOINT ...'); a
+setup line in a hold reading, or a hold line in a setup reading, stops it.
 """
 import re
 import sys
@@ -29,7 +33,7 @@ def in_slice(name):
 
 
 def classify(level, end, start):
-    """Class of one setup endpoint."""
+    """Class of one endpoint."""
     if level == "top":
         # The slice is a hardened block here: its pins are ports of the hop
         if in_slice(end) or in_slice(start):
@@ -76,22 +80,23 @@ def top_class(end, start):
     return "top's own paths"
 
 
-def read(path, level, slacks, crossings):
+def read(path, level, slacks, crossings, hold):
     count = 0
+    tag = "HOLD_ENDPOINT" if hold else "ENDPOINT"
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             fields = line.rstrip("\n").split("\t") if "\t" in line else line.split()
             if not fields:
                 continue
-            if fields[0] == "slack" and len(fields) == 7:
+            if fields[0] == "slack" and len(fields) == 7 and not hold:
                 if fields[1] != "max" or fields[2] not in ("setup", "output setup"):
                     continue
                 slack_ps, end, start = float(fields[4]) * 1000.0, fields[5], fields[6]
-            elif fields[0] == "ENDPOINT" and len(fields) == 5:
+            elif fields[0] == tag and len(fields) == 5:
                 slack_ps, end, start = float(fields[1]), fields[2], fields[3]
                 if fields[4] == "crossing":
                     crossings.add(end)
-            elif path.endswith(".tsv") and fields[0] != "slack":
+            elif path.endswith(".tsv") and fields[0] != "slack" and not hold:
                 # Other kinds of record in the sign-off table (constraints,
                 # sinks, arcs, widths) carry no setup slack
                 continue
@@ -102,16 +107,20 @@ def read(path, level, slacks, crossings):
             if key not in slacks or slack_ps < slacks[key][0]:
                 slacks[key] = (slack_ps, start)
     if count == 0:
-        sys.exit(f"{path}: no setup endpoint")
+        sys.exit(f"{path}: no {'hold' if hold else 'setup'} endpoint")
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("slice", "top", "flat"):
+    args = sys.argv[1:]
+    hold = bool(args) and args[0] == "--hold"
+    if hold:
+        args = args[1:]
+    if len(args) < 2 or args[0] not in ("slice", "top", "flat"):
         sys.exit(__doc__)
-    level = sys.argv[1]
+    level = args[0]
     slacks, crossings = {}, set()
-    for path in sys.argv[2:]:
-        read(path, level, slacks, crossings)
+    for path in args[1:]:
+        read(path, level, slacks, crossings, hold)
     table = {}
     for end, (slack, start) in slacks.items():
         name = "crossings" if end in crossings else classify(level, end, start)
