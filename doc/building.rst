@@ -81,8 +81,10 @@ The stepping with spare cells
 ``make spare`` builds the stepping of the base with spare cells and its
 revision, ECO 2 in metal and via layers alone, from a clean checkout in
 ``build/spare``: both levels of the stepping to GDS, ECO 2 on its routed
-slice (``make STEPPING=spare eco2-slice``, which also compares the GDS layer
-by layer with the stepping's) with its equivalence, the revision's slice
+slice (``make STEPPING=spare eco2-slice``: the spares connected, the changed
+nets routed on M2 and M3 with every other wire held and spliced into the
+layout, and the GDS compared layer by layer with the stepping's, which fails
+if a layer other than M2, M3, V1 and V2 differs) with its equivalence, the revision's slice
 views and the top's GDS merged with them. Then side by side come the sign-off
 runs of both slices and both tops (``signoff/ssb_slice_spare.toml``,
 ``ssb_top_spare.toml``, ``ssb_slice_spare_eco2.toml``,

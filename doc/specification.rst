@@ -2062,9 +2062,19 @@ The script tells them apart by their fan-in (bit 9 has ``product_*_high[4]`` in
 it, bit 8 does not) and moves every rounder pin of bit 8 to the new carry. No
 cell of the stepping loses its function, so no gate is left to be held, and
 the tie cells whose loads all moved stay placed with nothing on their
-outputs. Only the nets whose pins changed lose their wires. The router routes
-them again, and it may move neighbouring wires, so the change reaches every
-metal layer up to M6.
+outputs. Only the nets whose pins changed lose their wires.
+
+Those nets are routed in a session of their own on M2 and M3 alone, in which
+every other wire of the slice is held as it stands (as special wiring of the
+same shapes, which the router does not move). A net that only gained pins,
+such as a fold register's QN net that now also drives spare gates, keeps its
+whole wire and gains a branch from the wire's nearest M2 or M3 segment to its
+new pins; every other changed net (a new net between spares, a tie net that
+lost inputs, a net whose rounder pins moved) is routed anew; none of their
+old wires reached above M3. The branches and new wires are then put into the
+patched layout. So the change remakes four masks, M2, M3, V1 and V2, and the
+layer comparison of the revision's GDS with the stepping's fails if any other
+layer differs.
 
 The revision keeps every cell of the stepping where it stands, with its
 master (0 added, removed, resized or moved). Its sign-off configuration freezes

@@ -149,7 +149,7 @@ eco-endpoint-hold-classes-flat: views-slice-eco $(ECO_SLICE_RESULTS)/6_final.gds
 # The self-tests of the own checks on the ECO revision's layouts, and of the
 # checks that belong to the revision. check-targets-selftest and
 # bank-probes-selftest make their bad RTL from the revision's patched copy.
-ECO_SELFTESTS = $(if $(STEPPING),spare-equiv-selftest spare-figures-selftest spare-masks-selftest, \
+ECO_SELFTESTS = $(if $(STEPPING),spare-equiv-selftest spare-figures-selftest spare-masks-selftest spare-splice-selftest, \
                 equiv-slice-eco-selftest eco-figures-selftest eco-grant-checks-selftest eco-pace-selftest) \
                 eco-rounder-check-selftest eco-lane-check-selftest eco-even-selftest
 .PHONY: eco-selftests

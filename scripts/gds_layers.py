@@ -2,16 +2,21 @@
 """Layers on which two GDS files of one level differ: for each layer and
 datatype, the area of the XOR of the flattened shapes. A late change in metal
 and via layers alone leaves every base layer without a difference, so the
-script fails when a layer other than M1 to M9 and V1 to V9 differs."""
+script fails when a layer other than M1 to M9 and V1 to V9 differs, and, with
+a list of the layers that the change may remake (ALLOWED, such as M2,M3,V1,V2),
+when any other layer differs."""
 import sys
 
 import klayout.db as db
 
 import re
 
-if len(sys.argv) != 5:
-    sys.exit("usage: gds_layers.py BEFORE.gds AFTER.gds LAYER_PROPERTIES REPORT")
-before_path, after_path, properties_path, report_path = sys.argv[1:]
+if len(sys.argv) not in (5, 6):
+    sys.exit("usage: gds_layers.py BEFORE.gds AFTER.gds LAYER_PROPERTIES REPORT [ALLOWED]")
+before_path, after_path, properties_path, report_path = sys.argv[1:5]
+allowed = sys.argv[5].split(",") if len(sys.argv) == 6 else None
+if allowed is not None and not all(re.fullmatch(r"[MV][1-9]", name) for name in allowed):
+    sys.exit(f"gds_layers: ALLOWED names metal and via layers only: {sys.argv[5]}")
 
 # Layer names from the kit's layer properties (name and source of each entry)
 names = {}
@@ -67,3 +72,7 @@ print(f"gds_layers: {len(rows)} layers compared, {len(changed)} differ: {', '.jo
 base = [name for name in changed if not re.match(r"[MV][1-9] ", name)]
 if base:
     sys.exit(f"gds_layers: base layers differ: {', '.join(base)}")
+if allowed is not None:
+    others = [name for name in changed if name.split(" ")[0] not in allowed]
+    if others:
+        sys.exit(f"gds_layers: layers outside {','.join(allowed)} differ: {', '.join(others)}")

@@ -1,9 +1,9 @@
 # ECO 2 on the stepping's routed slice, in metal and via layers only
 # Each lane's new logic, mapped onto the spare cells' masters, is connected to
-# free spares: no cell is added, removed, moved or resized. Written as the
-# variant's 6_1_fill.odb.
-foreach name {SOURCE_DB SOURCE_SDC SOURCE_SPEF MAPPED_CELLS SLOW_LIBERTY FAST_LIBERTY RC_SCRIPT RCX_RULES
-              RESULTS START_STATE LANES CHOICE_REPORT} {
+# free spares: no cell is added, removed, moved or resized. Written as a DEF
+# with the changed nets unrouted, for the routing with every other wire held.
+foreach name {SOURCE_DB SOURCE_SDC SOURCE_SPEF MAPPED_CELLS SLOW_LIBERTY FAST_LIBERTY RC_SCRIPT
+              RESULTS START_STATE LANES CHOICE_REPORT UNROUTED_DEF} {
     if {![info exists ::env($name)]} {
         error "$name is not given"
     }
@@ -308,7 +308,6 @@ proc mean_point {points} {
 }
 
 # Each lane
-global_route -start_incremental
 set choice [open $::env(CHOICE_REPORT) w]
 set carry_nets {}
 set sticky_flops {}
@@ -453,7 +452,7 @@ foreach net $carry_nets {
 puts [format "placement wires: setup %.1f ps (slow), hold %.1f ps (fast)" \
           [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-# Routing of the nets whose pins changed
+# The nets whose pins changed
 proc wire_length {nets} {
     set total 0
     foreach net $nets {
@@ -475,36 +474,20 @@ foreach net [$block getNets] {
     }
 }
 set wire_before [wire_length $touched]
-set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
-set all_before [wire_length $signal_nets]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "nets with changed pins: [llength $touched]"
-global_route -end_incremental
-detailed_route -output_drc $::env(RESULTS)/eco_route_drc.rpt -verbose 1
+puts [format "wire of the nets with changed pins before the change: %.1f um" [expr {double($wire_before) / $dbu}]]
 
-puts [format "wire of the nets with changed pins: %.1f um before, %.1f um after" \
-          [expr {double($wire_before) / $dbu}] [expr {double([wire_length $touched]) / $dbu}]]
-puts [format "wire of all signal nets: %.1f um before, %.1f um after" \
-          [expr {double($all_before) / $dbu}] [expr {double([wire_length $signal_nets]) / $dbu}]]
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS)/eco_round.spef
-read_spef $::env(RESULTS)/eco_round.spef
-puts [format "routed: setup %.1f ps (slow), hold %.1f ps (fast)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-foreach flop $sticky_flops {
-    report_checks -path_delay max -corner slow -to [get_pins [$flop getName]/D] -format end
-    report_checks -path_delay min -corner fast -to [get_pins [$flop getName]/D] -format end
+# The changed nets are routed in a session of their own with every other wire
+# held (flow/ssb_slice/eco/held_route.tcl): the patched layout with those nets
+# unrouted, and their names
+write_def $::env(UNROUTED_DEF)
+set names [open $::env(UNROUTED_DEF).nets w]
+foreach net $touched {
+    puts $names [$net getName]
 }
-foreach net $carry_nets {
-    report_checks -path_delay max -corner slow -through [get_nets [$net getName]] -format end
-}
-report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -corner fast -digits 1
-
-global_connect
-write_db $::env(RESULTS)/6_1_fill.odb
-file copy -force $::env(SOURCE_SDC) $::env(RESULTS)/6_1_fill.sdc
+close $names
