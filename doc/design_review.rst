@@ -95,9 +95,12 @@ that covers the fix, and for a layout figure the run that gave it.
      - minor
      - The stepping of the base carries spare clusters at both levels (40 in the
        slice, 17 in the top), and ECO 2 lands on it in metal and via layers
-       alone. The base and its ECO revision keep the placement room of R8.
-     - runs spare-r1 and spare-eco2 (run record "Spare cells and ECO 2 in metal
-       and via layers"), ``make spare``, ``make spare-release``
+       alone: its changed nets are routed on M2 and M3 with every other wire
+       held, so it remakes four masks (M2, M3, V1, V2). The base and its ECO
+       revision keep the placement room of R8.
+     - runs spare-r1 and spare-eco2h (run record "Spare cells and ECO 2 in metal
+       and via layers"), ``make spare``, ``make spare-release``,
+       ``make STEPPING=spare spare-masks-selftest``
    * - C1
      - With the slice taken from the top bits of ``qy``, each slice owns four
        neighbouring rows, and the middle slices need more than their 2,560

@@ -4,14 +4,16 @@ Spare cells and ECO 2 in metal and via layers
 The stepping of the base with spare cells (runs spare-r1, slice and top) is
 the base's RTL and flow with one stage more after the first global
 placement. ECO 2 then lands on its routed slice in metal and via layers alone
-(run spare-eco2, slice and top). The specification's section Spare cells
+(run spare-eco2, slice and top, which remade ten masks; then run
+spare-eco2h, which remakes four). The specification's section Spare cells
 gives the mix, the count and the method. Everything here ran in the working
 build with ``make STEPPING=spare`` on 15 cores, with the thread counts of the
 make files. Each sign-off configuration ran once in this build, and its
 rows in runs/signoff.csv come from those runs. A clean run of commit
 15a82a5 then built all of it again with ``make spare`` and gave the same
 figures and layouts; its ``make spare-release`` stopped when the disk filled
-up, so release 1.3 is not declared yet (runs/release.rst).
+up. ECO 2 in four masks followed, and release 1.3 is the clean run of its
+commit (runs/release.rst).
 
 Spare insertion
 ---------------
@@ -130,7 +132,8 @@ between two slices' registers instead.
 Flat setup slack by class, at SS in the functional mode, against the base
 (``make STEPPING=spare endpoint-classes-flat``, with ``ENDPOINT_READING``
 flow or plain, and ``eco-endpoint-classes-flat`` for the revision; the
-base's figures are those of runs/extraction.rst):
+base's figures are those of runs/extraction.rst; spare-eco2h's were read in
+the working build, whose layouts the release run of 1.3 gave again):
 
 .. list-table:: Flat setup by class (ps), flow's timer / plain arcs
    :header-rows: 1
@@ -139,43 +142,52 @@ base's figures are those of runs/extraction.rst):
      - base (slice-r5 in top-r5)
      - stepping (spare-r1)
      - revision (spare-eco2), flow's timer
+     - revision (spare-eco2h)
    * - lane multipliers
      - +33.2 / +33.4
      - +20.5 / +20.5
      - +14.3
+     - +12.9 / +12.9
    * - bank add and forward loop
      - +34.9 / +53.2
      - +18.1 / +32.7
      - +18.1
+     - +18.1 / +32.7
    * - lanes, other
      - +74.3 / +74.3
      - +36.8 / +42.7
      - +36.8
+     - +36.8 / +42.7
    * - walker and lane queues
      - +44.7 / +45.1
      - +53.0 / +57.4
      - +53.0
+     - +53.0 / +57.4
    * - top's own paths (base: top ports)
      - +96.5 / +97.1
      - +61.0 / +61.4
      - +61.0
+     - +61.0 / +61.4
    * - all
      - +33.2 / +33.4
      - +18.1 / +20.5
      - +14.3
+     - +12.9 / +12.9
 
 The spare clusters around the lanes stand where the multipliers' and the
 banks' cells would have gone, so those classes lost 13 to 17 ps, and the
 other lane paths 38 ps. ECO 2 then loads the fold registers' QN nets with the
-spare gates, and the multipliers lose another 6 ps. Every class keeps more
-than 14 ps.
+spare gates, and the multipliers lose another 6 ps, 7.6 ps in four masks,
+whose branches on M2 and M3 are longer. Every class keeps more than 12 ps.
 
 Flat hold slack by class, at FF, against the base (``make
 endpoint-hold-classes-flat`` on the base's layouts, ``make STEPPING=spare
 endpoint-hold-classes-flat`` and ``eco-endpoint-hold-classes-flat``, each in
-both readings; every endpoint within 40 ps). The layouts were those of the
-working builds: the stepping's and the revision's equal the clean run's
-(their DEFs are byte-identical), and the base's were built again from
+both readings; every endpoint within 40 ps; spare-eco2 is the first
+revision, spare-eco2h the one in four masks). The layouts were those of the
+working builds: the stepping's and spare-eco2's equal the clean run of
+15a82a5 (their DEFs are byte-identical), spare-eco2h's that of the release
+run of 1.3, and the base's were built again from
 4b51458's flow for this reading (its flat hold, +5.5 ps, is the recorded
 one). The shift mode gave the same table as the functional mode at every
 level, since the kit's scan flip-flop times its D and SI pins in either
@@ -188,58 +200,72 @@ mode; the table gives the functional mode.
      - base (slice-r5 in top-r5)
      - stepping (spare-r1)
      - revision (spare-eco2)
+     - revision (spare-eco2h)
    * - top ports
      - +5.5 / +5.5
+     - +20.3 / +20.3
      - +20.3 / +20.3
      - +20.3 / +20.3
    * - slice hops (top to slice)
      - +7.5 / +7.5
      - +20.9 / +20.9
      - +20.9 / +20.9
+     - +20.9 / +20.9
    * - top's own paths
      - +9.7 / +9.7
+     - +11.1 / +11.1
      - +11.1 / +11.1
      - +11.1 / +11.1
    * - walker and lane queues
      - +10.1 / +10.1
      - +10.1 / +10.1
      - +10.0 / +10.0
+     - +10.1 / +10.1
    * - frame store and list counts
      - +10.7 / +10.7
+     - +10.2 / +10.2
      - +10.2 / +10.2
      - +10.2 / +10.2
    * - lane multipliers
      - +11.0 / +11.0
      - +11.9 / +11.9
      - +11.8 / +11.8
+     - +11.9 / +11.9
    * - kernel memory control
      - +11.7 / +11.7
+     - +12.4 / +12.4
      - +12.4 / +12.4
      - +12.4 / +12.4
    * - lanes, other
      - +11.9 / +11.9
      - +12.3 / +12.3
      - +12.3 / +12.3
+     - +12.3 / +12.3
    * - slice, other
      - +12.1 / +12.1
+     - +11.9 / +11.9
      - +11.9 / +11.9
      - +11.9 / +11.9
    * - bank add and forward loop
      - +12.7 / +12.7
      - +5.4 / +10.9
      - +5.4 / +10.9
+     - +5.4 / +10.9
    * - crossbar arbitration
      - +17.3 / +17.3
+     - +17.5 / +17.5
      - +17.5 / +17.5
      - +17.5 / +17.5
    * - memory inputs
      - +18.0 / +18.0
      - +16.8 / +16.8
      - +16.8 / +16.8
+     - +16.8 / +16.8
    * - all
      - +5.5 / +5.5
      - +5.4 / +10.1
      - +5.4 / +10.0
+     - +5.4 / +10.1
 
 At the base the thinnest class is the top's input ports (+5.5 ps, into the
 input FIFO). In the stepping the top's ports and the hops into the slices
@@ -247,7 +273,7 @@ gained 13 to 15 ps (the stepping's top is a layout of its own, with 764 hold
 buffers against 798; the gain was not traced further), and the thinnest is a bank's write into its register file
 (``g_bank[1].u_bank.add_real[13]`` to ``wdata_in[23]``, +5.4 ps in the flow's
 reading, +10.9 ps for the class in plain arcs), 7 ps below the base's bank
-class. ECO 2 moves no class by more than 0.1 ps.
+class. ECO 2 moves no class by more than 0.1 ps, routed either way.
 
 ECO 2, timing first
 -------------------
@@ -318,6 +344,117 @@ It pairs registers by name, and the sticky registers of ECO 2's RTL had no
 partner, since the spare flip-flops keep their own names in the layout. The
 check's copy of the netlist now names the eight taken spares after the
 registers that they hold, and the check ends in ``EQUIVALENT (exit 0)``.
+
+ECO 2 in four masks (spare-eco2h)
+--------------------------------
+
+The first revision (spare-eco2, above) let the router reroute the changed
+nets on every layer and move its neighbours, so it remade ten masks. Of the
+292 nets whose pins changed, 112 only gained pins (a fold register's QN net,
+a spare flip-flop's scan output, now also driving spare gates), and 62 of
+those had wires on M4 to M6; the other 180 (new nets between spares, tie nets
+that lost inputs, rounder nets whose pins moved) had no wire above M3. The
+revision is now made so (``eco/spare_eco.mk``): the ECO script connects the
+spares and writes the patched layout with the changed nets unrouted; a
+scratch session (``flow/ssb_slice/eco/held_route.tcl``) holds every other wire
+as special wiring of the same shapes, keeps each net that only gained pins
+with its whole wire and lets the router draw a branch from the wire's nearest
+M2 or M3 segment to the new pins, and routes the other changed nets anew, on
+M2 and M3 alone; ``scripts/def_splice.py`` puts that wiring into the patched
+layout; ``flow/ssb_slice/eco/held_finish.tcl`` times it and writes the
+variant's database.
+
+Four runs of the working build failed or fell short on the way:
+
+.. list-table:: ECO 2 with held wires, the working build's runs
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - held-1
+     - every changed net routed anew on M2 and M3, every other wire held
+     - routed with no violation in 3 s, but ten layers still differed: the
+       old wires of the 62 nets that reached M4 to M6 were gone
+   * - held-2
+     - nets that only gained pins keep their wires; the router joins the new
+       pins to the old pin nearest them
+     - stopped: no access point on 11 such pins, shut in by their own net's
+       held wire
+   * - held-3
+     - the branch joins a port drawn on the old wire's nearest M2 or M3
+       segment; four layers differ (M2, M3, V1, V2)
+     - sign-off's parasitics failed (the run was then stopped in drc): 10
+       nets had partial parasitics (a
+       branch not joined to its old wire). The router draws the branch's last
+       stretch along the old segment, over the old vias, and the reader that
+       orders a net's wire does not join two wires that lie on one another
+       with vias in their middle. The splice now leaves out every stretch of
+       added wire that runs along the old wire (130 stretches); an extraction
+       of the spliced layout in OpenROAD, read by a scratch script that is
+       not kept, then left no net open
+   * - held-4
+     - as held-3, with those stretches left out
+     - sign-off failed routing alone: one V2 cut short on ``_08349_``, where
+       the branch's via stood on the old via. The splice now also leaves out
+       an added via on an old via of the same kind (1)
+   * - spare-eco2h
+     - as held-4, with that via left out
+     - ``SIGNOFF PASS ssb_slice_spare_eco2`` (30 checks) in the working
+       build: setup +17.5 ps, hold +5.2 ps, 82.61 mW
+
+The scratch session's own closing report lists 1,563 violations, each on a
+net that kept its wire: the held wires still cover the old pins, which leave
+their nets in that session, and read as shorts there. The patched layout's
+rules are judged by the sign-off run, whose drc and routing checks pass.
+
+Figures of spare-eco2h (the change's script and ``eco_figures.txt``)::
+
+    cells added 0
+    cells removed 0
+    cells resized 0
+    cells moved 0
+    nets rerouted 292
+    power grid shapes 81816, changed 0
+    def_splice: 112 nets only gained pins, 180 others
+    held: 34836 nets, 729382 shapes; to route: 292 nets on M2-M3, 112 of them from their old wires
+    def_splice: 180 nets replaced and 112 added to ...; 131 stretches and vias of added wiring on old wiring taken out
+    wire of the nets with changed pins before the change: 1015.9 um
+    wire of the nets with changed pins: 2171.5 um
+    routed: setup 12.9 ps (slow), hold 2.3 ps (fast)
+    gds_layers: 37 layers compared, 4 differ: M2 drawing, V1 drawing, V2 drawing, M3 drawing
+
+No net beyond the 292 changed, and the layers that differ are M2, M3, V1 and
+V2 (XOR areas 11.0, 13.6, 0.25 and 0.58 um2; M1 has 115 more shapes and the
+same drawn area, as before). The layer comparison now fails when any layer
+outside those four differs; its self-test adds a box on M4 and is rejected,
+as is the box on the active layer. The splice's self-test (``make
+STEPPING=spare spare-splice-selftest``) puts a kept net's branch in place of
+its whole wire and is rejected.
+
+.. list-table:: ECO 2's cones at 943 ps, script timing at SS (ps), routed
+   :header-rows: 1
+
+   * - path
+     - spare-eco2 (router free)
+     - spare-eco2h (M2 and M3, wires held)
+   * - fold registers to sticky registers, worst of 8
+     - +447.1
+     - +430.3
+   * - sticky register through the carry to the lane queue, worst of 8
+     - +123.7
+     - +116.8
+   * - hold into the sticky registers, FF, worst of 8
+     - +35.5
+     - +36.7
+   * - the slice's worst setup / hold (script)
+     - +14.4 / +2.3
+     - +12.9 / +2.3
+
+The branches are longer than the free router's wires (2,172 against 2,078
+um for the changed nets), since they stay on M2 and M3, and the cones lose 7
+to 17 ps, all with more than 100 ps to spare. The equivalence check of the
+routed revision ends in ``EQUIVALENT (exit 0)``, as before.
 
 Sign-off
 --------
@@ -419,9 +556,9 @@ changed grid and the layer comparison against a changed active layer):
 What was not done
 -----------------
 
-* The router was left free to move neighbouring wires and to use every
-  layer up to M6, so ECO 2 remakes ten masks. Routing the changed nets alone
-  on M2 to M4, with the other wires held, was not tried.
+* ECO 2 in four masks routes its changed nets on M2 and M3; routing on M2
+  alone (two masks, M2 and V1) was not tried. The first revision (spare-eco2), with
+  the router free, remade ten.
 * The top's spares are counted from the size of its logic, not from a late
   change, since none has touched the top.
 * Capture through the spare flip-flops is not tested, as for every other
