@@ -60,6 +60,17 @@ flow's; C is each net's total capacitance, coupling included.
      - 0.851
      - 55.70 / 51.65
      - 1.019
+   * - stepping with spare cells (spare-r1), sign-off command 1.6d
+     - 35,008
+     - 0.950
+     - 0.853
+     - 57.49 / 53.27
+     - 1.019
+
+The last row tried the 'tool:' finding again (``make STEPPING=spare
+extraction-compare`` on the working build's stepping and its sign-off run of
+1.6d): the sign-off run's extraction still reads 15% less on the median net
+away from the macros.
 
 The flow reads 8% more capacitance in all and 17% more on the median net
 away from the macros. Resistance agrees within 2%, cuts included; that
