@@ -120,13 +120,13 @@ ssb_slice_spare_eco2,core_area_um2,29117.7
 ssb_slice_spare_eco2,die_area_um2,30045.6
 ssb_slice_spare_eco2,excepted_endpoints,0
 ssb_slice_spare_eco2,exceptions,2
-ssb_slice_spare_eco2,hold_slack_ns,0.005285
+ssb_slice_spare_eco2,hold_slack_ns,0.005158
 ssb_slice_spare_eco2,period_ns,0.943
-ssb_slice_spare_eco2,power_mw,82.606
-ssb_slice_spare_eco2,setup_slack_ns,0.018712
+ssb_slice_spare_eco2,power_mw,82.607
+ssb_slice_spare_eco2,setup_slack_ns,0.017486
 ssb_slice_spare_eco2,synth_cells,28167
 ssb_slice_spare_eco2,timed_endpoints,37646
-ssb_slice_spare_eco2,wire_length_um,348461
+ssb_slice_spare_eco2,wire_length_um,348555
 ssb_top,bench_frame_cycles,2949
 ssb_top,bench_frames_from_ns,82057
 ssb_top,bench_frames_to_ns,104429

@@ -460,7 +460,8 @@ Sign-off
 --------
 
 Each level ran its sign-off configuration once in the working build with
-``--record``, which wrote its rows in runs/signoff.csv.
+``--record``, which wrote its rows in runs/signoff.csv; the revision in four
+masks wrote its slice's rows again.
 
 .. list-table:: Sign-off runs in the working build
    :header-rows: 1
@@ -487,6 +488,13 @@ Each level ran its sign-off configuration once in the working build with
      - the figures' checks alone pass (8 checks); its whole run was stopped in drc to free the cores
      - +78.3 / +11.1
      - 237.29
+   * - ``ssb_slice_spare_eco2`` (spare-eco2h)
+     - ``SIGNOFF PASS`` (30 checks), frozen with 0 changes, base_layers
+       included; its figures' checks then ran with ``--record`` and wrote the
+       configuration's rows anew (wire 348,555 um, 1,155 um more than the
+       stepping)
+     - +17.5 / +5.2
+     - 82.61
 
 The hand-off of the stepping (``make STEPPING=spare handoff-base``, the
 list of spare cells with ``spare-list``) passed its check against the
