@@ -22,7 +22,15 @@ differ by up to 1.56 ps at the base slice, 0.93 ps at the base top, 1.53 ps
 at the ECO slice, 0.93 ps at the ECO top, 2.04 ps at the grade's slice (hold and
 scan-mode setup at SS) and 0.82 ps at the grade's top, because the sign-off
 command picks the reference register anew at each corner with its own
-timer. The residual of up to 2.04 ps has not been traced further. In release
+timer. The residual of up to 2.04 ps has not been traced further. One part
+of it was measured on the stepping's revision in four masks (spare-eco2h,
+whose layout the release run of 1.3 gave again): at SS in the shift mode,
+on the sign-off run's own parasitics (``scripts/clock_arrivals.tcl`` with
+``parasitics/SS.spef``), the registers' mean clock arrival is 216.63 ps and
+the hand-off's reference register's 217.41 ps, 0.78 ps apart (0.81 ps on the
+flow's parasitics, where it was chosen). The choice of the reference
+register so explains at most 0.8 ps of a port path's difference; the release
+run of 1.3 found at most 1.23 ps on the stepping and its revision. In release
 1.0.1 the base's hand-off picked one register with three corners loaded, and
 its port paths lay up to 5.58 ps from sign-off.
 
