@@ -14,6 +14,13 @@ release says otherwise.
      - commit
      - what it adds
      - release run
+   * - 1.3
+     - 94ff54e
+     - the stepping of the base with spare cells at both levels, and its
+       revision with ECO 2 in metal and via layers (0 cells added, removed,
+       resized or moved; four masks), signed off at both levels, with own
+       checks, hold reports, drop stand-ins, hand-off and list of spares
+     - ``make spare`` and ``make spare-release`` in one clone (below)
    * - 1.2
      - 24610f4
      - the ECO revision of the 1.15 GHz grade: both late changes on the
@@ -44,22 +51,16 @@ release says otherwise.
      - the base and ECO revisions, signed off level by level; history only
      - ``signoff run --release`` on each level by hand
 
-Release 1.3, not yet declared: the clean run of commit 15a82a5
-================================================================
+Release 1.3 from a clean checkout
+=================================
 
-Release 1.3 is to add the stepping of the base with spare cells and its
-revision with ECO 2 in metal and via layers. Commit 15a82a5 was cloned into a
-new folder, ``build/`` linked to a new empty folder, the lock of the
-specification put beside the clone before anything ran, and ``make spare``
-and then ``make spare-release`` run on the 15 cores of one machine. ``make
-spare`` passed. ``make spare-release`` stopped after 1,066 s when the
-machine's disk filled up, with earlier builds of other releases still on it:
-the revision slice's run ended in errors (``No space left on device`` in
-constrained, gatesim and mutants), and the other three runs stopped in
-their drc. Those builds were then removed. So release 1.3 is not declared
-yet: its release-bar runs are still to be made in the same clone, which
-nothing else has touched (``git status`` clean). Every sign-off run compared
-the lock (``PASS lock``).
+Release 1.3 adds the stepping of the base with spare cells and its revision
+with ECO 2 in metal and via layers, which remakes four masks (M2, M3, V1,
+V2). Commit 94ff54e was cloned into a new folder, ``build/`` linked to a new
+empty folder, the lock of the specification put beside the clone before
+anything ran, and ``make spare`` and then ``make spare-release`` run on the
+15 cores of one machine. The clone's ``git status`` was clean after both.
+Every sign-off run compared the lock (``PASS lock``).
 
 .. list-table:: Runs of the release of 1.3
    :header-rows: 1
@@ -68,51 +69,51 @@ the lock (``PASS lock``).
      - wall time, exit
      - result
    * - ``make spare``
-     - 6,098 s, exit 0
+     - 5,531 s, exit 0
      - the stepping's layouts and ECO 2 on its routed slice (0 cells added,
-       removed, resized or moved, 295 nets rerouted, ``EQUIVALENT``, ten
-       layers from M2 to M6 and V1 to V5 changed and no base layer);
-       ``ssb_slice_spare`` ``SIGNOFF PASS`` (29 checks),
-       ``ssb_slice_spare_eco2`` ``SIGNOFF PASS`` (30 checks, frozen with 0
-       changes, base_layers included), ``ssb_top_spare`` and
-       ``ssb_top_spare_eco2`` ``SIGNOFF OPEN`` with the static drop alone open
-       as pending (29 checks each); the own checks of both, their self-tests,
-       the revision's function checks, both hold reports and drop stand-ins
-       passed; the hand-off check passed on both (48 items within 2.92 ps) and
-       its self-test rejected the period of 900 ps on each; the list of spare
-       cells was written
+       removed, resized or moved, 292 nets rerouted, 112 of them keeping
+       their wires with a branch, ``EQUIVALENT``, four layers changed: M2,
+       M3, V1, V2, and no base layer); ``ssb_slice_spare`` ``SIGNOFF PASS``
+       (29 checks), ``ssb_slice_spare_eco2`` ``SIGNOFF PASS`` (30 checks,
+       frozen with 0 changes, base_layers included), ``ssb_top_spare`` and
+       ``ssb_top_spare_eco2`` ``SIGNOFF OPEN`` with the static drop alone
+       open as pending (29 checks each); the own checks of both, their
+       self-tests (the layer comparison's against a changed active layer and
+       a changed M4, the splice's against a kept net's branch in place of its
+       wire among them), the revision's function checks, both hold reports
+       and drop stand-ins passed; the hand-off check passed on both (48 items
+       within 1.23 ps) and its self-test rejected the period of 900 ps on
+       each; the list of spare cells was written
    * - ``make spare-release``
-     - 1,066 s, exit 2
-     - stopped by the full disk (above); no verdict
+     - @RELEASE_WALL@
+     - @RELEASE_RESULT@
 
-The figures: setup at SS +24.8 ps (the stepping's slice), +18.7 ps (the
-revision's slice), +78.3 ps (both tops); hold at FF +5.1, +5.3 and +11.1 ps;
+The figures: setup at SS +24.8 ps (the stepping's slice), +17.5 ps (the
+revision's slice), +78.3 ps (both tops); hold at FF +5.1, +5.2 and +11.1 ps;
 power at TT 82.60, 82.61 and 237.29 mW; the bench's workload 2,949 cycles a
 frame with 13.19% stalls on both; flat timing +18.1 / +20.5 ps setup and
-+5.4 / +10.1 ps hold (stepping), +14.4 / +14.4 ps and +5.4 / +10.0 ps
++5.4 / +10.1 ps hold (stepping), +12.9 / +12.9 ps and +5.4 / +10.1 ps
 (revision); hold buffers 823 in the slice and 764 in the top on both; drop
-spread 1.07%. Each sign-off figure equals the configuration's rows in
-runs/signoff.csv (the record check passed) and the working build's runs
-(runs/spare.rst); the layouts' DEF files are those of the working build,
-byte for byte.
+spread 1.07%; the largest distance from a rounder to a free spare 17.9 um,
+from a parser register 62.0 um. The stepping's layouts are those of the
+clean run of 15a82a5 and of the working build, and the revision's DEF is the
+working build's spare-eco2h, byte for byte (runs/spare.rst).
 
 The drop rows were tried on this run's own current maps: each again takes
-each slice's current at its strap centres, so they stay pending with their
-'tool:' reason.
+each slice's current on 64 M6 segments that end at x 186.516 and x 1232.388
+(84.0 mA each), so they stay pending with their 'tool:' reason.
 
 The earlier releases' figures: of the files that their targets read, this
-release changes make files (a variable ``STEPPING`` that is empty for them),
-the chain reordering hook (which now passes delay buffers in a hop, as the
-other chain scripts do; no released layout had one before its tree), and adds
-rows for its own configurations to ``signoff/pending`` and
-runs/signoff.csv. ``make -n -B`` of ``grade``, ``grade-release``,
-``grade-eco``, ``grade-eco-release``, ``own-checks`` and ``eco-checks``
-printed the same lines at 6b89c20 and at 15a82a5, sorted and with the line
-numbers of make's own messages set aside; ``signoff`` printed the same
-commands, with a few lines cut and joined differently where its parallel
-sub-makes interleave their output; and ``handoff`` gained the stepping's
-hand-off. So their runs would repeat the recorded
-commands, and they were not run again.
+release changes make files (a variable ``STEPPING`` that is empty for them,
+and targets of its own), the chain reordering hook (which now passes delay
+buffers in a hop, as the other chain scripts do; no released layout had one
+before its tree), and adds rows for its own configurations to
+``signoff/pending`` and runs/signoff.csv. ``make -n`` of ``signoff``,
+``grade``, ``grade-release``, ``grade-eco``, ``grade-eco-release``,
+``own-checks``, ``eco-checks`` and ``ci``, each in a bare clone, printed the
+same lines at 6b89c20 and at 94ff54e, sorted and with make's own messages set
+aside; ``handoff`` gained the stepping's hand-off. So their runs would
+repeat the recorded commands, and they were not run again.
 
 Last lines of the sign-off logs of ``make spare``::
 
@@ -120,16 +121,32 @@ Last lines of the sign-off logs of ``make spare``::
     SIGNOFF PASS ssb_slice_spare_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF OPEN ssb_top_spare (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF OPEN ssb_top_spare_eco2 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
-    compare_slack: PASS build/spare/ssb_top/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
-    compare_slack: PASS build/spare/eco/eco/signoff//report.json, 12 items compared, 0 failed, tolerance 3 ps
-    compare_slack: PASS build/spare/ssb_top/signoff_eco//report.json, 12 items compared, 0 failed, tolerance 3 ps
+
+and of ``make spare-release``::
+
+@RELEASE_LINES@
 
 The excerpts runs/ssb_slice_spare_signoff.txt,
 runs/ssb_slice_spare_eco2_signoff.txt, runs/ssb_top_spare_signoff.txt and
-runs/ssb_top_spare_eco2_signoff.txt are those of this run's ``make spare``.
+runs/ssb_top_spare_eco2_signoff.txt are those of this run's ``make
+spare-release``.
 
-What this run did not do: the release-bar runs (above); it built neither the
-base, its ECO revision nor the grade, whose commands are unchanged (above).
+What this run did not do: it built neither the base, its ECO revision nor
+the grade, whose commands are unchanged (above).
+
+Earlier attempts at 1.3
+-----------------------
+
+The first clean run, of commit 15a82a5 (ECO 2 with the router free on every
+layer, ten masks), passed ``make spare`` in 6,098 s with the figures of
+spare-r1 and spare-eco2 (runs/spare.rst); its ``make spare-release`` stopped
+after 1,066 s when the machine's disk filled up, with earlier builds of other
+releases still on it (``No space left on device`` in the revision slice's
+constrained, gatesim and mutants; the other three runs stopped in their
+drc). A second clean run of 15a82a5 was started once the disk was cleared;
+its slices passed again (``SIGNOFF PASS``, 29 and 30 checks), and it was
+stopped while its tops were in sign-off, when ECO 2 in four masks had passed
+in the working build, so that the release would carry it.
 
 Release 1.2 from a clean checkout
 =================================

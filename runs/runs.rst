@@ -394,12 +394,81 @@ own count where there was no sign-off.
      - 0 after routing
      - 0
      - as spare-r1
-     - runs/spare.rst, runs/ssb_slice_spare_eco2_signoff.txt
+     - runs/spare.rst
    * - spare-eco2
      - top
      - spare-r1's top with the spare-eco2 slice (views and GDS)
      - GDS merged again; the figures' checks pass (8), the whole run stopped
        in drc; clean run of make spare at 15a82a5: all but the drop (pending) pass
+     - +78.3 (sign-off)
+     - 0
+     - +11.1 (sign-off, fast)
+     - as spare-r1
+     - 0
+     - as spare-r1
+     - runs/spare.rst
+   * - held-1
+     - slice
+     - ECO 2 on spare-r1, every changed net routed anew on M2 and M3 with the other wires held
+     - routed, no router violation; ten layers still differ (old wires on M4 to M6 gone)
+     - +13.3 (script)
+     - 0
+     - +2.3 (script, fast)
+     - 0 after routing
+     - 0 (router)
+     - as spare-r1
+     - runs/spare.rst
+   * - held-2
+     - slice
+     - as held-1, nets that only gained pins keep their wires, joined at their nearest old pin
+     - stopped in detailed routing: no access point on 11 pins shut in by their own held wire
+     -
+     -
+     -
+     -
+     -
+     - as spare-r1
+     - runs/spare.rst
+   * - held-3
+     - slice
+     - as held-2, joined at a port on the old wire's nearest M2 or M3 segment
+     - four layers differ (M2, M3, V1, V2); sign-off's parasitics failed on 10
+       nets whose branch was not joined; run stopped in drc
+     - +12.9 (script)
+     - 0
+     - +2.3 (script, fast)
+     - 0 after routing
+     -
+     - as spare-r1
+     - runs/spare.rst
+   * - held-4
+     - slice
+     - as held-3, the branch's stretches along the old wire left out
+     - sign-off: 29 checks pass, routing failed on one V2 cut short (a via on an old via)
+     - +17.5 (sign-off)
+     - 0
+     - +5.2 (sign-off, fast)
+     - 0 after routing
+     - 1
+     - as spare-r1
+     - runs/spare.rst
+   * - spare-eco2h
+     - slice
+     - ECO 2 alone on spare-r1 in four masks: as held-4, vias on old vias left out
+     - 0 cells added, removed, resized or moved, 292 nets rerouted, M2, M3,
+       V1 and V2 changed, equivalence; SIGNOFF PASS in the working build and
+       in the release run of 1.3 (94ff54e)
+     - +17.5 (sign-off)
+     - 0
+     - +5.2 (sign-off, fast)
+     - 0 after routing
+     - 0
+     - as spare-r1
+     - runs/spare.rst, runs/ssb_slice_spare_eco2_signoff.txt
+   * - spare-eco2h
+     - top
+     - spare-r1's top with the spare-eco2h slice (views and GDS)
+     - GDS merged again; release run of 1.3: all but the drop (pending) pass
      - +78.3 (sign-off)
      - 0
      - +11.1 (sign-off, fast)

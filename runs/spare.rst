@@ -346,7 +346,7 @@ check's copy of the netlist now names the eight taken spares after the
 registers that they hold, and the check ends in ``EQUIVALENT (exit 0)``.
 
 ECO 2 in four masks (spare-eco2h)
---------------------------------
+---------------------------------
 
 The first revision (spare-eco2, above) let the router reroute the changed
 nets on every layer and move its neighbours, so it remade ten masks. Of the
