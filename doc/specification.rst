@@ -2042,7 +2042,7 @@ hand-off, and ``make spare-list`` writes it with the distance from each rounder,
 each arbiter and each parser register to the nearest free spare of every
 kind. In spare-r1 each rounder has a free spare of every kind within 18 um,
 each arbiter within 5 um, and each parser register within 62 um. After ECO 2
-(spare-eco2) the rounders still have one within 18 um.
+(spare-eco2h) the rounders still have one within 18 um.
 
 ECO 2 in metal and via layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
