@@ -523,24 +523,26 @@ at 1.07% with the slice's own 0.70%.
 Own checks
 ----------
 
-On the stepping (``make STEPPING=spare own-checks``) and its revision
+From the release run of 1.3 (``make spare`` at 94ff54e; runs/release.rst),
+on the stepping (``make STEPPING=spare own-checks``) and its revision
 (``eco-checks``, ``eco-function-checks``, ``eco-hold-drop``), with every
 self-test (``selftests``, ``eco-selftests``, which for the revision include
 the equivalence check against the unchanged RTL, the figures against a
-changed grid and the layer comparison against a changed active layer):
+changed grid, the layer comparison against a changed active layer and a
+changed M4, and the splice against a kept net's branch in place of its wire):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - stepping (spare-r1)
-     - revision (spare-eco2)
+     - revision (spare-eco2h)
    * - flat timing, setup (flow / plain), SS
      - +18.1 / +20.5 ps
-     - +14.4 / +14.4 ps
+     - +12.9 / +12.9 ps
    * - flat timing, hold (flow / plain), FF
      - +5.4 / +10.1 ps
-     - +5.4 / +10.0 ps
+     - +5.4 / +10.1 ps
    * - targets
      - every target met (SLVT 6.8%, 46.1% at the floorplan, port
        registers' clock within 25.9 of 47.2 ps)
@@ -572,7 +574,7 @@ What was not done
 * Capture through the spare flip-flops is not tested, as for every other
   flip-flop; the shift test covers them.
 * Thin margins: the stepping's slice has +5.1 ps of hold at a port path and
-  flat timing +5.4 ps of hold; the revision's flat setup is +14.4 ps.
+  flat timing +5.4 ps of hold; the revision's flat setup is +12.9 ps.
 
 On the way
 ----------
