@@ -502,7 +502,9 @@ stepping's two sign-off runs: 24 items within 1.23 ps of sign-off, and the
 self-test rejected the period of 900 ps on the hand-off of both the stepping
 and the revision. The clean run's hand-off check passed on both the
 stepping and the revision (48 items, the largest difference 2.92 ps on the
-revision slice's shift-mode port path at SS, within the bound of 3 ps).
+revision slice's shift-mode port path at SS, within the bound of 3 ps). In
+the release run of 1.3, with the revision in four masks, it passed on both
+with 48 items within 1.23 ps.
 
 The revision's equiv check compared 8,788 registers with the resynthesized
 netlist and found 50 whose next state differed. They were the lane queues'
