@@ -140,3 +140,12 @@ spare-masks-selftest: $(ECO_RESULTS)/eco2/6_final.gds scripts/gds_layers.py scri
 $(ECO_BUILD)/eco/synth/ssb_slice.spares.v: $(ECO_BUILD)/eco/synth/ssb_slice.v $(ECO_RESULTS)/eco2/6_final.gds \
                                            scripts/spare_register_names.py
 	python3 scripts/spare_register_names.py --spares $(ECO_RESULTS)/eco2/spare_choice.txt $< $@
+
+# Picture of ECO 2's change: the four lanes' window of the revision, with the
+# metal that the change added and took away on M2, M3, V1 and V2
+# (scripts/change_image.py)
+SPARE_CHANGE_WINDOW = 205,0,300,45
+runs/ssb_slice_spare_eco2_change.png: $(ECO_RESULTS)/eco2/6_final.gds scripts/change_image.py
+	$(PYTHON_EXE) scripts/change_image.py $(SLICE_RESULTS)/6_final.gds $< $@ $(SPARE_CHANGE_WINDOW) 2400
+.PHONY: spare-change-image
+spare-change-image: runs/ssb_slice_spare_eco2_change.png

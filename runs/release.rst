@@ -5,7 +5,8 @@ Each release is a commit from which the named make targets, run once in a
 fresh clone with ``build/`` a new link to an empty folder and the
 specification's lock beside the clone, gave the recorded verdicts and
 figures. Later commits change records and documents only, unless a later
-release says otherwise.
+release says otherwise; after 1.3 they also add a picture target (``make
+STEPPING=spare spare-change-image``) that no release target runs.
 
 .. list-table:: Releases
    :header-rows: 1

@@ -424,6 +424,19 @@ Figures of spare-eco2h (the change's script and ``eco_figures.txt``)::
     routed: setup 12.9 ps (slow), hold 2.3 ps (fast)
     gds_layers: 37 layers compared, 4 differ: M2 drawing, V1 drawing, V2 drawing, M3 drawing
 
+.. image:: ssb_slice_spare_eco2_change.png
+   :width: 100%
+   :alt: the four lanes' window of the slice, with ECO 2's added metal in red and removed metal in blue over grey wiring
+
+The picture (``make STEPPING=spare spare-change-image``,
+``scripts/change_image.py``, which fails when the window holds no
+difference, as it did on the stepping's GDS against itself) shows the four
+lanes' window (x 205 to 300 um, y 0 to 45 um): red is metal that the change
+added on M2, M3, V1 and V2, blue metal that it took away (9.93 and 1.08 um2 on
+M2, 13.11 and 0.51 um2 on M3 in the window). Each lane's spares sit in a
+knot near its fold registers; the long branches run to the rounders' carry
+pins and to spare flip-flops.
+
 No net beyond the 292 changed, and the layers that differ are M2, M3, V1 and
 V2 (XOR areas 11.0, 13.6, 0.25 and 0.58 um2; M1 has 115 more shapes and the
 same drawn area, as before). The layer comparison now fails when any layer
