@@ -433,9 +433,9 @@ The picture (``make STEPPING=spare spare-change-image``,
 difference, as it did on the stepping's GDS against itself) shows the four
 lanes' window (x 205 to 300 um, y 0 to 45 um): red is metal that the change
 added on M2, M3, V1 and V2, blue metal that it took away (9.93 and 1.08 um2 on
-M2, 13.11 and 0.51 um2 on M3 in the window). Each lane's spares sit in a
-knot near its fold registers; the long branches run to the rounders' carry
-pins and to spare flip-flops.
+M2, 13.11 and 0.51 um2 on M3 in the window). Each lane's change gathers
+around the spares that it took, with a few longer wires to pins farther
+away.
 
 No net beyond the 292 changed, and the layers that differ are M2, M3, V1 and
 V2 (XOR areas 11.0, 13.6, 0.25 and 0.58 um2; M1 has 115 more shapes and the
