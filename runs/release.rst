@@ -86,8 +86,12 @@ Every sign-off run compared the lock (``PASS lock``).
        within 1.23 ps) and its self-test rejected the period of 900 ps on
        each; the list of spare cells was written
    * - ``make spare-release``
-     - @RELEASE_WALL@
-     - @RELEASE_RESULT@
+     - 4,130 s, exit 2
+     - the four configurations again with the release bars, side by side:
+       both slices ``SIGNOFF PASS`` (29 and 30 checks), both tops ``SIGNOFF
+       FAIL`` on the static drop alone (29 checks pass), since the release
+       bars allow no pending item; the target's exit status is that of the
+       tops, as for the grade's tops in 1.1.1 and 1.2
 
 The figures: setup at SS +24.8 ps (the stepping's slice), +17.5 ps (the
 revision's slice), +78.3 ps (both tops); hold at FF +5.1, +5.2 and +11.1 ps;
@@ -125,7 +129,10 @@ Last lines of the sign-off logs of ``make spare``::
 
 and of ``make spare-release``::
 
-@RELEASE_LINES@
+    SIGNOFF PASS ssb_slice_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssb_slice_spare_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ssb_top_spare (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL ssb_top_spare_eco2 (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The excerpts runs/ssb_slice_spare_signoff.txt,
 runs/ssb_slice_spare_eco2_signoff.txt, runs/ssb_top_spare_signoff.txt and
