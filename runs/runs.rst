@@ -361,6 +361,7 @@ own count where there was no sign-off.
      - 4e9e314, stepping with spare cells (40 clusters)
      - GDS; sign-off run: 28 checks pass, record without its row (then
        written); SIGNOFF PASS in the clean run of make spare at 15a82a5
+       and in the release run of 1.3 (94ff54e), also with the release bars
      - +24.8 (sign-off)
      - 0
      - +5.1 (sign-off, fast)
@@ -373,7 +374,9 @@ own count where there was no sign-off.
      - as spare-t2, no flip-flop in the channel's clusters
      - GDS; sign-off run: 27 checks pass, drc among them; ir failed (before
        the pending rows) and levels (the slice's run without its row);
-       clean run of make spare at 15a82a5: all but the drop (pending) pass
+       clean runs of make spare at 15a82a5 and 94ff54e: all but the drop
+       (pending) pass; release bars in the release run of 1.3: FAIL on the
+       drop alone
      - +78.3 (sign-off)
      - 0
      - +11.1 (sign-off, fast)
@@ -457,7 +460,7 @@ own count where there was no sign-off.
      - ECO 2 alone on spare-r1 in four masks: as held-4, vias on old vias left out
      - 0 cells added, removed, resized or moved, 292 nets rerouted, M2, M3,
        V1 and V2 changed, equivalence; SIGNOFF PASS in the working build and
-       in the release run of 1.3 (94ff54e)
+       in the release run of 1.3 (94ff54e), also with the release bars
      - +17.5 (sign-off)
      - 0
      - +5.2 (sign-off, fast)
@@ -468,7 +471,8 @@ own count where there was no sign-off.
    * - spare-eco2h
      - top
      - spare-r1's top with the spare-eco2h slice (views and GDS)
-     - GDS merged again; release run of 1.3: all but the drop (pending) pass
+     - GDS merged again; release run of 1.3: all but the drop (pending)
+       pass, and with the release bars FAIL on the drop alone
      - +78.3 (sign-off)
      - 0
      - +11.1 (sign-off, fast)

@@ -524,9 +524,12 @@ netlist and found 50 whose next state differed. They were the lane queues'
 slots behind five sticky registers that it could not pair with their spare
 flip-flops (it paired three). The configuration now names the resynthesized
 netlist's sticky registers after the spares that hold them, and a run of
-equiv alone then passed (6 of 6). In the clean run of ``make spare`` both
-slices end in ``SIGNOFF PASS`` (29 and 30 checks) and both tops in
-``SIGNOFF OPEN`` with the drop alone open (29 checks each).
+equiv alone then passed (6 of 6). In the clean run of ``make spare`` at
+15a82a5 both slices end in ``SIGNOFF PASS`` (29 and 30 checks) and both tops
+in ``SIGNOFF OPEN`` with the drop alone open (29 checks each). The release
+run of 1.3 (94ff54e, with the revision in four masks) gave the same
+verdicts, and with the release bars both slices pass and both tops fail on
+the drop alone (runs/release.rst).
 
 Both tops read 4.27% (VDD) and 4.61% (VSS) of static drop, at the same nodes
 as every earlier top, and that run's current map again puts each slice's
