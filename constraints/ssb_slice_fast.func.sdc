@@ -23,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # Slice chain budgets
 # Every chain bus (bc, rs, cr, reset, scan) leaves one slice from a register and
-# enters the next slice's register in the same cycle. Up to 300 um of wire lies
+# enters the next slice's register in the same cycle. Up to 344 um of wire lies
 # on one side or the other, depending on where the placer puts that register, so
 # the 869 ps hop is split evenly: 435 ps outside for inputs, 434 ps outside for
 # outputs. Each side then keeps 869 - 28 - 435 = 406 ps for clock-to-output,

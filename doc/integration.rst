@@ -61,7 +61,9 @@ Both resets are active low and may be asserted and released at any time, without
 regard to the clocks. ``core_rst_n`` must stay low for at least 8 ``core_clk``
 cycles and ``link_rst_n`` for at least 4 ``link_clk`` cycles. At power-up both must
 be low together for at least 32 ns with both clocks running. Either reset may be
-used alone, and the interface specification states what each does.
+used alone, and the interface specification states what each does. Either
+clock may stop between its cycles and restart. A link reset completes, and
+``in_ready`` rises, only while ``core_clk`` runs.
 
 Budgets
 -------
@@ -169,7 +171,8 @@ Chains 0 to 4 shift on ``core_clk`` and chain 5 on ``link_clk``, both at 100 MHz
 No chain crosses between the clocks, so the chip's scan controller can drive the
 two clocks independently. The SRAM macros are not in any chain, and their
 contents, the list counts and the accumulators must be loaded again after a scan
-test.
+test. After a scan test both resets must be applied as at power-up, before
+kernel, list counts, geometry and CLEAR are sent again.
 
 Views
 -----

@@ -191,7 +191,10 @@ KERNEL
 ~~~~~~
 
 A kernel word holds four 16-bit entries, entry ``k`` at bits ``[16k+15:16k]``.
-Lane ``k`` takes entry ``k``.
+Lane ``k`` takes entry ``k``. The frame time in the specification's Throughput
+section holds for lists ordered as the model's entry packer orders them, with
+the four entries of a word in four different banks wherever the list allows.
+Lists in any other order give the same results but can take much longer.
 
 .. list-table:: Kernel entry
    :header-rows: 1
@@ -673,8 +676,10 @@ values in the control state table. ``out_valid`` falls as soon as the reset is
 synchronized, and the words in the collector and the output stage are lost.
 Kernel memory, list counts, geometry, accumulators and frame buffer contents keep
 their values. The FIFO is
-not touched, keeps what it holds, and goes on accepting words until it is full,
-so ``in_ready`` falls only when it fills.
+not touched, keeps what it holds, and goes on accepting words until it is full
+(16 words in the FIFO and one in its head register, 17 in all), so ``in_ready``
+falls only when it fills. Every packet whose header is accepted 3 or more
+``core_clk`` cycles after ``core_rst_n`` falls is processed after the reset.
 
 A frame that was being accumulated is cut off, so the accumulators may hold part
 of it. For that reason a core reset disarms the engine and sets the position to
@@ -683,9 +688,10 @@ sends the accumulators as they are.
 
 When the top leaves reset, the parser reads the FIFO from its first cycle and
 discards words up to the next marked header, wherever that header entered the
-FIFO. That packet and every one after it are processed normally. The first
-result word after the reset appears with an ordinary handshake once a READOUT
-has been read.
+FIFO. That packet and every one after it are processed normally. The packet
+whose header the parser holds while the broadcaster finishes the one before is
+lost as well. The first result word after the reset appears with an ordinary
+handshake once a READOUT has been read.
 
 Link reset alone
 ~~~~~~~~~~~~~~~~
@@ -721,9 +727,8 @@ packet cut short has these outcomes:
      - no change (CLEAR and READOUT have no payload, so they are never cut)
 
 The sender cannot see which whole packets were still in the FIFO when it was
-flushed. ``in_ready`` rises once the handshake is complete, about 5 ``link_clk``
-cycles after ``link_rst_n`` rises. The testbench's ``link_reset`` run at commit
-6afaa80 sees the first transfer 6 cycles after the rise. The figure depends on
+flushed. ``in_ready`` rises within 7 ``link_clk`` cycles after ``link_rst_n``
+rises, while ``core_clk`` runs at its rated frequency. The figure depends on
 the phase of the two clocks, so the sender must wait for ``in_ready`` instead of
 counting cycles. The first word accepted then is taken as a header and
 processed normally.
@@ -734,7 +739,10 @@ Both resets
 Both effects combine. The flush runs whether or not the core is in reset and
 completes after the link reset ends. Afterwards
 the FIFO is empty, the engine is disarmed, the position is (0, 0), ``out_valid``
-is low, and the first word accepted is taken as a header. A short overlap of the
+is low, and the first word accepted is taken as a header. Every word accepted
+before ``in_ready`` fell is discarded when ``core_rst_n`` rises at least 2
+``link_clk`` cycles after ``link_rst_n`` falls. With less overlap, or none, the
+core may process some of those packets first. A short overlap of the
 two resets, or none, leaves the FIFO just as consistent. The only reset of a
 pointer is the write pointer's return to zero during the flush, while the core
 side copies the pointer rather than reading through it, and a core reset never

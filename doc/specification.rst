@@ -333,7 +333,9 @@ sign-off bench runs of slice-r5 and top-r5 give ``frame_cycles`` 2,949 and
 
 In the RTL of commit 4e9e314 an input word reaches the ``bc`` bus 4 to 5 core
 cycles after the link edge that accepted it, depending on the phase of the two
-clocks. A READ reaches ``out_valid`` 9 cycles after it leaves the broadcaster.
+clocks. The first beat of a READOUT or CLEAR leaves one cycle later, so
+``out_valid`` rises 14 to 15 core cycles after the link edge that accepted a
+READOUT. A READ reaches ``out_valid`` 9 cycles after it leaves the broadcaster.
 
 Readout sends 2,048 words at one per cycle while ``out_ready`` stays high, that is
 2,048 x 0.943 ns = 1.93 us, plus those 9 cycles. A READ and the collector credit
@@ -731,8 +733,8 @@ no multicycle path.
   flush handshake. In both directions and both modes they get
   ``set_max_delay -ignore_clock_latency`` of 0.943 ns and no hold check. The
   Gray-coded pointer bits must arrive within one receiving cycle of each other,
-  and a FIFO word is read at least two core cycles after the synchronized pointer
-  shows it, so the bound covers both.
+  and a FIFO word is read at least two core cycles after it was written, so the
+  bound covers both.
 * ``scan_en`` is a constant in each mode (case analysis, 0 in ``func`` and 1 in
   ``shift``).
 

@@ -1,7 +1,8 @@
 # Scan chains of the top's own flops, after the first global placement
 # Chain 4 takes the core_clk flops and chain 5 the link_clk flops. Each runs
-# from its scan_in pin on the west edge to its scan_out pin on the east edge,
-# up and down 10 um wide columns in a serpentine from west to east.
+# from its scan_in pin on the west edge, up and down 10 um wide columns in a
+# serpentine from west to east, to its scan_out pin: chain 4's on the east
+# edge, chain 5's on the west edge.
 # A synchronizer's first stage is followed straight by its second stage, so
 # the first stage feeds nothing but the next flop.
 set block [ord::get_db_block]
