@@ -108,6 +108,35 @@ empty =
 space = $(empty) $(empty)
 comma = ,
 
+# Equivalence of the slice after global placement with its RTL: the netlist of
+# the placed layout, with the flops swapped for scan flops, the chains stitched
+# and scan_out driven by them, against the same reference, with scan_en held
+# low and scan_out taken off both sides
+SLICE_PLACED_EQ = $(BUILD)/ssb_slice/equiv_placed
+.PHONY: equiv-placed-slice equiv-placed-selftest
+equiv-placed-slice: $(SLICE_PLACED_EQ)/report.json
+$(SLICE_PLACED_EQ)/report.json: $(BUILD)/ssb_slice/placed.def $(SLICE_SYNTH)/ssb_slice.v scripts/write_netlist.tcl \
+                                $(ECO_EQUIVALENCE_JOB) tools/eco.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	LEFS="$(SLICE_LEFS)" DEF=$< NETLIST=$(@D)/placed.v $(PLACE_ROUTE_RUN) scripts/write_netlist.tcl \
+	    > $(@D)/netlist.log 2>&1
+	cp -r $(SLICE_SYNTH)/ssb_slice.ref.v.boxes $(SLICE_SYNTH)/stages $(@D)/in/
+	$(call ECO_EQUIVALENCE_INPUTS,$(SLICE_SYNTH)/ssb_slice.ref.v,$(@D)/placed.v,$(@D)/in,$(THREADS))
+	$(call EQUIVALENCE_RUN,$(@D)) 2>&1 | tee run.log
+
+# The check must reject the placed netlist with the data and scan inputs of
+# one scan flop swapped (with scan_en low, the flop then captures its scan
+# input): only a verdict of non-equivalence counts, no crash or time-out
+equiv-placed-selftest: $(SLICE_PLACED_EQ)/report.json scripts/netlist_swap_pins.py
+	rm -rf $(BUILD)/selftest/equiv_placed && mkdir -p $(BUILD)/selftest/equiv_placed/in
+	python3 scripts/netlist_swap_pins.py $(SLICE_PLACED_EQ)/placed.v $(BUILD)/selftest/equiv_placed/swapped.v
+	cp -r $(SLICE_SYNTH)/ssb_slice.ref.v.boxes $(SLICE_SYNTH)/stages $(BUILD)/selftest/equiv_placed/in/
+	$(call ECO_EQUIVALENCE_INPUTS,$(SLICE_SYNTH)/ssb_slice.ref.v,$(BUILD)/selftest/equiv_placed/swapped.v,$(BUILD)/selftest/equiv_placed/in,$(THREADS))
+	if $(call EQUIVALENCE_RUN,$(BUILD)/selftest/equiv_placed) > run.log 2>&1; then \
+	    echo "the equivalence check passed a placed netlist with two pins of one flop swapped"; exit 1; fi
+	$(call EQUIVALENCE_REJECTED,$(BUILD)/selftest/equiv_placed)
+	@echo "the equivalence check rejects the placed netlist with two pins of one flop swapped"
+
 # Slice layout through global placement
 SLICE_NETLIST ?= $(SLICE_SYNTH)/ssb_slice.v
 SLICE_FLOW = $(BUILD)/ssb_slice/flow

@@ -2,7 +2,9 @@
 # Landing checks: each step logs to build/ci/STEP.log and counts as passed or failed
 # Four lanes run side by side, each its steps in order: the top's function,
 # the slice's function and the own bench runs, the ECO revision, and the
-# layout steps. No two lanes write the same files.
+# layout steps. No two lanes write the same files. Every function step judges
+# coverage beside the bench, so a revision whose bench leaves its RTL
+# unreached fails the landing.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -21,47 +23,54 @@ step() {
     fi
 }
 
-# Function: bench and mutants on the top; the bench of the 1.15 GHz grade
+# Function: bench, coverage and mutants on the top; bench and coverage of the
+# 1.15 GHz grade
 top_lane() {
-    step top_function signoff run signoff/ssb_top.toml --only lock,design,bench,mutants -j 5 \
+    step top_function signoff run signoff/ssb_top.toml --only lock,design,bench,coverage,mutants -j 5 \
         -D slice_views=build/ssb_top/views/ssb_slice.place --out "$out/top_function"
-    step grade_top_function signoff run signoff/ssb_top_fast.toml --only lock,design,bench -j 3 \
+    step grade_top_function signoff run signoff/ssb_top_fast.toml --only lock,design,bench,coverage -j 3 \
         -D slice_views=build/ssb_top/views/ssb_slice.place --out "$out/grade_top_function"
 }
 
-# Function: bench on the slice at both grades, own bench runs
+# Function: bench and coverage on the slice at both grades, own bench runs
 slice_lane() {
-    step slice_function signoff run signoff/ssb_slice.toml --only lock,design,bench -j 3 --out "$out/slice_function"
-    step grade_slice_function signoff run signoff/ssb_slice_fast.toml --only lock,design,bench -j 3 \
+    step slice_function signoff run signoff/ssb_slice.toml --only lock,design,bench,coverage -j 3 --out "$out/slice_function"
+    step grade_slice_function signoff run signoff/ssb_slice_fast.toml --only lock,design,bench,coverage -j 3 \
         --out "$out/grade_slice_function"
     step four_state make four-state random-start
     step bank_probes make bank-probes bank-probes-selftest
 }
 
-# ECO revision: the patched copy, its bench on both levels, its rounding checks;
-# the grade's ECO revision: its patched copy and its bench at 869 ps; ECO 2
-# alone on the base's RTL, the revision of the stepping with spare cells
+# ECO revision: the patched copy, its bench and coverage on both levels, its
+# rounding checks; the grade's ECO revision: its patched copy, bench and
+# coverage at 869 ps; ECO 2 alone on the base's RTL, the revision of the
+# stepping with spare cells
 eco_lane() {
     step eco_copy make eco-rtl-eco
-    step eco_slice_function signoff run signoff/ssb_slice_eco.toml --only lock,design,bench -j 3 \
+    step eco_slice_function signoff run signoff/ssb_slice_eco.toml --only lock,design,bench,coverage -j 3 \
         --out "$out/eco_slice_function"
-    step eco_top_function signoff run signoff/ssb_top_eco.toml --only lock,design,bench -j 3 \
+    step eco_top_function signoff run signoff/ssb_top_eco.toml --only lock,design,bench,coverage -j 3 \
         --out "$out/eco_top_function"
     step eco_rounding make eco-rounder-check eco-rounder-check-selftest eco-lane-check eco-lane-check-selftest \
         eco-even-cases eco-even-selftest
     step grade_eco_copy make GRADE=fast eco-rtl-eco
-    step grade_eco_slice_function signoff run signoff/ssb_slice_fast_eco.toml --only lock,design,bench -j 3 \
+    step grade_eco_slice_function signoff run signoff/ssb_slice_fast_eco.toml --only lock,design,bench,coverage -j 3 \
         --out "$out/grade_eco_slice_function"
     step spare_eco_copy make STEPPING=spare eco-rtl-eco
-    step spare_eco_slice_function signoff run signoff/ssb_slice_spare_eco2.toml --only lock,design,bench -j 3 \
+    step spare_eco_slice_function signoff run signoff/ssb_slice_spare_eco2.toml --only lock,design,bench,coverage -j 3 \
         --out "$out/spare_eco_slice_function"
 }
 
-# Slice and top layout through global placement
+# Slice and top layout through global placement; the slice's netlists from
+# synthesis and from the placed layout (scan flops swapped in, chains
+# stitched) proven equal to the RTL, and the second proof seen to reject a
+# netlist with two pins of one scan flop swapped
 layout_lane() {
     step slice_synthesis make synth-slice THREADS=4
     step slice_equivalence make equiv-slice THREADS=4
     step slice_placement make place-slice THREADS=4
+    step slice_placed_equivalence make equiv-placed-slice THREADS=4
+    step slice_placed_equivalence_rejects make equiv-placed-selftest THREADS=4
     step slice_placed_check make check-placed-slice
     step slice_placed_check_rejects make check-placed-selftest
     step slice_floorplan make check-floorplan
@@ -82,7 +91,8 @@ wait
 
 steps=(top_function grade_top_function slice_function grade_slice_function four_state bank_probes eco_copy eco_slice_function eco_top_function eco_rounding
        grade_eco_copy grade_eco_slice_function spare_eco_copy spare_eco_slice_function
-       slice_synthesis slice_equivalence slice_placement slice_placed_check slice_placed_check_rejects
+       slice_synthesis slice_equivalence slice_placement slice_placed_equivalence slice_placed_equivalence_rejects
+       slice_placed_check slice_placed_check_rejects
        slice_floorplan slice_floorplan_rejects slice_early top_placement top_floorplan top_floorplan_rejects top_early)
 passed=0
 failed=0
