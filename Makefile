@@ -126,16 +126,47 @@ $(SLICE_PLACED_EQ)/report.json: $(BUILD)/ssb_slice/placed.def $(SLICE_SYNTH)/ssb
 
 # The check must reject the placed netlist with the data and scan inputs of
 # one scan flop swapped (with scan_en low, the flop then captures its scan
-# input): only a verdict of non-equivalence counts, no crash or time-out
+# input): only a verdict of non-equivalence counts, no crash, time-out or
+# undecided run. The flop is the register of bc_out_data[0], which an output
+# shows; a swap deep inside the logic left the top's proof undecided.
 equiv-placed-selftest: $(SLICE_PLACED_EQ)/report.json scripts/netlist_swap_pins.py
 	rm -rf $(BUILD)/selftest/equiv_placed && mkdir -p $(BUILD)/selftest/equiv_placed/in
-	python3 scripts/netlist_swap_pins.py $(SLICE_PLACED_EQ)/placed.v $(BUILD)/selftest/equiv_placed/swapped.v
+	python3 scripts/netlist_swap_pins.py $(SLICE_PLACED_EQ)/placed.v $(BUILD)/selftest/equiv_placed/swapped.v \
+	    --instance 'bc_out_data[0]$$_DFF_P_'
 	cp -r $(SLICE_SYNTH)/ssb_slice.ref.v.boxes $(SLICE_SYNTH)/stages $(BUILD)/selftest/equiv_placed/in/
 	$(call ECO_EQUIVALENCE_INPUTS,$(SLICE_SYNTH)/ssb_slice.ref.v,$(BUILD)/selftest/equiv_placed/swapped.v,$(BUILD)/selftest/equiv_placed/in,$(THREADS))
 	if $(call EQUIVALENCE_RUN,$(BUILD)/selftest/equiv_placed) > run.log 2>&1; then \
 	    echo "the equivalence check passed a placed netlist with two pins of one flop swapped"; exit 1; fi
 	$(call EQUIVALENCE_REJECTED,$(BUILD)/selftest/equiv_placed)
 	@echo "the equivalence check rejects the placed netlist with two pins of one flop swapped"
+
+# Equivalence of the top after global placement with its RTL: its own flops
+# swapped for scan flops and stitched into chains 4 and 5, each slice compared
+# at its pins, scan_en held low and scan_out taken off both sides
+TOP_PLACED_EQ = $(BUILD)/ssb_top/equiv_placed
+.PHONY: equiv-placed-top equiv-placed-top-selftest
+equiv-placed-top: $(TOP_PLACED_EQ)/report.json
+$(TOP_PLACED_EQ)/report.json: $(BUILD)/ssb_top/placed.def $(TOP_SYNTH)/ssb_top.v scripts/write_netlist.tcl \
+                              $(TOP_EQUIVALENCE_JOB) tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	LEFS="$(TOP_LEFS)" DEF=$< NETLIST=$(@D)/placed.v $(PLACE_ROUTE_RUN) scripts/write_netlist.tcl \
+	    > $(@D)/netlist.log 2>&1
+	cp -r $(TOP_SYNTH)/ssb_top.ref.v.boxes $(TOP_SYNTH)/stages $(@D)/in/
+	$(call TOP_EQUIVALENCE_INPUTS,$(TOP_SYNTH)/ssb_top.ref.v,$(@D)/placed.v,$(@D)/in,$(realpath $(SLICE_LIB_SLOW)),$(THREADS))
+	$(call EQUIVALENCE_RUN,$(@D)) 2>&1 | tee run.log
+
+# The check must reject the placed top with the data and scan inputs of the
+# output stage's register of out_data[0] swapped
+equiv-placed-top-selftest: $(TOP_PLACED_EQ)/report.json scripts/netlist_swap_pins.py
+	rm -rf $(BUILD)/selftest/equiv_placed_top && mkdir -p $(BUILD)/selftest/equiv_placed_top/in
+	python3 scripts/netlist_swap_pins.py $(TOP_PLACED_EQ)/placed.v $(BUILD)/selftest/equiv_placed_top/swapped.v \
+	    --instance 'u_output_stage.head_data[0]$$_DFF_P_'
+	cp -r $(TOP_SYNTH)/ssb_top.ref.v.boxes $(TOP_SYNTH)/stages $(BUILD)/selftest/equiv_placed_top/in/
+	$(call TOP_EQUIVALENCE_INPUTS,$(TOP_SYNTH)/ssb_top.ref.v,$(BUILD)/selftest/equiv_placed_top/swapped.v,$(BUILD)/selftest/equiv_placed_top/in,$(realpath $(SLICE_LIB_SLOW)),$(THREADS))
+	if $(call EQUIVALENCE_RUN,$(BUILD)/selftest/equiv_placed_top) > run.log 2>&1; then \
+	    echo "the equivalence check passed a placed top with two pins of one flop swapped"; exit 1; fi
+	$(call EQUIVALENCE_REJECTED,$(BUILD)/selftest/equiv_placed_top)
+	@echo "the equivalence check rejects the placed top with two pins of one flop swapped"
 
 # Slice layout through global placement
 SLICE_NETLIST ?= $(SLICE_SYNTH)/ssb_slice.v

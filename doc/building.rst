@@ -11,17 +11,26 @@ The test command
 ----------------
 
 ``make ci`` is the test command that CI runs on a clean checkout. It runs the
-sign-off command's lock, design, bench and mutant checks, synthesizes the
-slice and proves the netlist equal to the RTL, places the slice and the top
-through global placement, holds both to the floorplan and scan targets, runs
-the bench's reset runs in four-state simulation and from random starts, runs
-every bench run with the probes on the accumulator banks, runs the early
-sign-off on each level, runs the ECO revision's bench on both levels with its
-rounding checks, the 1.15 GHz grade's bench at 869 ps on both levels, and
-the bench of the grade's ECO revision at 869 ps, and the bench of ECO 2
-alone on the base's RTL (the revision of the stepping with spare cells). Its
-26 steps run in four
-lanes side by side (``scripts/ci_checks.sh``).
+sign-off command's lock, design, bench, coverage and mutant checks on the
+top, and its lock, design, bench and coverage checks on the slice, on both
+levels of the ECO revision, on both levels of the 1.15 GHz grade at 869 ps,
+on the slice of the grade's ECO revision at 869 ps and on ECO 2 alone on the
+base's RTL (the revision of the stepping with spare cells), so a landing
+fails where a bench leaves part of a revision's RTL unreached. It
+synthesizes the slice and proves the netlist equal to the RTL, places the
+slice and the top through global placement, and proves the netlist of each
+level after global placement (scan flops swapped in, chains stitched,
+``scan_out`` driven by the chains) equal to the RTL with ``scan_en`` held
+low and ``scan_out`` taken off both sides (``make equiv-placed-slice``,
+``make equiv-placed-top``, where each slice is compared at its pins). Each
+of the two proofs is seen to reject a copy of its netlist with the data and
+scan inputs of one scan flop swapped (``make equiv-placed-selftest``, ``make
+equiv-placed-top-selftest``). It holds both levels to the floorplan and scan
+targets, runs the bench's reset runs in four-state simulation and from
+random starts, runs every bench run with the probes on the accumulator
+banks, runs the early sign-off on each level, and runs the ECO revision's
+rounding checks. Its 30 steps run in four lanes side by side
+(``scripts/ci_checks.sh``).
 
 Sign-off of the base and ECO revisions
 --------------------------------------

@@ -63,8 +63,9 @@ eco_lane() {
 
 # Slice and top layout through global placement; the slice's netlists from
 # synthesis and from the placed layout (scan flops swapped in, chains
-# stitched) proven equal to the RTL, and the second proof seen to reject a
-# netlist with two pins of one scan flop swapped
+# stitched), and the top's from its placed layout, proven equal to the RTL,
+# and each proof after placement seen to reject a netlist with two pins of
+# one scan flop swapped
 layout_lane() {
     step slice_synthesis make synth-slice THREADS=4
     step slice_equivalence make equiv-slice THREADS=4
@@ -77,6 +78,8 @@ layout_lane() {
     step slice_floorplan_rejects make check-floorplan-selftest
     step slice_early signoff run signoff/ssb_slice.toml --early build/ssb_slice/placed.def -j 4 --out "$out/slice_early"
     step top_placement make views-slice synth-top place-top THREADS=4
+    step top_placed_equivalence make equiv-placed-top THREADS=4
+    step top_placed_equivalence_rejects make equiv-placed-top-selftest THREADS=4
     step top_floorplan make check-floorplan-top
     step top_floorplan_rejects make check-floorplan-top-selftest
     step top_early signoff run signoff/ssb_top.toml --early build/ssb_top/placed.def -j 4 \
@@ -93,7 +96,8 @@ steps=(top_function grade_top_function slice_function grade_slice_function four_
        grade_eco_copy grade_eco_slice_function spare_eco_copy spare_eco_slice_function
        slice_synthesis slice_equivalence slice_placement slice_placed_equivalence slice_placed_equivalence_rejects
        slice_placed_check slice_placed_check_rejects
-       slice_floorplan slice_floorplan_rejects slice_early top_placement top_floorplan top_floorplan_rejects top_early)
+       slice_floorplan slice_floorplan_rejects slice_early top_placement top_placed_equivalence
+       top_placed_equivalence_rejects top_floorplan top_floorplan_rejects top_early)
 passed=0
 failed=0
 for name in "${steps[@]}"; do
