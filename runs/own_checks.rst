@@ -192,3 +192,67 @@ the final layouts of both revisions, in the release run:
        against +38.03 ps; ECO -23.05 ps against +19.95 ps)
      - rejected
      - rejected
+
+Proofs after global placement and coverage in CI
+------------------------------------------------
+
+These run in ``make ci`` on every landing, not on the routed levels. Figures
+from ``.ci/run`` on a clean clone of commit 57da9d6 with an empty HOME: 30
+passed, 0 failed, 780 s.
+
+``make equiv-placed-slice`` and ``make equiv-placed-top`` prove the netlist
+of each level after global placement equal to its RTL, with ``scan_en`` held
+low and ``scan_out`` taken off both sides; the top's proof compares each
+slice at its pins. Both ended equivalent (slice 15 s, top 3 s, 8 slices
+compared at their pins). Each self-test swaps the data and scan inputs of one
+scan flop and passes only on a verdict of non-equivalence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - self-test
+     - bad input
+     - result
+   * - ``equiv-placed-selftest``
+     - the slice's register of ``bc_out_data[0]`` captures its scan input
+     - rejected, difference at ``bc_out_data[0]`` (112 s)
+   * - ``equiv-placed-top-selftest``
+     - the output stage's register of ``out_data[0]`` captures its scan input
+     - rejected, difference at ``out_data[0]`` (14 s)
+
+A first self-test of the top, in the developers' build before that commit,
+swapped the pins of ``u_broadcaster.all_available``, a register that no
+output shows directly: the proof ended undecided after 6 minutes (no relation
+between the registers found). That run fails the proof as well, since only
+a verdict of equivalence passes, but it shows that a wrong connection deep
+inside the logic can end as undecided rather than as a named difference.
+
+Every function step also runs the sign-off command's coverage check beside
+the bench. Lines and branches reached in that CI run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - lines
+     - branches
+   * - top, base (and the 1.15 GHz grade)
+     - 593 of 593
+     - 249 of 250 (not ``ssb_broadcaster.v`` line 161, then-arm)
+   * - top, ECO revision
+     - 614 of 614
+     - 255 of 256 (the same arm)
+   * - slice, base (and the 1.15 GHz grade)
+     - 351 of 351
+     - 143 of 143
+   * - slice, ECO revision (and the grade's ECO revision)
+     - 372 of 372
+     - 149 of 149
+   * - slice, ECO 2 alone on the stepping's RTL
+     - 353 of 353
+     - 143 of 143
+
+The one branch that no run reaches at the top is the broadcaster's guard for a
+KERNEL packet whose start address exceeds 2,560, the kernel memory's size
+in words (``write_room`` then loads 0): no bench run sends such a packet. Coverage
+stays above the bar of 90%, so nothing fails, but the guard is untested.
