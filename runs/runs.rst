@@ -480,6 +480,19 @@ own count where there was no sign-off.
      - 0
      - as spare-r1
      - runs/spare.rst, runs/ssb_top_spare_eco2_signoff.txt
+   * - top-ir-retry
+     - top
+     - base (4e9e314)
+     - top-r5 rebuilt from 94f3dae, pictures byte for byte as committed;
+       sign-off ``--only power,ir`` (1.6d): 236.35 mW, drop 4.2543% /
+       4.5997%, pending ('tool:'), as before
+     - not run
+     - not run
+     - not run
+     - as top-r5
+     - not run
+     - as top-r5
+     - runs/top_ir.rst
 
 The release run of 1.0.1 (runs/release.rst) built slice-r5, top-r5,
 slice-eco1, slice-eco2 and top-eco again from a clean checkout of commit

@@ -104,3 +104,15 @@ ir-spread-selftest``) gives the slices ten times their power and must fail.
 
 Not checked: current density (the kit gives no limit), and the drop with real
 memory power, since the memory models carry typical power only.
+
+Tried again (run top-ir-retry)
+------------------------------
+
+The base levels rebuilt from commit 94f3dae in the developers' build (the
+top's pictures came out byte for byte as committed), the slice's ``--only
+power,ir`` run written where the top's run reads the slice's power (82.393
+mW, then deleted), and the top's ``--only power,ir`` run with sign-off
+command 1.6d: 236.35 mW; drop 4.2543% at u_slice0 (186.516, 148.029) for VDD
+and 4.5997% at u_slice7 (1232.39, 52.683) for VSS, as before. The current map
+again ends 64 M6 segments at x 186.516, carrying 83.7 mA in all. The items
+stay pending with their 'tool:' reason.
